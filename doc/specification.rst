@@ -1,0 +1,196 @@
+Orontes-TM specification
+========================
+
+Orontes-TM polices and shapes every descriptor bound for the chip's two 10GbE
+uplinks. Four classifier streams are merged into one, each descriptor is
+marked green, yellow or red by its flow's single-rate three-color policer,
+which may lend tokens from a shared token bank, red descriptors are dropped
+and reported, and the rest wait in per-flow linked queues until a calendar
+releases them at the flow's shaped rate. The block is one flat level in
+sky130hd, ``orontes_tm``, with ten SRAM macros, and runs at 82.5 MHz
+(12.121 ns). What is seen at the ports and registers is in the interface
+document, which this one does not repeat.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Units
+-----
+
+=====================  ===========================================  ==========================
+unit                   modules                                      instance
+=====================  ===========================================  ==========================
+ingress                ``tm_ingress_fifo`` x4, ``tm_ingress_merge``  ``u_fifo0..3``, ``u_merge``
+policer                ``tm_policer``, ``tm_bucket_update``          ``u_policer``
+token bank             ``tm_token_bank``                             ``u_bank``
+shaper                 ``tm_shaper``, ``tm_queue_manager``,          ``u_shaper``
+                       ``tm_departure``, ``tm_calendar``,
+                       ``tm_release``
+registers              ``tm_reg_port`` (cfg_clk), ``tm_reg_core``    ``u_reg_port``, ``u_reg_core``
+support                ``tm_timebase``, ``tm_table_clear``,          ``u_timebase``, ``u_clear``,
+                       ``tm_sync``, ``tm_reset_sync``,               ``u_rst_sync``, ``u_cfg_rst_sync``
+                       ``tm_clock_gate``, ``tm_sram_512x32``,
+                       ``tm_sram_256x32``
+=====================  ===========================================  ==========================
+
+Slots and time
+--------------
+
+The core works in slots of two clk cycles. ``tm_timebase`` keeps the 24-bit
+time counter ``now``, which counts clk cycles from the end of the core reset,
+and the slot phase. ``slot_end`` is 1 in the second cycle of each slot, so a
+register that moves once a slot loads when ``slot_end`` is 1. We call the
+edge that ends a slot an even edge and the one in the middle an odd edge.
+Edges are numbered from the even edge at which a descriptor is accepted from
+its FIFO, so that a descriptor transferred at edge 0 reaches the merge register
+at edge 2 when nothing waits ahead of it.
+
+Memories
+--------
+
+=========================  ====================================  ======================================
+instance                   macro                                 word
+=========================  ====================================  ======================================
+``u_policer/pol_mem0..3``  sky130_sram_2kbyte_1rw1r_32x512_8     policer word of one flow, 32 bits each
+``u_shaper/desc_mem0``     sky130_sram_2kbyte_1rw1r_32x512_8     descriptor bits 40:9, or the free link
+``u_shaper/desc_mem1``     sky130_sram_2kbyte_1rw1r_32x512_8     descriptor rest, queue link, length
+``u_shaper/queue_mem``     sky130_sram_2kbyte_1rw1r_32x512_8     queue record of one flow
+``u_shaper/rate_mem``      sky130_sram_2kbyte_1rw1r_32x512_8     shaper rate word of one flow
+``u_shaper/time_mem``      sky130_sram_2kbyte_1rw1r_32x512_8     departure time and calendar link
+``u_shaper/calendar_mem``  sky130_sram_1kbyte_1rw1r_32x256_8     fine and far calendar heads of a slot
+=========================  ====================================  ======================================
+
+The macros register address, data and control at the rising edge and
+launch read data after the falling edge, about 0.5 ns after it in the
+typical view, so read data are captured at the next rising edge. A write
+takes effect at the falling edge, so a read at the next rising edge sees it.
+Each has four byte lanes. The word layouts of the policer, rate, queue, time
+and calendar words are given in the interface document. The descriptor
+store's layout is:
+
+===========  ========  ========================================================
+macro        bits      field
+===========  ========  ========================================================
+desc_mem0    31:0      descriptor bits 40:9 (length and most of the handle)
+                       while the entry is in a queue; free-list link while free
+desc_mem1    7:0       descriptor bits 47:41 in 6:0 (handle top, class, color)
+desc_mem1    16:8      queue link: the next entry of the same queue
+desc_mem1    30:17     length of the entry that the link points to
+===========  ========  ========================================================
+
+The flow number is not stored, because a release knows its flow. Byte lane 0
+of desc_mem1 belongs to the entry itself and lanes 1 to 3 to its link, so
+writing the old tail's link never disturbs the tail's own data.
+
+Arithmetic formats
+------------------
+
+=================  ======  ===================================================  =================
+quantity           width   format                                               range
+=================  ======  ===================================================  =================
+time ``now``       24      clk cycles, wraps                                    167 ms
+bucket C, E        24      bytes, 16.8 fixed point                              0 to 65535.996
+CBS, EBS           10      units of 64 bytes                                    0 to 65472 bytes
+CIR, EIR           16      ``M[11:0] * 2^X[15:12] / 2^22`` bytes per cycle      0 to 32 B/cycle
+elapsed time       24      ``now - T0`` modulo 2^24                             up to 2^23 kept by refresh
+refill product     24      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte units
+bank               32      signed bytes, 24.8 fixed point                       +-BANK_CAP
+BANK_RATE          16      bytes per cycle, 8.8 fixed point                     up to 256 B/cycle
+BANK_CAP           24      bytes                                                up to 16 MB
+class threshold    24      signed bytes, compared with the bank's whole bytes
+length             14      bytes                                                0 to 16383
+inverse rate       11+4    ``M * 2^X / 2^14`` cycles per byte                   up to 4094 cycles/B
+departure delta    22      cycles, 19.3 fixed point, ``L * M * 2^X >> 11``      up to 2^19 cycles
+departure time     23      cycles, 20.3 fixed point, modulo 2^20 cycles
+queue count        10      descriptors                                          0 to 512
+=================  ======  ===================================================  =================
+
+For example a flow shaped at 1 Gb/s (0.66 cycles per byte) with 64-byte
+frames has ``X = 3``, ``M = 1352`` and a delta of 42.25 cycles, or 338 units of
+1/8 cycle.
+
+The elapsed time is exact up to 2^23 cycles because the refresh visits every
+flow at least once in 512 x 256 slots (262,144 cycles). The refill product is
+formed as the 36-bit product of the elapsed time and the mantissa, shifted by
+``X - 14`` and saturated to 24 bits, so a refill of a full bucket is never
+lost. The truncation loses less than 1/256 byte per arrival.
+
+Policer pipeline
+----------------
+
+.. include:: sections/policer.rst
+
+Token bank
+----------
+
+.. include:: sections/token_bank.rst
+
+Shaper
+------
+
+.. include:: sections/shaper.rst
+
+Ingress
+-------
+
+.. include:: sections/ingress.rst
+
+Registers and the clock crossing
+--------------------------------
+
+.. include:: sections/registers.rst
+
+Resets and the table clear
+--------------------------
+
+.. include:: sections/resets.rst
+
+Unit boundaries
+---------------
+
+The units talk through these signals. All are in the clk domain, registered
+at their source unless marked combinational.
+
+=======================  ============  ===========  ================================================
+signal                   from          to           meaning
+=======================  ============  ===========  ================================================
+now[23:0]                timebase      all          time counter
+slot_end                 timebase      all          second cycle of a slot
+merge_next_valid         merge         policer      combinational: a descriptor loads at the next even edge
+merge_next_flow[8:0]     merge         policer      combinational: its flow, the policer macros' address
+merge_hold               policer       merge        in the last cycle of a slot: load nothing at this edge
+merge_valid              merge         policer      the merge register holds a descriptor
+merge_desc[47:0]         merge         policer      the merge register
+pol_valid                policer       shaper       one-cycle pulse, a marked descriptor
+pol_desc[47:0]           policer       shaper       with its marked color
+pol_disabled             policer       shaper       the flow is disabled, drop with reason 3
+bank_value[31:0]         token bank    policer      the bank, signed 24.8
+bank_debit               policer       token bank   P3 passes a green or yellow descriptor
+bank_base[31:0]          policer       token bank   the bank less the length, as registered in P2
+class_thr[95:0]          reg core      policer      four class thresholds, 24 bits each
+bank_rate, bank_cap      reg core      token bank   configuration
+cal_shift[2:0]           reg core      shaper       fine slot width code
+cal_empty                shaper        reg core     both calendars and the departure queue are empty
+free_count[9:0]          shaper        reg core     free store entries
+tbl_req                  reg core      policer,     one-cycle pulse: start a table access
+                                       shaper
+tbl_write, tbl_table,    reg core      policer,     held until done
+tbl_index, tbl_wdata                   shaper
+pol_tbl_done             policer       reg core     one-cycle pulse, access to table 0 done
+pol_tbl_rdata[127:0]     policer       reg core     valid with done
+shp_tbl_done             shaper        reg core     one-cycle pulse, access to tables 1 to 4 done
+shp_tbl_rdata[31:0]      shaper        reg core     valid with done
+clear_active             table clear   all          tables are being cleared
+clear_index[8:0]         table clear   all          entry to clear in this cycle
+ev_green, ev_yellow,     policer       reg core     one-cycle event pulses for the counters
+ev_red
+ev_accepted              merge         reg core     a descriptor entered the merge register
+ev_released, ev_drop*    shaper        reg core     one-cycle event pulses
+test_en                  top           all          ``scan_en | test_mode``, clock gates' test enable
+=======================  ============  ===========  ================================================
+
+Floorplan and clocking
+----------------------
+
+.. include:: sections/floorplan.rst
