@@ -419,7 +419,8 @@ module tm_bucket_update (
     end
   end
 
-  assign bank_debit = marking && (green || yellow);
+  // P2 holds for the whole slot, so the debit is limited to the P3 cycle
+  assign bank_debit = marking && (green || yellow) && !slot_end;
 
   // result register
   always_ff @(posedge clk or negedge rst_n) begin
