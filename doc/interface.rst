@@ -118,6 +118,11 @@ descriptor is served at least once in four slots. At 82.5 MHz that is
 41.25 M descriptors per second in each direction, less one slot in 256 that the
 background refresh may take under full load.
 
+One flow can be released at most once in seven slots (14 cycles, 5.89 M
+descriptors per second), because a released flow passes through the queue
+manager, the departure arithmetic and the calendar's join stages before it
+can be due again. Many flows share the release rate.
+
 A descriptor reaches the shaper 7 cycles after its transfer when the merge
 has no other descriptor waiting, and is reported on ``drop_desc`` at most 9
 cycles after its transfer. A released descriptor appears on ``out_desc`` no

@@ -18,21 +18,32 @@ document, which this one does not repeat.
 Units
 -----
 
-=====================  ===========================================  ==========================
-unit                   modules                                      instance
-=====================  ===========================================  ==========================
-ingress                ``tm_ingress_fifo`` x4, ``tm_ingress_merge``  ``u_fifo0..3``, ``u_merge``
-policer                ``tm_policer``, ``tm_bucket_update``          ``u_policer``
-token bank             ``tm_token_bank``                             ``u_bank``
-shaper                 ``tm_shaper``, ``tm_queue_manager``,          ``u_shaper``
-                       ``tm_departure``, ``tm_calendar``,
-                       ``tm_release``
-registers              ``tm_reg_port`` (cfg_clk), ``tm_reg_core``    ``u_reg_port``, ``u_reg_core``
-support                ``tm_timebase``, ``tm_table_clear``,          ``u_timebase``, ``u_clear``,
-                       ``tm_sync``, ``tm_reset_sync``,               ``u_rst_sync``, ``u_cfg_rst_sync``
-                       ``tm_clock_gate``, ``tm_sram_512x32``,
-                       ``tm_sram_256x32``
-=====================  ===========================================  ==========================
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - modules
+     - instances
+   * - ingress
+     - ``tm_ingress_fifo`` (four), ``tm_ingress_merge``
+     - ``u_fifo0`` to ``u_fifo3``, ``u_merge``
+   * - policer
+     - ``tm_policer``, ``tm_bucket_update``
+     - ``u_policer``, ``u_policer/u_update``
+   * - token bank
+     - ``tm_token_bank``
+     - ``u_bank``
+   * - shaper
+     - ``tm_shaper``, ``tm_queue_manager``, ``tm_departure``, ``tm_calendar``,
+       ``tm_release``
+     - ``u_shaper``
+   * - registers
+     - ``tm_reg_port`` (cfg_clk), ``tm_reg_core``
+     - ``u_reg_port``, ``u_reg_core``
+   * - support
+     - ``tm_timebase``, ``tm_table_clear``, ``tm_sync``, ``tm_reset_sync``,
+       ``tm_clock_gate``, ``tm_sram_512x32``, ``tm_sram_256x32``
+     - ``u_timebase``, ``u_clear``, ``u_rst_sync``, ``u_cfg_rst_sync``
 
 Slots and time
 --------------
@@ -149,16 +160,16 @@ Resets and the table clear
 Unit boundaries
 ---------------
 
-The units talk through these signals. All are in the clk domain, registered
-at their source unless marked combinational.
+The units talk through these signals. All are in the clk domain and
+registered at their source.
 
 =======================  ============  ===========  ================================================
 signal                   from          to           meaning
 =======================  ============  ===========  ================================================
 now[23:0]                timebase      all          time counter
 slot_end                 timebase      all          second cycle of a slot
-merge_next_valid         merge         policer      combinational: a descriptor loads at the next even edge
-merge_next_flow[8:0]     merge         policer      combinational: its flow, the policer macros' address
+merge_next_valid         merge         policer      in the last cycle of a slot: a descriptor loads at the next even edge
+merge_next_flow[8:0]     merge         policer      its flow, the policer macros' address
 merge_hold               policer       merge        in the last cycle of a slot: load nothing at this edge
 merge_valid              merge         policer      the merge register holds a descriptor
 merge_desc[47:0]         merge         policer      the merge register
@@ -183,6 +194,8 @@ shp_tbl_done             shaper        reg core     one-cycle pulse, access to t
 shp_tbl_rdata[31:0]      shaper        reg core     valid with done
 clear_active             table clear   all          tables are being cleared
 clear_index[8:0]         table clear   all          entry to clear in this cycle
+clear_done               table clear   ingress,     the clear has finished: ready may rise and the
+                                       reg core     core may take register requests
 ev_green, ev_yellow,     policer       reg core     one-cycle event pulses for the counters
 ev_red
 ev_accepted              merge         reg core     a descriptor entered the merge register

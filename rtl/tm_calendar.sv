@@ -369,10 +369,10 @@ module tm_calendar (
   logic [255:0] fine_map;
   logic [255:0] far_map;
 
-  logic [31:0] due_entry [4];
-  logic [1:0]  due_read;
-  logic [1:0]  due_write;
-  logic [2:0]  due_count;
+  logic [31:0] due_entry [8];
+  logic [2:0]  due_read;
+  logic [2:0]  due_write;
+  logic [3:0]  due_count;
   logic        walk_reserved;
   logic        walk_push;
   logic [8:0]  walk_push_flow;
@@ -382,7 +382,7 @@ module tm_calendar (
   logic [22:0] engine_push_time;
   logic [2:0]  due_pushes;
 
-  assign due_valid = due_count != 3'd0;
+  assign due_valid = due_count != 4'd0;
   assign due_flow = due_entry[due_read][31:23];
   assign due_time = due_entry[due_read][22:0];
   assign due_pushes = {2'd0, walk_push} + {2'd0, engine_push};
@@ -393,9 +393,9 @@ module tm_calendar (
       due_write <= '0;
       due_count <= '0;
     end else begin
-      due_write <= due_write + due_pushes[1:0];
-      due_read <= due_read + {1'b0, due_pop};
-      due_count <= due_count + due_pushes - {2'd0, due_pop};
+      due_write <= due_write + due_pushes;
+      due_read <= due_read + {2'd0, due_pop};
+      due_count <= due_count + {1'b0, due_pushes} - {3'd0, due_pop};
     end
   end
 
@@ -404,7 +404,7 @@ module tm_calendar (
       due_entry[due_write] <= {walk_push_flow, walk_push_time};
     end
     if (engine_push) begin
-      due_entry[due_write + {1'b0, walk_push}] <= {engine_push_flow, engine_push_time};
+      due_entry[due_write + {2'd0, walk_push}] <= {engine_push_flow, engine_push_time};
     end
   end
 
@@ -476,7 +476,7 @@ module tm_calendar (
   assign block = (ja_valid && ja_advanced) || (jb_valid && jb_advanced);
   assign fine_bit_here = fine_map[pos_index];
   assign far_bit_here = far_map[far_index];
-  assign due_space = ({1'b0, due_count} + {3'd0, walk_reserved}) < 4'd4;
+  assign due_space = ({1'b0, due_count} + {4'd0, walk_reserved}) < 5'd8;
 
   // A join issued after pos has moved on is corrected here: a fine slot
   // that has just been passed means due, and a far slot whose revolution
@@ -715,7 +715,7 @@ module tm_calendar (
   assign walk_push_flow = walk_flow;
   assign walk_push_time = odd_raw[22:0];
   assign walk_issue = slot_end && walk_candidate_valid && !refresh_slot && !clear_q
-                      && ({1'b0, due_count} + {3'd0, walk_reserved} + {3'd0, engine_push}) < 4'd4;
+                      && ({1'b0, due_count} + {4'd0, walk_reserved} + {4'd0, engine_push}) < 5'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -793,11 +793,34 @@ module tm_calendar (
     end
   end
 
+  // Each far step becomes a join, and joins go before detaches, so a far
+  // list walked at one flow a slot would hold the fine detach at pos off
+  // until pos lags now and the fine walk runs dry. The far walk therefore
+  // skips every other step while a fine detach waits. The wait flag is a
+  // cycle old to keep the bitmap read off the time_mem pins.
+  logic fine_waiting;
+  logic far_yield;
+  logic far_yielded;
+
+  assign far_yield = fine_waiting && !far_yielded;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fine_waiting <= 1'b0;
+      far_yielded <= 1'b0;
+    end else begin
+      fine_waiting <= pos_due && fine_bit_here && !detach_busy && !pos_advance;
+      if (!slot_end) begin
+        far_yielded <= far_yield && far_candidate_valid;
+      end
+    end
+  end
+
   assign far_push = !slot_end && far_inflight;
   assign far_push_flow = far_flow;
   assign far_push_time = even_raw[22:0];
   assign far_issue = !slot_end && far_candidate_valid && !late_time_read && !clear_q
-                     && (join_count + {3'd0, far_inflight}) < 4'd4;
+                     && (join_count + {3'd0, far_inflight}) < 4'd4 && !far_yield;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -153,9 +153,11 @@ What waits in the worst slot is work that is queued rather than lost:
   empty fine slot needs no operation. A waiting detach delays the flows of
   that slot, and the release rate is kept as long as the departure queue has
   a flow. Under the sustained workload with ``SHIFT`` = 2 the calendar needs
-  about 1.5 operations per slot.
-* The far walk step waits while enqueue k-2 reads a last departure time. A
-  far move never takes a release slot.
+  about 1.5 operations per slot on average, but two per slot while a far list
+  is walked (below).
+* The far walk step waits while enqueue k-2 reads a last departure time, and
+  every other step waits while a fine detach is held off. A far move never
+  takes a release slot.
 * The refresh read takes the fine walk step of one slot in 256, which is
   the only release slot that the shaper takes for itself.
 * A table access takes the enqueue slot. A descriptor that arrives in that
@@ -181,9 +183,9 @@ enqueue k         release k (its merged record, count less one), enqueue k-1,
 ================  ==============================================================
 
 A flow released in slot k-1 or k-2 is not released again in slot k, because
-its departure request must first pass the join queue, which takes at least
-five slots. Release k can therefore take enqueue k-1's record before the
-head that enqueue k-1 would take from release k-1 is known.
+its next departure must first pass the departure unit and the join queue
+(see `Release rate`_). Release k can therefore take enqueue k-1's record
+before the head that enqueue k-1 would take from release k-1 is known.
 
 The link of an old tail is written at O(k+2), after release k+1 reads it at
 E(k+2). If enqueue k linked behind the entry that release k+1 takes as its
@@ -270,7 +272,7 @@ detach clears the bit, puts the head into that four-entry queue, and advances
 each even edge, puts the flow and its time into the departure queue, and
 follows the link. At the end of the list it continues with the next detached
 head, so detaching and walking overlap.
-The departure queue holds four flows in registers. The walk reserves its
+The departure queue holds eight flows in registers. The walk reserves its
 place before it reads, and a join that finds the departure queue full goes to
 the fine slot at ``pos``, which is due but not yet detached, while its time
 word keeps its true time.
@@ -287,7 +289,20 @@ each flow is classified again. A flow of the revolution that has just begun
 lands in the fine calendar, or in the departure queue if its slot has
 already been detached, and a flow beyond the far horizon goes to the
 farthest far slot again. The far walk pauses while the join queue holds four
-or more joins, and a release waits while it holds six or more.
+or more joins, and a release waits while it holds five or more.
+
+Every far step becomes a join, and a far slot holds every slow flow due in
+one revolution (about 32 in the sustained workload at ``SHIFT`` = 2). Walked
+at one flow a slot, on top of about one ordinary join a slot, the far list
+takes every calendar operation for that long. The fine detach at ``pos``
+then waits, ``pos`` falls behind ``now``, the fine walk runs out of detached
+heads and the departure queue runs dry while flows are due. So while a fine
+detach has waited for a cycle (``fine_waiting``), the far walk skips every
+other step, which leaves one operation in two slots for the detach and still
+moves at least one far flow in two slots. The departure queue is eight deep
+so that flows that are already due at their join, and the fine walk, can
+fill it ahead of the short gaps that remain (a list that ends while the next
+detach is in flight, a refresh read).
 
 A released descriptor leaves no earlier than the start of the fine slot that
 holds its time, because a slot is detached only after ``now`` has reached
@@ -304,6 +319,25 @@ the slot that holds ``now``, the far pointer follows the start of the next
 revolution, and the slot width follows ``cal_shift``. ``cal_empty`` is 1
 while no flow is scheduled. A new slot width written while ``cal_empty`` is
 1 is used from the next join.
+
+Release rate
+~~~~~~~~~~~~
+
+While flows are due, the shaper releases one in every slot but the slot in
+256 whose fine walk step the refresh takes. The departure queue is fed by
+the fine walk (one flow a slot) and by joins that are already due, so while
+a backlog lasts it holds enough flows to cover the few slots in which the
+walk waits for a detach in flight. In the testbench's workload run (32 fast
+and 64 slow flows, all four streams at full rate, ``SHIFT`` = 2) the shaper
+releases 41.07 M descriptors a second against 41.09 M accepted.
+
+One flow is released at most once in seven slots (14 cycles), or 5.89 M
+times a second. Its next departure leaves the queue manager at E(k+2) and
+the departure unit at E(k+4), and then passes the join queue and the two
+classification stages, so a flow popped at O(k-1) is back in the departure
+queue at E(k+6) at the earliest, and popped again at O(k+6). A flow whose
+departure times are closer together than that falls behind them, and the
+output is filled from other flows meanwhile.
 
 Refresh
 ~~~~~~~
