@@ -35,7 +35,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke", "+test=policer", "+test=lending", "+test=shaper", "+test=workload", "+test=reset_core", "+test=reset_cfg"]
+    "plusargs": ["+test=smoke", "+test=policer", "+test=lending", "+test=shaper", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=idle_wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/orontes_model.py",

@@ -111,7 +111,7 @@ First review
      - An idle flow's last departure time wrapped, so a later packet waited
        for a time in the far past taken as the future.
      - The shaper's refresh ages time_mem.
-     - ``shaper`` (time word read back after a long idle period)
+     - ``idle_wrap`` (time words read back after the refresh has aged them)
    * - R14
      - minor
      - The rate curve was left undefined between inverse rates and counts.

@@ -116,7 +116,9 @@ descriptor from the four streams together and release one descriptor. The
 merge serves the streams round-robin, so each stream with a waiting
 descriptor is served at least once in four slots. At 82.5 MHz that is
 41.25 M descriptors per second in each direction, less one slot in 256 that the
-background refresh may take under full load.
+background refresh may take under full load. While every stream has a
+descriptor waiting, the refresh takes exactly one slot in every 256, so the
+merge accepts 255 descriptors in every 256 slots.
 
 One flow can be released at most once in seven slots (14 cycles, 5.89 M
 descriptors per second), because a released flow passes through the queue

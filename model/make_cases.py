@@ -15,7 +15,8 @@ OUT_DIR = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests"
 OP_END, OP_REGW, OP_REGR, OP_RANGE, OP_SEND = 0x00, 0x01, 0x02, 0x03, 0x04
 OP_WAIT, OP_MARK, OP_SYNC, OP_DRAIN, OP_SEQ = 0x05, 0x06, 0x07, 0x08, 0x09
 OP_SEQCHK, OP_CNTCHK, OP_FREECHK, OP_WINDOW, OP_SHARECHK = 0x0A, 0x0B, 0x0C, 0x0D, 0x0E
-OP_NOTE, OP_SAVE, OP_SENDN, OP_AGECHK, OP_DELTA = 0x0F, 0x10, 0x12, 0x13, 0x14
+OP_NOTE, OP_SAVE, OP_SENDN, OP_DELTA = 0x0F, 0x10, 0x12, 0x14
+OP_SYNCNOW, OP_FIELD = 0x15, 0x16
 
 FATE_RELEASE = 1
 FATE_DROP = {reason: 2 << reason for reason in range(4)}
@@ -70,6 +71,13 @@ class Case:
                 self.regw(m.REG_TBL_DATA[word], part)
                 self.table_data[word] = part
         self.regw(m.REG_TBL_CMD, 1 << 15 | table << 12 | index)
+
+    def stage(self, value):
+        for word in range(4):
+            part = value >> (32 * word) & 0xFFFFFFFF
+            if self.table_data[word] != part:
+                self.regw(m.REG_TBL_DATA[word], part)
+                self.table_data[word] = part
 
     def table_read(self, table, index, expect, mask):
         self.regw(m.REG_TBL_CMD, table << 12 | index)
@@ -183,6 +191,10 @@ def policer_case():
         (19, 1, 2, m.Profile(cbs=3, ebs=2, cir=bytes_per_cycle(0.75),
                              eir=bytes_per_cycle(2), aware=True, enable=True),
          [(0, 192, 0), (1, 128, 1), (2, 3, 0), (2, 3, 1), (4, 6, 0), (8, 12, 2)]),
+        (27, 1, 2, m.Profile(cbs=1, ebs=1023, enable=True, **zero), excess_walk()),
+        (28, 2, 1, m.Profile(cbs=128, ebs=0, cir=bytes_per_cycle(2), enable=True),
+         [(0, 7000, 0), (230, 3000, 0), (1, 4000, 0), (1, 2100, 0), (300, 3000, 0),
+          (1, 2500, 0), (400, 1000, 0), (1, 3000, 0)]),
     ]
 
     # A zero-length descriptor at full rate fills both buckets, so every sequence
@@ -247,6 +259,21 @@ def policer_case():
 
 
 MASK_T0 = m.MASK24 << 64
+
+
+def excess_walk():
+    """Lengths above a full committed bucket of 64 bytes, so that every
+    descriptor is marked by the excess bucket alone, down to exactly empty."""
+    excess = 1023 * 64
+    sequence = []
+    lengths = [16383, 9000, 8191, 4097, 4096, 3001, 2049, 1025, 777, 513, 300, 257, 129, 65,
+               70, 4095, 1000, 2047, 255, 511]
+    for index, length in enumerate(lengths):
+        sequence.append((1 + index % 3, length, 0))
+        if length <= excess:
+            excess -= length
+    sequence += [(1, excess + 1, 0), (2, excess, 0), (1, 65, 0)]
+    return sequence
 
 
 def profile_sequences(old, new, lengths, pre_colors, switch_points, torn=None):
@@ -777,33 +804,110 @@ def limit_during_traffic(case):
     case.op(OP_FREECHK)
 
 
-def idle_wrap_case(idle_wait):
-    """A flow idle for longer than half the departure time range.
+def field(case, address, high, low, expect_low, expect_high):
+    case.op(OP_FIELD, c=address, d=expect_low, e=expect_high, f=high << 8 | low)
 
-    The refresh must age its time word by at least 2^18 cycles, and its next
-    descriptor must leave at once rather than wait for a stale time. The wait
-    is over half a million cycles, so this case has a run of its own that is
-    kept out of the regular set.
+
+def time_word_read(case, flow):
+    case.regw(m.REG_TBL_CMD, m.TABLE_TIME << 12 | flow)
+    case.table_data[0] = None
+
+
+def idle_wrap_case():
+    """Calendar wrap-arounds and the refresh, timed in core time from the reset.
+
+    After the clear every time word is 0, and the refresh visits flow r at
+    about 512 * r cycles. Flows above 256 are therefore first visited with
+    an age past 2^17 cycles, which is the shortest wait that shows a refresh
+    write. The calendar cases fill that wait.
     """
     case = Case("idle_wrap")
     case.note()
-    flow = 117
-    case.policer_write(flow, OPEN_PROFILE)
-    case.rate_write(flow, m.rate_word(1280, 1280, 3))
-    case.wait(2200)
-    case.mark()
-    case.send(0, 10, m.descriptor(flow, 64), FATE_RELEASE, m.GREEN)
+    far_flow, beyond_flow, wrap_flow, recent_flow = 40, 41, 42, 262
+    unused_flows = (258, 259, 260, 261)
+    lend_flows = (100, 228, 356, 484)
+
+    # A far slot emptied by its detach is empty for the next join: with
+    # SHIFT = 0, flow 40 departs in revolution 4 (cycles 1024 to 1279) and
+    # waits in far slot 4 until pos reaches 1024. Flow 41, sent after that,
+    # is beyond the far horizon and joins the farthest slot, which is slot 4
+    # again, so its time word must link to itself.
+    case.regw(m.REG_CAL_SHIFT, 0)
+    case.policer_write(far_flow, OPEN_PROFILE)
+    case.rate_write(far_flow, m.rate_word(1360, 1360, 6))       # 340 cycles for 64 bytes
+    case.op(OP_SYNCNOW, d=900)
+    case.send(0, 1, m.descriptor(far_flow, 64), FATE_RELEASE, m.GREEN, group=2, ref=True,
+              exact=True, min_latency=340, max_latency=340 + 60)
+    case.policer_write(beyond_flow, OPEN_PROFILE)
+    case.rate_write(beyond_flow, m.rate_word(700, 700, 14))     # 70,000 cycles for 100 bytes
+    # Its latency exceeds the case word's field, so it is timed from flow 40
+    case.op(OP_SYNCNOW, d=1120)
+    case.send(1, 1, m.descriptor(beyond_flow, 100), FATE_RELEASE, m.GREEN, group=2,
+              exact=True, offset=1120 + 70000 - (900 + 340), tol_low=30, tol_high=30)
+    case.wait(100)
+    time_word_read(case, beyond_flow)
+    field(case, m.REG_TBL_DATA[0], 31, 23, beyond_flow, beyond_flow)
+
+    # A flow enabled long after the clear refills from T0 = 0, so its first
+    # arrival lends for the whole core time since the reset. An EIR of 2^-11
+    # bytes a cycle lends under 4 bytes by cycle 8191, short of 5 bytes.
+    case.note()
+    for address in m.REG_CLASS_THR:
+        case.regw(address, signed24(-1))
+    lend_profile = m.Profile(cbs=1, ebs=0, eir=m.float_rate(2048, 0), enable=True)
+    case.stage(lend_profile.word())
+    for index, flow in enumerate(lend_flows):
+        start = 5000 + 600 * index
+        case.op(OP_SYNCNOW, d=start)
+        case.regw(m.REG_TBL_CMD, 1 << 15 | m.TABLE_POLICER << 12 | flow)
+        case.op(OP_SYNCNOW, d=start + 150)
+        arrival = start + 151
+        state = m.FlowState(0, 0, 0)
+        color, _ = m.police(state, lend_profile, arrival, 5, m.GREEN, True)
+        assert color == m.RED and state.committed < 4 * 256
+        case.send(index, 1, m.descriptor(flow, 5, lend_class=index), FATE_DROP[m.DROP_RED],
+                  color, exact=True, drop_latency=True)
+        if index == 0:
+            case.wait(20)
+            case.regw(m.REG_TBL_CMD, m.TABLE_POLICER << 12 | flow)
+            field(case, m.REG_TBL_DATA[2], 23, 0, arrival - 2, arrival + 300)
+            case.table_data = [None] * 4
+            case.stage(lend_profile.word())
+
+    # With SHIFT = 5 a revolution is 8192 cycles and far indexes count modulo
+    # 128, so a flow 20,000 cycles ahead sits in far slots 11, 13 and 16
+    # while the far pointer runs past 8.
+    case.note()
+    case.op(OP_SYNCNOW, d=71300)
     case.drain()
-    case.regw(m.REG_TBL_CMD, m.TABLE_TIME << 12 | flow)
-    case.op(OP_SAVE, c=m.REG_TBL_DATA[0])
-    case.table_data[0] = None
-    case.wait(idle_wait)
-    case.regw(m.REG_TBL_CMD, m.TABLE_TIME << 12 | flow)
-    if idle_wait > (1 << 19):
-        case.op(OP_AGECHK, c=m.REG_TBL_DATA[0], d=(1 << 18) * 8)
-    case.mark()
-    case.send(0, 10, m.descriptor(flow, 64), FATE_RELEASE, m.GREEN, min_latency=36,
-              max_latency=40 + 200)
+    case.regw(m.REG_CAL_SHIFT, 5)
+    case.regr(m.REG_CAL_SHIFT, 5, 7)
+    case.policer_write(wrap_flow, OPEN_PROFILE)
+    case.policer_write(recent_flow, OPEN_PROFILE)
+    case.rate_write(wrap_flow, m.rate_word(1250, 1250, 12))     # 20,000 cycles for 64 bytes
+    case.rate_write(recent_flow, m.rate_word(1024, 1024, 4))    # 64 cycles for 64 bytes
+    case.op(OP_SYNCNOW, d=72500)
+    for index in range(3):
+        case.send(2, 1 + 2 * index, m.descriptor(wrap_flow, 64), FATE_RELEASE, m.GREEN,
+                  group=1, ref=index == 0, offset=20000 * index, tol_low=40, tol_high=60,
+                  min_latency=20000 - 40 if index == 0 else 0,
+                  max_latency=20000 + 60 if index == 0 else 0)
+
+    # Flow 262 is used shortly before its visit at about 134,700 cycles and
+    # keeps its time. The unused flows 258 to 261 are visited at ages past
+    # 2^17 cycles and get now - 2^17 with their link of 0 unchanged.
+    case.op(OP_SYNCNOW, d=100000)
+    case.send(3, 1, m.descriptor(recent_flow, 64), FATE_RELEASE, m.GREEN, exact=True,
+              min_latency=64, max_latency=64 + 60)
+    case.op(OP_SYNCNOW, d=136000)
+    case.note()
+    for flow in unused_flows:
+        visit = 513 + 512 * flow - (1 << 17)
+        time_word_read(case, flow)
+        field(case, m.REG_TBL_DATA[0], 31, 23, 0, 0)
+        field(case, m.REG_TBL_DATA[0], 22, 0, (visit - 600) * 8, (visit + 600) * 8)
+    time_word_read(case, recent_flow)
+    field(case, m.REG_TBL_DATA[0], 22, 0, (100000 + 64) * 8, (100000 + 64 + 40) * 8)
     case.drain()
     case.op(OP_CNTCHK)
     case.op(OP_FREECHK)
@@ -898,10 +1002,9 @@ def smoke_case():
 
 
 def main():
-    idle_wait = (1 << 19) + (1 << 16)
     os.makedirs(OUT_DIR, exist_ok=True)
     for case in (smoke_case(), policer_case(), lending_case(), shaper_case(),
-                 idle_wrap_case(idle_wait)):
+                 idle_wrap_case()):
         path = case.write()
         print("%s: %d words" % (os.path.relpath(path), len(case.words)))
 

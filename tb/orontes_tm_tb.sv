@@ -13,7 +13,7 @@
 //   R10 one drop report at a time           every run
 //   R11 slot width write while busy         shaper
 //   R12 profile change in traffic           policer
-//   R13 idle flow across a time wrap        idle_wrap (over 0.5 M cycles, run by hand)
+//   R13 idle flow across a time wrap        idle_wrap
 //   R14 rate curve thresholds               shaper
 `timescale 1ns/1ps
 
@@ -98,6 +98,12 @@ module orontes_tm_tb;
   logic [31:0] noise = 32'h1234_5678;
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Core time: the counter starts two clk edges after the release, once the
+  // reset synchronizer has let go
+  function automatic int core_now();
+    return int'(cycle) - int'(core_release_cycle) - 2;
+  endfunction
 
   function automatic void fail(input string message);
     $display("BENCH FAIL %s (test %s, clk cycle %0d, time %0t)", message, test_name, cycle, $time);
@@ -619,7 +625,7 @@ module orontes_tm_tb;
       "workload": watchdog_cycles = 90000;
       "reset_core": watchdog_cycles = 40000;
       "reset_cfg": watchdog_cycles = 40000;
-      "idle_wrap": watchdog_cycles = 700000;
+      "idle_wrap": watchdog_cycles = 160000;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

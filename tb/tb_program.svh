@@ -18,8 +18,9 @@ localparam logic [7:0] OP_SHARECHK = 8'h0E;
 localparam logic [7:0] OP_NOTE = 8'h0F;
 localparam logic [7:0] OP_SAVE = 8'h10;
 localparam logic [7:0] OP_SENDN = 8'h12;
-localparam logic [7:0] OP_AGECHK = 8'h13;
 localparam logic [7:0] OP_DELTA = 8'h14;
+localparam logic [7:0] OP_SYNCNOW = 8'h15;
+localparam logic [7:0] OP_FIELD = 8'h16;
 
 logic [191:0] program_words [PROG_WORDS];
 int unsigned mark_cycle = 0;
@@ -169,13 +170,27 @@ task automatic run_program(input string path);
           fail($sformatf("register %h moved by %0d, expected %0d to %0d", word[107:96], change,
                          int'(word[95:64]), int'(word[63:32])));
       end
-      OP_AGECHK: begin
-        logic [22:0] advance;
+      OP_SYNCNOW: begin
+        if (core_now() > int'(word[95:64]))
+          fail($sformatf("core time %0d already past the planned %0d", core_now(),
+                         word[95:64]));
+        while (core_now() < int'(word[95:64]))
+          @(negedge clk);
+        mark_cycle = cycle;
+      end
+      OP_FIELD: begin
+        logic [31:0] field;
+        int high;
+        int low;
+        high = int'(word[15:8]);
+        low = int'(word[7:0]);
         reg_read(word[107:96], value);
-        advance = value[22:0] - saved_value[22:0];
-        if (advance < word[86:64])
-          fail($sformatf("time word %h moved only %0d/8 cycles from %h while idle", value,
-                         advance, saved_value));
+        field = (value >> low) & ((33'd1 << (high - low + 1)) - 33'd1);
+        $display("register %h bits %0d:%0d read %0d at core time %0d", word[107:96], high, low,
+                 field, core_now());
+        if (field < word[95:64] || field > word[63:32])
+          fail($sformatf("register %h bits %0d:%0d read %0d, expected %0d to %0d", word[107:96],
+                         high, low, field, word[95:64], word[63:32]));
       end
       default: fail($sformatf("bad case word %h at %0d", word, pc - 1));
     endcase

@@ -100,6 +100,7 @@ task automatic run_workload();
   logic [31:0] slow_rate;
   real accept_mdps;
   real release_mdps;
+  int slots;
 
   fast_rate = rate_word(1536, 1536, 2);
   slow_rate = rate_word(1536, 1536, 4);
@@ -133,6 +134,15 @@ task automatic run_workload();
   // The sign-off goal holds the figures to 41; this only catches a broken setup
   if (accept_mdps < 36.0 || release_mdps < 36.0)
     fail("throughput far below one descriptor a slot");
+
+  // Every stream stays backlogged, so the refresh takes exactly one slot in 256.
+  // Each FIFO holds 7 or 8 entries at either end of the window, which moves
+  // the count at the inputs by up to one a stream.
+  slots = int'(measure_high - measure_low) / 2;
+  if (int'(accepted_in_window) < slots - (slots + 255) / 256 - 4 ||
+      int'(accepted_in_window) > slots - slots / 256 + 4)
+    fail($sformatf("%0d accepted in %0d slots under full load, expected %0d less one in 256",
+                   accepted_in_window, slots, slots));
   check_counters();
   check_free();
 endtask
@@ -236,6 +246,22 @@ task automatic run_reset_core();
   drain(2000);
   check_counters();
   check_free();
+  check_recent_arrival(RESET_FLOW);
+endtask
+
+// An idle policer refreshes one flow a slot, so after 512 idle slots every
+// enabled flow's T0 is a time of the last 1024 cycles, counted from the release
+task automatic check_recent_arrival(input int flow);
+  logic [127:0] value;
+  int earliest;
+  int latest;
+  wait_cycles(1100);
+  earliest = core_now() - 1200;
+  table_read(0, flow, value);
+  latest = core_now();
+  if (int'(value[87:64]) < earliest || int'(value[87:64]) > latest)
+    fail($sformatf("flow %0d has T0 %0d, expected %0d to %0d in core time", flow, value[87:64],
+                   earliest, latest));
 endtask
 
 task automatic pulse_cfg_reset(input int low_cycles);

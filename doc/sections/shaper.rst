@@ -343,7 +343,9 @@ Refresh
 ~~~~~~~
 
 Every 256 slots the refresh reads the time word of flow ``r`` at an even
-edge, in place of the fine walk step, and then steps ``r``. If the time lies
+edge, in place of the fine walk step, and then steps ``r``. The first visit,
+of flow 0, comes in the first slot after the table clear, so flow ``r`` is
+first visited about 512 * ``r`` cycles after the clear. If the time lies
 2^17 to 7 * 2^16 - 1 cycles before ``now``, a refresh write through the
 calendar stores ``now - 2^17`` with the link unchanged. The write is
 dropped if a join of flow ``r`` was issued since ``r`` took its value. Each
