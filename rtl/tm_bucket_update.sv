@@ -166,7 +166,36 @@ module tm_bucket_update (
 
   // The stored T0 arrives half a cycle late, so both differences are formed
   // and the late one only passes the final select.
-  assign elapsed_read = fast_sum({16'd0, arrival}, {16'd0, ~read_time}, 1'b1);
+  // The difference against the macros' T0 is a Kogge-Stone tree whose levels
+  // are kept: synthesis times this path as a full cycle and would otherwise
+  // fold the tree into a slower chain, but the read data arrive half a cycle
+  // late. A propagate term is formed only where a later level reads it.
+  (* keep *) logic [5:0][23:0] read_generate;
+  // verilator lint_off UNUSEDSIGNAL
+  (* keep *) logic [4:0][23:0] read_propagate;
+  // verilator lint_on UNUSEDSIGNAL
+  logic [23:0] read_inverse;
+
+  assign read_inverse = ~read_time;
+  assign read_generate[0] = {arrival[23:1] & read_inverse[23:1], arrival[0] | read_inverse[0]};
+  assign read_propagate[0] = arrival ^ read_inverse;
+
+  for (genvar level = 1; level < 6; level++) begin : g_read_level
+    for (genvar i = 0; i < 24; i++) begin : g_read_bit
+      if (i >= (1 << (level - 1))) begin : g_generate
+        assign read_generate[level][i] = read_generate[level - 1][i] | (read_propagate[level - 1][i] & read_generate[level - 1][i - (1 << (level - 1))]);
+      end else begin : g_generate_pass
+        assign read_generate[level][i] = read_generate[level - 1][i];
+      end
+      if (level < 5 && i >= (1 << level)) begin : g_propagate
+        assign read_propagate[level][i] = read_propagate[level - 1][i] & read_propagate[level - 1][i - (1 << (level - 1))];
+      end else if (level < 5) begin : g_propagate_pass
+        assign read_propagate[level][i] = read_propagate[level - 1][i];
+      end
+    end
+  end
+
+  assign elapsed_read = {16'd0, read_propagate[0] ^ {read_generate[5][22:0], 1'b1}};
   assign elapsed_forward = fast_sum({16'd0, arrival}, {16'd0, ~forward_time}, 1'b1);
 
   always_ff @(posedge clk or negedge rst_n) begin
