@@ -369,6 +369,7 @@ module tm_calendar (
   logic [255:0] fine_map;
   logic [255:0] far_map;
 
+
   logic [31:0] due_entry [8];
   logic [2:0]  due_read;
   logic [2:0]  due_write;
@@ -434,6 +435,25 @@ module tm_calendar (
   logic        s1_forward;
   logic [8:0]  s1_forward_flow;
 
+  // The bitmaps take an operation's change one cycle after it is issued, from
+  // the stage-1 registers, so the wide write decode is not behind the issue
+  // logic. A lookup sees that change through the same registers.
+  function automatic logic fine_slot_full(input logic [7:0] index);
+    logic cleared;
+    logic joined;
+    cleared = s1_op == OP_DETACH && s1_index == index;
+    joined = s1_head_write && !s1_far && s1_index == index;
+    return (fine_map[index] && !cleared) || joined;
+  endfunction
+
+  function automatic logic far_slot_full(input logic [7:0] index);
+    logic cleared;
+    logic joined;
+    cleared = s1_op == OP_FAR_DETACH && s1_index == index;
+    joined = s1_head_write && s1_far && s1_index == index;
+    return (far_map[index] && !cleared) || joined;
+  endfunction
+
   logic [2:0]  s2_op;
   logic        s2_far;
   logic [7:0]  s2_index;
@@ -474,8 +494,8 @@ module tm_calendar (
   assign fine_step = busy && pos_due && !block && !(fine_bit_here && detach_busy);
 
   assign block = (ja_valid && ja_advanced) || (jb_valid && jb_advanced);
-  assign fine_bit_here = fine_map[pos_index];
-  assign far_bit_here = far_map[far_index];
+  assign fine_bit_here = fine_slot_full(pos_index);
+  assign far_bit_here = far_slot_full(far_index);
   assign due_space = ({1'b0, due_count} + {4'd0, walk_reserved}) < 5'd8;
 
   // A join issued after pos has moved on is corrected here: a fine slot
@@ -524,12 +544,12 @@ module tm_calendar (
         op_far = 1'b1;
         op_index = jb_far_index;
         op_head_write = 1'b1;
-        join_bit = far_map[jb_far_index];
+        join_bit = far_slot_full(jb_far_index);
       end else begin
         op_head_write = 1'b1;
         if (join_class == CLASS_FINE) begin
           op_index = jb_fine_index;
-          join_bit = fine_map[jb_fine_index];
+          join_bit = fine_slot_full(jb_fine_index);
         end else begin
           join_bit = fine_bit_here;
         end
@@ -576,18 +596,18 @@ module tm_calendar (
       s1_head_write <= 1'b0;
       s2_head_write <= 1'b0;
     end else begin
-      if (op_head_write) begin
-        if (op_far) begin
-          far_map[op_index] <= 1'b1;
+      if (s1_head_write) begin
+        if (s1_far) begin
+          far_map[s1_index] <= 1'b1;
         end else begin
-          fine_map[op_index] <= 1'b1;
+          fine_map[s1_index] <= 1'b1;
         end
       end
-      if (op == OP_DETACH) begin
-        fine_map[op_index] <= 1'b0;
+      if (s1_op == OP_DETACH) begin
+        fine_map[s1_index] <= 1'b0;
       end
-      if (op == OP_FAR_DETACH) begin
-        far_map[op_index] <= 1'b0;
+      if (s1_op == OP_FAR_DETACH) begin
+        far_map[s1_index] <= 1'b0;
       end
       s1_op <= op;
       s1_read <= op == OP_TABLE || (op_bit && !op_forward);
