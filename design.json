@@ -10,6 +10,7 @@
     "rtl/tm_table_clear.sv",
     "rtl/tm_ingress_fifo.sv",
     "rtl/tm_ingress_merge.sv",
+    "rtl/tm_refill.sv",
     "rtl/tm_bucket_update.sv",
     "rtl/tm_policer.sv",
     "rtl/tm_token_bank.sv",

@@ -84,40 +84,6 @@ module tm_bucket_update (
     return ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  // Refill: elapsed * mantissa * 2^exponent / 2^14, saturated to 24 bits.
-  // Twelve AND rows go through a Wallace tree of five CSA levels.
-  function automatic logic [23:0] refill(input logic [23:0] elapsed, input logic [15:0] rate);
-    logic [39:0] rows [12];
-    logic [39:0] level1 [8];
-    logic [39:0] level2 [6];
-    logic [39:0] level3 [4];
-    logic [39:0] level4 [3];
-    logic [39:0] product;
-    logic [51:0] scaled;
-    for (int j = 0; j < 12; j++) begin
-      rows[j] = rate[j] ? ({16'd0, elapsed} << j) : 40'd0;
-    end
-    for (int g = 0; g < 4; g++) begin
-      level1[2 * g] = csa_sum(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
-      level1[2 * g + 1] = csa_carry(rows[3 * g], rows[3 * g + 1], rows[3 * g + 2]);
-    end
-    for (int g = 0; g < 2; g++) begin
-      level2[2 * g] = csa_sum(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
-      level2[2 * g + 1] = csa_carry(level1[3 * g], level1[3 * g + 1], level1[3 * g + 2]);
-    end
-    level2[4] = level1[6];
-    level2[5] = level1[7];
-    for (int g = 0; g < 2; g++) begin
-      level3[2 * g] = csa_sum(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
-      level3[2 * g + 1] = csa_carry(level2[3 * g], level2[3 * g + 1], level2[3 * g + 2]);
-    end
-    level4[0] = csa_sum(level3[0], level3[1], level3[2]);
-    level4[1] = csa_carry(level3[0], level3[1], level3[2]);
-    level4[2] = level3[3];
-    product = fast_sum(csa_sum(level4[0], level4[1], level4[2]), csa_carry(level4[0], level4[1], level4[2]), 1'b0);
-    scaled = {16'd0, product[35:0]} << rate[15:12];
-    return (|scaled[51:38]) ? 24'hff_ffff : scaled[37:14];
-  endfunction
 
   // verilator lint_on UNUSEDSIGNAL
 
@@ -270,6 +236,22 @@ module tm_bucket_update (
   assign bank_less_length = {bank_value[31], bank_value} - {11'd0, p2_length, 8'd0};
   assign bank_less_limited = (bank_less_length[32] != bank_less_length[31]) ? 32'h8000_0000 : bank_less_length[31:0];
 
+  // P2: refill products
+  logic [23:0] committed_refill_next;
+  logic [23:0] lend_refill_next;
+
+  tm_refill u_committed_refill (
+    .elapsed (p1_elapsed),
+    .rate    (p1_word[111:96]),
+    .refill  (committed_refill_next)
+  );
+
+  tm_refill u_lend_refill (
+    .elapsed (p1_elapsed),
+    .rate    (p1_word[127:112]),
+    .refill  (lend_refill_next)
+  );
+
   // P2 register
   logic [23:0] p2_committed;
   logic [23:0] p2_excess;
@@ -301,8 +283,8 @@ module tm_bucket_update (
       p2_time <= p1_time_out;
       p2_committed <= committed_in;
       p2_excess <= excess_in;
-      p2_committed_refill <= refill(p1_elapsed, p1_word[111:96]);
-      p2_lend_refill <= refill(p1_elapsed, p1_word[127:112]);
+      p2_committed_refill <= committed_refill_next;
+      p2_lend_refill <= lend_refill_next;
       p2_committed_burst <= p1_committed_burst;
       p2_excess_burst <= p1_excess_burst;
       p2_committed_less_burst <= committed_less_burst[26:0];
