@@ -1,6 +1,6 @@
 // Orontes-TM top level: per-flow three-color policer and traffic shaper
 module orontes_tm #(
-  parameter int INGRESS_DEPTH = 8
+  parameter int INGRESS_DEPTH = 4
 ) (
   input  logic         clk,
   input  logic         rst_n,
