@@ -8,7 +8,7 @@ FIFOs
 
 A FIFO holds ``INGRESS_DEPTH`` entries of 48 bits (4 to 16 allowed). The
 depth is 4: the plan's 8 gave 44,791 synthesized cells and 4 gives 42,455,
-the nearer to the 36,000 planned (runs record p03). Each entry is a plain register on its own clock gate, which opens
+the nearer to the 36,000 planned (run r05). Each entry is a plain register on its own clock gate, which opens
 for a transfer into that entry, so ``in_desc`` is written without an input
 mux and an idle entry draws no clock power. The read side is a mux on the
 read pointer. Pointers and the entry count are reset by the core reset, the

@@ -1,0 +1,78 @@
+# Orontes-TM build: ORFS stages behind content hashes, CI checks, sign-off
+
+FLOW_HOME ?= /opt/orfs/flow
+WORK := build/flow
+RESULTS := $(WORK)/results/sky130hd/orontes_tm/base
+REPORTS := $(WORK)/reports/sky130hd/orontes_tm/base
+STAMPS := $(WORK)/stamps
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
+  $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib))
+SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
+
+.PHONY: all synth floorplan global_place place ci ci-flow cts route finish signoff views FORCE
+all: place
+
+# A stage runs again when the content of its inputs changes: each stamp is
+# rewritten only when the hashes differ, and the stage depends on the stamp.
+define stamp
+$(STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+# Run-time SRAM Liberty
+$(SRAM_LIBS) &: FORCE
+	@sh flow/sram_lib.sh $(WORK)/lib
+
+# Synthesis
+$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sram_lib.sh $(SRAM_LIBS)))
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
+	$(ORFS) clean_synth synth
+synth: $(RESULTS)/1_synth.odb
+
+# Floorplan: outline, scan flops, macros, pins, taps, grid
+# Synthesis reads no constraint (the clock period for ABC is in the config),
+# so a changed SDC starts the flow here, copied in as synthesis would have.
+FLOORPLAN_TCL := flow/outline.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tapcell.tcl flow/pdn.tcl
+$(eval $(call stamp,floorplan,$(RESULTS)/1_synth.odb $(SDC) $(FLOORPLAN_TCL) flow/config.mk))
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	cp constraints/flow.sdc $(RESULTS)/1_synth.sdc
+	$(ORFS) do-floorplan
+$(RESULTS)/2_floorplan.sdc: $(RESULTS)/2_floorplan.odb ;
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# Global placement and scan stitching
+# The placement stages read the floorplan's SDC, which the database leaves out.
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/config.mk))
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sum
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+global_place: $(RESULTS)/3_3_place_gp.odb
+
+# Repair and detailed placement
+$(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/config.mk))
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+place: $(RESULTS)/3_place.odb
+
+# CI: sign-off's function checks and the four-state reset simulation beside
+# the flow through global placement (scripts/ci.sh), which ends in the
+# placed-design checks and sign-off's early run
+ci:
+	bash scripts/ci.sh
+
+ci-flow: $(RESULTS)/3_3_place_gp.odb
+	sh scripts/check_constraints.sh $(RESULTS)/3_3_place_gp.odb $(REPORTS)/ci
+	openroad -no_init -no_splash -exit -threads 4 -python scripts/check_floorplan.py \
+	  $(RESULTS)/3_3_place_gp.odb > $(REPORTS)/ci/floorplan.log 2>&1; \
+	  status=$$?; grep -v '^swig/python' $(REPORTS)/ci/floorplan.log; exit $$status
+	signoff run signoff/orontes_tm.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Later stages
+cts route finish signoff views:
+	@echo "$@: not part of the flow yet" >&2
+	@exit 1

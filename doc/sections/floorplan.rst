@@ -1,0 +1,181 @@
+The block is a 3:2 rectangle, 3202.80 um wide and 2135.20 um high, with its
+long edges north and south. Data flows from west to east: the descriptor
+inputs enter on the west edge, pass the ingress band and the policer
+cluster, cross the middle channel into the shaper cluster and leave on the
+east edge. The register port enters at the north end of the middle channel,
+and the clock, the resets and the scan pins at its south end. The
+floorplan is built by scripts that query the synthesized netlist and the
+macros' views (``flow/outline.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``),
+so every figure below is recomputed when the netlist changes. The figures
+are those of run 5 (see runs/), with ``INGRESS_DEPTH`` = 4.
+
+Outline
+~~~~~~~
+
+Utilization is counted as the floorplan tools count it: standard cells with
+taps, ties and clock cells, but no fill or decap, plus the macros, over the
+core area. The target is 48% on the routed block. Synthesis gives
+289,300 um2 of standard cells, and the ten macros take 2,751,600 um2
+(nine 683.10 x 416.54 um macros and one 479.78 x 397.50 um macro). Scan
+replacement, port buffers, the clock tree and repair still add cells, so
+the synthesized area is grown by a factor of 1.5 (the runs so far measured
+1.35 after detailed placement, before the tree and hold repair). Taps fill a
+fixed share of every row outside the macros, one 0.46 um tap cell in 28 um
+of row (1.64%). With
+``A_c`` the synthesized cell area, ``A_m`` the macro area and ``t`` the tap
+share, the core area is::
+
+   A_core = (1.5 A_c + (1 - t) A_m) / (0.48 - t)
+          = (434,000 + 2,706,400) / 0.4636 = 6.77 mm2
+
+A 3:2 core of that area is 3188 um wide and 2125 um high. The height is
+rounded to 781 rows of 2.72 um (2124.32 um). The core keeps two rows of
+margin (5.44 um) above and below it and 5.52 um (12 sites) at the sides, for
+the pins and the ends of the rails, so the die is 2135.20 um high and
+1.5 times that wide. The core is 3191.48 um wide (6938 sites) and spans
+5.52 to 3197.00 um in x and 5.44 to 2129.76 um in y. These numbers are
+fixed at RTL freeze from the first routed run's cell area.
+
+Channel widths
+~~~~~~~~~~~~~~
+
+Every macro pin is reached through a channel, so a channel is sized from the
+pins that face it. A signal leaves an SRAM pin on met4 and joins the channel
+wiring through met2 and met4. With pitches of 0.46 um and 0.92 um and 60% of
+the tracks usable after the grid, vias and detours, that gives 1.96 tracks
+per micrometre. Each macro keeps a halo of 4 um in which no row lies.
+
+=======================  ==========  =================================================
+space                    width (um)  derivation
+=======================  ==========  =================================================
+ingress band (west)      177.8       share of the width left by the clusters
+policer cluster          1388.3      two macros of 683.10 and a 22.1 um slot
+middle channel           142.2       share of the width left by the clusters
+shaper cluster           1388.3      as the policer cluster
+release band (east)      94.8        share of the width left by the clusters
+policer channel          163.1       138 live pins / 1.96, logic, halos, rounding
+shaper channels          411.0 each  the height left by three rows and two outer channels
+outer shaper channels    26.4 each   36 write pins / 1.96 plus the halos
+column slots             22.1        12 port-1 pins / 1.96, halos, 8 um for straps
+=======================  ==========  =================================================
+
+Across the core the two clusters and their slots take 2776.6 um, and the
+414.9 um that remain go to the ingress band, the middle channel and the
+release band in the ratio 150 : 120 : 80, which gives the ingress FIFOs the
+most room. The script prints the width that each band's logic needs at the
+placement density of 0.55 (63 um for the ingress, 67 um for the register
+logic) and warns when a band falls short.
+The logic of a unit is estimated from its share of the flip-flops, since
+flat synthesis keeps module names only on registers.
+
+The policer channel takes the data edges of all four policer macros: 69 live
+pins on each of the two facing edges need 70.5 um, and the policer and
+token bank logic (66,400 um2 at a density of 0.55 over the cluster's width)
+needs 87.0 um more. The shaper's logic needs 176 um of each shaper channel.
+The slot between the columns holds no rows, because the taps alternate
+between rows and a row shorter than two tap distances can be left without
+one. It carries only port 1's pins on the macros' side edges:
+tie-offs on the policer macros and six read controls on each shaper macro.
+
+Macros
+~~~~~~
+
+Every macro stays in the R0 family (R0, MX, MY, R180) with its long side
+east-west, so its met4 supply stripes run north-south at its east and west
+ends and every met5 strap that crosses the macro lands on them. A macro's
+top edge is put 0.8 um above a multiple of 6.9 um, a position that routed
+cleanly on this kit, so the channels come out a few micrometres off the
+figures above.
+
+===========================  ===========  ==============================================
+macro                        orientation  place
+===========================  ===========  ==============================================
+``u_policer/pol_mem0``       R0           policer cluster, north-west
+``u_policer/pol_mem1``       MY           policer cluster, north-east
+``u_policer/pol_mem2``       MX           policer cluster, south-west
+``u_policer/pol_mem3``       R180         policer cluster, south-east
+``u_shaper/queue_mem``       MX           shaper, north row, west
+``u_shaper/rate_mem``        R180         shaper, north row, east
+``u_shaper/desc_mem1``       MX           shaper, middle row, west
+``u_shaper/desc_mem0``       R180         shaper, middle row, east
+``u_shaper/time_mem``        R0           shaper, south row, west
+``u_shaper/calendar_mem``    MY           shaper, south row, east edge aligned
+===========================  ===========  ==============================================
+
+The policer cluster is centred on the core's height, west of its centre.
+Its north pair (R0, MY) and south pair (MX, R180) turn their bottom edges,
+which carry the data pins and port 0's address and control, to the policer
+channel between them, and their port-1 edges face each other across the
+slot. The west macros' port-0 control edge faces the ingress band and the
+east macros' faces the middle channel.
+
+In the shaper the two upper rows read downwards and the south row reads
+upwards, so every read edge (port 1, top) faces one of the two shaper
+channels. The descriptor store sits on the lower channel with the time and
+calendar macros, because its reads feed the release beside the output pins.
+The queue and rate macros sit on the upper channel, next to the middle
+channel where marked descriptors arrive. The calendar macro, the smaller
+one, is aligned to the east edge and to the read edge of its row. The write
+edges of the north and south rows face the outer channels.
+
+Pins
+~~~~
+
+Pins sit on every second track of met3 (west and east, 1.36 um apart) or
+met2 (north and south, 0.92 um apart), centred on the channel that they
+serve.
+
+=======  =====================================================  ====  ============================
+edge     ports                                                  pins  centred on
+=======  =====================================================  ====  ============================
+west     ``in_valid``, ``in_ready``, ``in_desc``                200   the policer channel
+east     ``out_valid``, ``out_desc``, ``drop_*``                100   the lower shaper channel
+north    ``cfg_clk``, ``cfg_rst_n``, ``reg_*``                   81   the middle channel
+south    ``clk``, ``rst_n``, ``scan_en``, ``test_mode``,         22   the middle channel
+         ``scan_in``, ``scan_out``
+=======  =====================================================  ====  ============================
+
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails along the rows (0.48 um), met4 straps of 1.6 um at a
+pitch of 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um. The met4
+straps stop at the macros' obstructions, so they lie only in the channels
+and bands. The met5 straps run across the whole core, over the macros, and
+are the block's supply pins (``VDD``, ``VSS``). Each SRAM's ``vccd1`` and
+``vssd1`` are joined to ``VDD`` and ``VSS``, and a macro grid places the
+met4-to-met5 vias where the straps cross the macros' supply stripes. Signals
+route on met1 to met4, and met5 carries only the grid.
+
+Placement
+~~~~~~~~~
+
+Cells are placed at a target density of 0.55, so that each unit stays
+beside its macros and pins instead of spreading over the 4.1 mm2 of free
+core. The placer's routability mode is off: it counts the tiles over the
+macros (46% of the core) as overflowed and never converges. Congestion is
+judged at global routing instead.
+
+Scan
+~~~~
+
+Scan flops (``sdfxtp``, ``sdfrbp``, ``sdfstp``) replace the plain ones after
+the floorplan is made. Enable flops are kept out of synthesis, because their
+scan twin is slower than a mux in front of ``sdfxtp``. After global
+placement the flops are stitched by location into eight chains on ``clk``
+and one on ``cfg_clk`` (``scan_in[8]``, ``scan_out[8]``). Each domain's
+flops are ordered along a serpentine of bands 20 rows high and cut into
+chains of equal length. A buffer sits at every scan port, and no chain ends
+on a synchronizer's first stage. The chain order is written to
+``scan_chains.txt`` in the flow's reports.
+
+Clocking
+~~~~~~~~
+
+``clk`` enters at the south mouth of the middle channel, where the tree's
+root will be. ``cfg_clk`` enters at the north mouth, next to the register
+port that it serves. The SRAM clock pins are to hang on the register tree
+rather than on a separate macro tree. Once the tree is built the flow reads
+the constraints again, so that port budgets count from the registers' mean
+clock arrival, and only then repairs timing (``flow/post_cts.tcl``). The
+clock tree stage has not been run yet.

@@ -1,0 +1,82 @@
+# Orontes-TM on sky130hd, ORFS design configuration
+
+export DESIGN_NAME = orontes_tm
+export DESIGN_NICKNAME = orontes_tm
+export PLATFORM = sky130hd
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export VERILOG_TOP_PARAMS ?= INGRESS_DEPTH 4
+export SDC_FILE = constraints/flow.sdc
+export ORONTES_SDC = $(SDC_FILE)
+
+# Kit views of the SRAMs; the Liberty is a run-time copy (flow/sram_lib.sh)
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_LIB_DIR = $(WORK_HOME)/lib
+SRAM_LIBS_SLOW = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_slow.lib)
+SRAM_LIBS_FAST = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_fast.lib)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
+export ADDITIONAL_LIBS = $(SRAM_LIBS_SLOW)
+
+# Corners: the SRAMs have only a typical view, used at both
+CELL_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS_SLOW)
+export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS_FAST)
+
+# Runs repeat exactly only with a fixed thread count
+export NUM_CORES = 4
+
+# Synthesis
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+export ABC_CLOCK_PERIOD_IN_PS = 12121
+
+# Enable flops would become sedfxtp scan flops, 0.2 ns slower than a mux in
+# front of sdfxtp, so synthesis builds enables from muxes.
+export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
+
+# Floorplan
+FLOW_TCL = flow
+export PRE_FLOORPLAN_TCL = $(FLOW_TCL)/outline.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_TCL)/pins.tcl
+export TAPCELL_TCL = $(FLOW_TCL)/tapcell.tcl
+export PDN_TCL = $(FLOW_TCL)/pdn.tcl
+export UTILIZATION_TARGET = 48
+# Synthesized cell area grew by 1.36 up to detailed placement (scan flops,
+# port buffers, repair); the tree and hold repair come on top.
+export CELL_GROWTH = 1.5
+export MACRO_HALO = 4
+
+# Placement
+# The units stay beside their macros and pins at this density instead of
+# spreading over the core. The placer's routability mode counts the macros'
+# area as overflow (46% of the tiles on this core) and never converges, so
+# congestion is judged at global routing instead.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Port buffers: the resizer's own pick is a delay cell (clkdlybuf4s15)
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# Scan chains, stitched after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
+export SCAN_CHAINS = 8
+export SCAN_SYNC_FIRST_STAGES = *sync*.stage1*
+
+# Clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+
+# Routing: signals on met1 to met4, met5 carries the grid only
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3

@@ -1,0 +1,2 @@
+# Scan flops in place of plain ones, before the grid is built
+scan_replace

@@ -1,0 +1,35 @@
+Runs
+====
+
+Each run of the flow that decided something has a record in this folder.
+Timing is setup and hold at ss_100C_1v60 in the functional mode, from
+``scripts/report_timing.tcl`` on the last database that the run reached, with
+ideal clocks and placement parasitics until the clock tree and routing
+exist. Area is the standard-cell area without taps, and utilization counts
+cells, taps and macros over the core. Figures that rest on the SRAMs'
+typical view are estimates.
+
+=====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
+run    stage reached         WNS (ns)  TNS (ns)  hold     overflow    DRC  area (um2), util      cells   commit
+=====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
+r01    detailed placement    -1.649    -18.18    +0.538   not routed  --   410,788, 48.45%       49,961  uncommitted tree
+r02    detailed placement    -1.965    -9.135    +0.390   not routed  --   420,175, 47.28%       51,133  uncommitted tree
+r03    detailed placement    -0.816    -88.69    +0.396   not routed  --   422,314, 47.31%       51,171  RTL 9ee3b51, flow uncommitted
+r04    detailed placement    -0.607    -13.38    +0.396   not routed  --   420,237, 47.17%       50,496  RTL 3d25280, flow uncommitted
+r05    detailed placement    -0.393    -2.177    +0.346   not routed  --   389,835, 47.31%       48,155  RTL de89976, flow uncommitted
+=====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
+
+Records:
+
+* ``r01_first_placement.rst``: first placement of the full RTL, outline and
+  flow settings, worst paths in the policer's P1 stage.
+* ``r02_flow_constraints.rst``: the flow's own SDC with the scan enable
+  free, port buffers, the outline's cell growth, CI run time.
+* ``r03_calendar_paths.rst``: the policer's subtract meets timing, the
+  calendar's bitmap update fails, ``test_mode`` left unbuffered.
+* ``r04_p2_refill.rst``: the calendar meets timing, the policer's P2 refill
+  product fails by 0.6 ns, placement stamps hash the floorplan's SDC.
+* ``r05_ingress_depth_4.rst``: the RTL's ingress depth of 4, the figures of
+  the floorplan section.
+* ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
+  new cases, and the six survivors.

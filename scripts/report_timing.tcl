@@ -1,0 +1,23 @@
+# Setup and hold of a placed database at one corner, against one mode's SDC
+# (TIMING_ODB, TIMING_SDC, TIMING_CORNER: slow or fast)
+
+set corner $::env(TIMING_CORNER)
+set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
+read_liberty $cells/$corner_lib.lib
+foreach lib [glob build/flow/lib/*_$corner.lib] {
+  read_liberty $lib
+}
+read_db $::env(TIMING_ODB)
+read_sdc $::env(TIMING_SDC)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 3
+report_tns -digits 3
+puts "setup violating endpoints [sta::endpoint_violation_count max]"
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {fanout cap slew input_pins} -digits 3
+report_checks -path_delay min -digits 3

@@ -1,0 +1,103 @@
+# Orontes-TM
+
+Orontes-TM is the per-flow three-color policer and traffic shaper that sits in
+front of the two 10GbE uplinks of a carrier Ethernet access chip. It merges
+four classifier streams, marks every descriptor green, yellow or red with its
+flow's single-rate three-color marker (with lending from a shared token bank
+by class), drops and reports red descriptors, and releases the rest from
+per-flow linked queues at each flow's shaped rate through a 256-slot calendar.
+It holds 512 flows in ten SRAM macros and is built as one flat block in
+sky130hd at 82.5 MHz.
+
+![placed layout](runs/figures/placed.png)
+
+Placement of run r05 (RTL of commit de89976, flow as committed with it): the
+four policer macros west of centre, the six shaper macros east of it, the
+ingress band on the west edge and the release logic on the east edge. The
+dotted background is the tap cells. Drawn by `scripts/layout_picture.py`.
+
+## Targets and results
+
+Figures come from the run named in each row. Timing is at ss_100C_1v60 in
+the functional mode with scan flops, clock gates, 5% OCV and 3% setup
+uncertainty, ideal clocks and placement parasitics. The SRAMs have only a
+typical view, so every timing figure that involves them is an estimate.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock | 82.5 MHz (12.121 ns) | placed setup WNS -0.393 ns, TNS -2.177 ns (14 endpoints) | r05 |
+| hold at ss | 50 ps uncertainty | +0.346 ns | r05 |
+| hold at ff_n40C_1v95 | not negative | not run yet | -- |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8) | r05, r04 |
+| utilization | 48% on the routed block | 47.31% after detailed placement | r05 |
+| outline | 3:2, long edges north and south | die 3202.80 x 2135.20 um | r05 |
+| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, commit de89976 |
+| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, commit de89976 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | m01 |
+| static IR drop | 3% per rail | not run yet (no routed block) | -- |
+| routing, DRC, LVS | clean | not run yet | -- |
+
+## Status
+
+Closed: the specification (doc/), the reference model, the full RTL of
+every unit with all ten macros, the bench's eight runs, the mutant check,
+both modes' constraints, and the flow through detailed placement with scan
+flops swapped and nine chains stitched. `make ci` passes.
+
+Open:
+
+* The placed design misses setup by 0.393 ns in the policer's lending
+  refill product (`u_policer.u_update.p2_lend_refill`). Repair after the
+  clock tree is expected to close it; the policer may not be deepened.
+* The synthesized cell count is 18% above the planned 36,000 at the
+  smallest legal ingress depth. The difference comes from the 512 calendar
+  bitmap flops and their decode, the two refill multipliers, enable
+  registers built from a multiplexer in front of a plain scan flop (enable
+  flops are barred because their scan versions are slower), and the
+  counters of the register map. Nothing was padded or cut.
+* Not run yet: clock tree, routing, GDS, the complete sign-off run in both
+  modes, the scan shift simulation, hold at the fast corner, IR drop.
+  The design is not signed off.
+* One flow can be released at most once in seven slots (5.89 M/s); the
+  interface states this limit.
+* At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
+  calendar cannot keep up with a full load; the reset value is 2.
+* Six mutants survive, argued unreachable in `runs/m01_mutants.rst`, without
+  a proof.
+
+Flat timing across a hierarchy does not apply: the block is one flat
+level.
+
+## Using the repository
+
+| path | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module per file, top `orontes_tm` |
+| `doc/` | specification, interface (ports, registers, tables), design review |
+| `tb/`, `tests/` | self-checking testbench, directed cases, four-state reset check |
+| `model/` | Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC of the functional and scan shift modes, and the flow's copy |
+| `flow/` | OpenROAD-flow-scripts configuration and the floorplan, grid, pin, scan and clock scripts |
+| `scripts/` | CI steps and the checks of the placed design |
+| `signoff/` | sign-off configuration; the limits file is the specification's and is not edited here |
+| `runs/` | table of flow runs and a record of each run that decided something |
+
+Tools needed: the `signoff` command (the project's sign-off; only its
+`SIGNOFF PASS` counts as signed off), OpenROAD-flow-scripts with OpenROAD and
+Yosys (with its built-in `read_slang`), Verilator, Icarus Verilog, KLayout with
+its Python module, GNU make, Python 3 and the sky130A PDK with the
+`sky130_sram_macros` views, at `$PDK_ROOT` and `$FLOW_HOME`.
+
+The test command that CI runs is
+
+    make ci
+
+It runs sign-off's `lock`, `design`, `bench` and `mutants` checks, the
+four-state reset simulation in Icarus, and the flow through global
+placement followed by the constraint, floorplan and scan checks and
+`signoff run --early` on the placed database. It ends with a line
+`ci: N passed, N failed`.
+
+Other targets: `make synth`, `make floorplan`, `make place` (each stage
+restarts from the database of the one before, and runs again only when the
+content of its inputs changes).
