@@ -66,6 +66,7 @@ ci:
 	bash scripts/ci.sh
 
 ci-flow: $(RESULTS)/3_3_place_gp.odb
+	sh scripts/check_bank_register.sh $(RESULTS)/1_2_yosys.v
 	sh scripts/check_constraints.sh $(RESULTS)/3_3_place_gp.odb $(REPORTS)/ci
 	openroad -no_init -no_splash -exit -threads 4 -python scripts/check_floorplan.py \
 	  $(RESULTS)/3_3_place_gp.odb > $(REPORTS)/ci/floorplan.log 2>&1; \

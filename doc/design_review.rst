@@ -173,7 +173,7 @@ Second review
        had to add a subtractor and its flops beside the policer macros.
      - The base debits the bank from the registered bank less the length, so
        the register has a function and survives synthesis.
-     - synthesis check that the register is in the netlist
+     - ``make ci`` checks that its 32 flops are in the synthesized netlist
    * - R21
      - serious
      - A register-side reset while the core still held a request left the

@@ -125,9 +125,11 @@ descriptors per second), because a released flow passes through the queue
 manager, the departure arithmetic and the calendar's join stages before it
 can be due again. Many flows share the release rate.
 
-A descriptor reaches the shaper 7 cycles after its transfer when the merge
-has no other descriptor waiting, and is reported on ``drop_desc`` at most 9
-cycles after its transfer. A released descriptor appears on ``out_desc`` no
+A descriptor transferred at the start of a slot reaches the shaper 7 cycles
+later when nothing waits ahead of it in the merge, and a drop is reported on
+``drop_desc`` 9 cycles after the transfer. A register access to a shaper
+table delays that report by one slot, and a descriptor that waits in the
+merge, behind other streams or the refresh slot, is later by its wait. A released descriptor appears on ``out_desc`` no
 earlier than its departure time (see the shaper rules).
 
 Policing
@@ -350,6 +352,44 @@ rates 0), every rate word to 0, every queue record to empty with LIMIT = 7
 (512 descriptors), every time word to 0, and every calendar word to 0. The
 descriptor store's free list then holds all 512 entries. Registers take the
 reset values of the table above.
+
+Requests that meet
+------------------
+
+Where two requests can reach one flow, table or register in the same window,
+the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests
+     - outcome
+   * - Descriptors of one flow on two streams in the same slot
+     - The merge takes them in round-robin order. Their order on
+       ``out_desc`` follows the merge, and which stream goes first is free.
+   * - A release and an arrival of one flow in one slot
+     - The release goes first. A queue that empties and refills in the slot
+       stays scheduled, and the new head departs one length time after the
+       released head's departure.
+   * - A policer profile write and descriptors of that flow in the pipeline
+     - Descriptors that read the tables before the write's slot use the old
+       profile, later ones the new. Bucket state is never lost, because the
+       pipeline writes state fields only and the table write profile fields
+       only.
+   * - A policer table read of a flow with descriptors in the pipeline
+     - The read returns the stored word, which can lag the pipeline by up to
+       two slots.
+   * - A queue limit write and arrivals of that flow
+     - The write takes the place of one arrival slot and lands between two
+       arrivals. Descriptors already queued above a lower new limit stay;
+       later ones are dropped with reason 2.
+   * - A CAL_SHIFT write while a calendar holds a flow
+     - The write is ignored; a read shows the value in use.
+   * - A register request to a core address and a core reset
+     - The request is held and runs once the table clear has finished.
+   * - A register request and a register-side reset
+     - A request that the core has captured completes there. The register
+       side takes no new request until the core reports that it holds none.
 
 Register handshake
 ------------------

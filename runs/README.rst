@@ -17,6 +17,7 @@ r02    detailed placement    -1.965    -9.135    +0.390   not routed  --   420,1
 r03    detailed placement    -0.816    -88.69    +0.396   not routed  --   422,314, 47.31%       51,171  RTL 9ee3b51, flow uncommitted
 r04    detailed placement    -0.607    -13.38    +0.396   not routed  --   420,237, 47.17%       50,496  RTL 3d25280, flow uncommitted
 r05    detailed placement    -0.393    -2.177    +0.346   not routed  --   389,835, 47.31%       48,155  RTL de89976, flow uncommitted
+r06    global route, stopped -0.011    -0.0      +0.050   3,845       --   (from r04)            --      RTL 3d25280, flow uncommitted
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -31,5 +32,8 @@ Records:
   product fails by 0.6 ns, placement stamps hash the floorplan's SDC.
 * ``r05_ingress_depth_4.rst``: the RTL's ingress depth of 4, the figures of
   the floorplan section.
+* ``r06_first_tree_and_global_route.rst``: the stock clock tree (a separate
+  macro tree), setup after the tree, and a global route that did not
+  converge between the shaper's channels.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
