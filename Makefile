@@ -13,7 +13,7 @@ SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyt
   $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib))
 SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci ci-flow cts route finish signoff views FORCE
+.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts route finish signoff views FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
@@ -71,7 +71,12 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 	openroad -no_init -no_splash -exit -threads 4 -python scripts/check_floorplan.py \
 	  $(RESULTS)/3_3_place_gp.odb > $(REPORTS)/ci/floorplan.log 2>&1; \
 	  status=$$?; grep -v '^swig/python' $(REPORTS)/ci/floorplan.log; exit $$status
+	bash scripts/scan_shift.sh $(RESULTS)/3_3_place_gp.odb
 	signoff run signoff/orontes_tm.toml --early $(RESULTS)/3_3_place_gp.odb
+
+# Scan shift simulation of the placed netlist through every chain
+scan-sim: $(RESULTS)/3_place.odb
+	bash scripts/scan_shift.sh $(RESULTS)/3_place.odb
 
 # Later stages
 cts route finish signoff views:
