@@ -34,6 +34,7 @@ typical view, so every timing figure that involves them is an estimate.
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, commit de89976 |
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, commit de89976 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | m01 |
+| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | r05 database |
 | static IR drop | 3% per rail | not run yet (no routed block) | -- |
 | routing, DRC, LVS | clean | not run yet | -- |
 
@@ -42,7 +43,8 @@ typical view, so every timing figure that involves them is an estimate.
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's eight runs, the mutant check,
 both modes' constraints, and the flow through detailed placement with scan
-flops swapped and nine chains stitched. `make ci` passes.
+flops swapped and nine chains stitched, which the scan shift simulation
+passes. `make ci` passes.
 
 Open:
 
@@ -55,9 +57,12 @@ Open:
   registers built from a multiplexer in front of a plain scan flop (enable
   flops are barred because their scan versions are slower), and the
   counters of the register map. Nothing was padded or cut.
-* Not run yet: clock tree, routing, GDS, the complete sign-off run in both
-  modes, the scan shift simulation, hold at the fast corner, IR drop.
-  The design is not signed off.
+* Not run yet: routing to completion, GDS, the complete sign-off run in
+  both modes, hold at the fast corner, IR drop. The design is not signed
+  off. A first clock tree and global route (run r06) met setup after the
+  tree to 11 ps but did not converge in global routing, with overflow
+  between the shaper's two channels; the tree builder also put the SRAM
+  clock pins on a tree of their own, against the plan.
 * One flow can be released at most once in seven slots (5.89 M/s); the
   interface states this limit.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
@@ -92,12 +97,17 @@ The test command that CI runs is
 
     make ci
 
-It runs sign-off's `lock`, `design`, `bench` and `mutants` checks, the
-four-state reset simulation in Icarus, and the flow through global
-placement followed by the constraint, floorplan and scan checks and
-`signoff run --early` on the placed database. It ends with a line
-`ci: N passed, N failed`.
+It runs sign-off's `lock`, `design`, `bench` and `mutants` checks and the
+four-state reset simulation in Icarus beside the flow through global
+placement. After the flow it checks that the registered bank less length
+survives synthesis, the constraints of both modes, the floorplan and scan
+targets of the placed database, shifts patterns through all nine scan
+chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
+placed database. It ends with a line `ci: N passed, N failed`, and took
+about 17 minutes on this machine's 15 cores.
 
 Other targets: `make synth`, `make floorplan`, `make place` (each stage
 restarts from the database of the one before, and runs again only when the
-content of its inputs changes).
+content of its inputs changes), and `make scan-sim` (the scan shift
+simulation on the detailed placement). The clock tree, routing, GDS,
+hand-off views and `make signoff` are not in the Makefile yet.
