@@ -18,6 +18,7 @@ r03    detailed placement    -0.816    -88.69    +0.396   not routed  --   422,3
 r04    detailed placement    -0.607    -13.38    +0.396   not routed  --   420,237, 47.17%       50,496  RTL 3d25280, flow uncommitted
 r05    detailed placement    -0.393    -2.177    +0.346   not routed  --   389,835, 47.31%       48,155  RTL de89976, flow uncommitted
 r06    global route, stopped -0.011    -0.0      +0.050   3,845       --   (from r04)            --      RTL 3d25280, flow uncommitted
+r07    global route, stopped -0.002    -0.0      +0.051   11,392      --   --                    --      RTL de89976, flow 8a2f841 + slot
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -35,5 +36,7 @@ Records:
 * ``r06_first_tree_and_global_route.rst``: the stock clock tree (a separate
   macro tree), setup after the tree, and a global route that did not
   converge between the shaper's channels.
+* ``r07_shaper_slot.rst``: a wider slot in the shaper cluster raised the
+  overflow, which sits in the middle channel.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
