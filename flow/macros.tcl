@@ -142,11 +142,14 @@ set policer_channel [expr {$policer_pins / $tracks_per_um + $policer_logic / $de
 
 # Bands across the core
 # What the clusters and slots leave goes to the ingress band, the middle
-# channel and the release band in the ratio 150 : 120 : 80.
+# channel and the release band in the ratio 90 : 200 : 60. Every wire between
+# the policer and the shaper, the register logic and the clock root share the
+# middle channel, and global routing overflowed there with the plan's
+# 150 : 120 : 80 (runs 6 and 7). The ingress band keeps room for its logic.
 set spare [expr {$core_x1 - $core_x0 - 4 * $macro_width - 2 * $slot}]
-set west_band [expr {$spare * 150.0 / 350.0}]
-set middle_channel [expr {$spare * 120.0 / 350.0}]
-set east_band [expr {$spare * 80.0 / 350.0}]
+set west_band [expr {$spare * 90.0 / 350.0}]
+set middle_channel [expr {$spare * 200.0 / 350.0}]
+set east_band [expr {$spare * 60.0 / 350.0}]
 foreach {name width patterns} [list west $west_band {u_fifo* u_merge*} middle $middle_channel {u_reg* u_timebase* u_clear*}] {
   set need [expr {[unit_area $patterns] / $density / $core_height}]
   puts [format "macros: %s band %.1f um, its logic needs %.1f um" $name $width $need]

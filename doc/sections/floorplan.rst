@@ -48,11 +48,11 @@ per micrometre. Each macro keeps a halo of 4 um in which no row lies.
 =======================  ==========  =================================================
 space                    width (um)  derivation
 =======================  ==========  =================================================
-ingress band (west)      177.8       share of the width left by the clusters
+ingress band (west)      106.7       share of the width left by the clusters
 policer cluster          1388.3      two macros of 683.10 and a 22.1 um slot
-middle channel           142.2       share of the width left by the clusters
+middle channel           237.0       share of the width left by the clusters
 shaper cluster           1388.3      as the policer cluster
-release band (east)      94.8        share of the width left by the clusters
+release band (east)      71.1        share of the width left by the clusters
 policer channel          163.1       138 live pins / 1.96, logic, halos, rounding
 shaper channels          411.0 each  the height left by three rows and two outer channels
 outer shaper channels    26.4 each   36 write pins / 1.96 plus the halos
@@ -61,8 +61,10 @@ column slots             22.1        12 port-1 pins / 1.96, halos, 8 um for stra
 
 Across the core the two clusters and their slots take 2776.6 um, and the
 414.9 um that remain go to the ingress band, the middle channel and the
-release band in the ratio 150 : 120 : 80, which gives the ingress FIFOs the
-most room. The script prints the width that each band's logic needs at the
+release band in the ratio 90 : 200 : 60. Every wire between the policer and
+the shaper, the register logic and the clock root cross the middle channel,
+and global routing overflowed there with the plan's 150 : 120 : 80 (runs 6
+and 7). The ingress band still holds its logic with room to spare. The script prints the width that each band's logic needs at the
 placement density of 0.55 (63 um for the ingress, 67 um for the register
 logic) and warns when a band falls short.
 The logic of a unit is estimated from its share of the flip-flops, since
