@@ -7,7 +7,10 @@ Timing is setup and hold at ss_100C_1v60 in the functional mode, from
 ideal clocks and placement parasitics until the clock tree and routing
 exist. Area is the standard-cell area without taps, and utilization counts
 cells, taps and macros over the core. Figures that rest on the SRAMs'
-typical view are estimates.
+typical view are estimates. For the runs that were stopped in global
+routing, timing is after the clock tree and its repair, and the overflow is
+that of the last report (after 25, 10 and 20 extra iterations for runs 6, 7
+and 8).
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 run    stage reached         WNS (ns)  TNS (ns)  hold     overflow    DRC  area (um2), util      cells   commit
@@ -17,8 +20,9 @@ r02    detailed placement    -1.965    -9.135    +0.390   not routed  --   420,1
 r03    detailed placement    -0.816    -88.69    +0.396   not routed  --   422,314, 47.31%       51,171  RTL 9ee3b51, flow uncommitted
 r04    detailed placement    -0.607    -13.38    +0.396   not routed  --   420,237, 47.17%       50,496  RTL 3d25280, flow uncommitted
 r05    detailed placement    -0.393    -2.177    +0.346   not routed  --   389,835, 47.31%       48,155  RTL de89976, flow uncommitted
-r06    global route, stopped -0.011    -0.0      +0.050   3,845       --   (from r04)            --      RTL 3d25280, flow uncommitted
-r07    global route, stopped -0.002    -0.0      +0.051   11,392      --   --                    --      RTL de89976, flow 8a2f841 + slot
+r06    global route          -0.011    -0.0      +0.050   3,845       --   (from r04)            --      RTL 3d25280, flow uncommitted
+r07    global route          -0.002    -0.0      +0.051   11,392      --   --                    --      RTL de89976, flow 8a2f841 + slot
+r08    global route          +0.002    0.0       +0.050   513         --   --                    --      RTL de89976, flow 580c4e9
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -38,5 +42,7 @@ Records:
   converge between the shaper's channels.
 * ``r07_shaper_slot.rst``: a wider slot in the shaper cluster raised the
   overflow, which sits in the middle channel.
+* ``r08_middle_channel.rst``: a wider middle channel cut the overflow to
+  the policer channel's east mouth, and setup met after the tree.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.

@@ -11,7 +11,7 @@ sky130hd at 82.5 MHz.
 
 ![placed layout](runs/figures/placed.png)
 
-Placement of run r05 (RTL of commit de89976, flow as committed with it): the
+Placement of run r08 (RTL of commit de89976, flow of commit 580c4e9): the
 four policer macros west of centre, the six shaper macros east of it, the
 ingress band on the west edge and the release logic on the east edge. The
 dotted background is the tap cells. Drawn by `scripts/layout_picture.py`.
@@ -25,8 +25,9 @@ typical view, so every timing figure that involves them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | placed setup WNS -0.393 ns, TNS -2.177 ns (14 endpoints) | r05 |
-| hold at ss | 50 ps uncertainty | +0.346 ns | r05 |
+| core clock | 82.5 MHz (12.121 ns) | placed setup WNS -0.228 ns, TNS -1.044 ns | r08 |
+| core clock after the tree | 82.5 MHz | setup +0.002 ns after repair, propagated clocks | r08 |
+| hold at ss | 50 ps uncertainty | +0.35 ns placed, +0.050 ns after the tree and repair | r08 |
 | hold at ff_n40C_1v95 | not negative | not run yet | -- |
 | standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8) | r05, r04 |
 | utilization | 48% on the routed block | 47.31% after detailed placement | r05 |
@@ -36,6 +37,7 @@ typical view, so every timing figure that involves them is an estimate.
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | m01 |
 | full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | r05 database |
 | static IR drop | 3% per rail | not run yet (no routed block) | -- |
+| global route | no overflow | 513 units after 20 extra iterations, stopped | r08 |
 | routing, DRC, LVS | clean | not run yet | -- |
 
 ## Status
@@ -48,9 +50,9 @@ passes. `make ci` passes.
 
 Open:
 
-* The placed design misses setup by 0.393 ns in the policer's lending
-  refill product (`u_policer.u_update.p2_lend_refill`). Repair after the
-  clock tree is expected to close it; the policer may not be deepened.
+* The placed design misses setup by 0.228 ns in the policer's refill
+  products before the clock tree; repair after the tree closes it
+  (+0.002 ns, run r08). Both figures rest on the SRAMs' typical view.
 * The synthesized cell count is 18% above the planned 36,000 at the
   smallest legal ingress depth. The difference comes from the 512 calendar
   bitmap flops and their decode, the two refill multipliers, enable
@@ -59,10 +61,10 @@ Open:
   counters of the register map. Nothing was padded or cut.
 * Not run yet: routing to completion, GDS, the complete sign-off run in
   both modes, hold at the fast corner, IR drop. The design is not signed
-  off. A first clock tree and global route (run r06) met setup after the
-  tree to 11 ps but did not converge in global routing, with overflow
-  between the shaper's two channels; the tree builder also put the SRAM
-  clock pins on a tree of their own, against the plan.
+  off. Global routing has not converged yet: widening the middle channel
+  (run r08) cut the overflow to the policer channel's east mouth, which is
+  the next thing to relieve. The tree builder also put the SRAM clock pins
+  on a tree of their own, against the plan.
 * One flow can be released at most once in seven slots (5.89 M/s); the
   interface states this limit.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
