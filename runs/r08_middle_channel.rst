@@ -11,7 +11,7 @@ the plan's 150 : 120 : 80 (106.7, 237.0 and 71.1 um, was 177.8, 142.2 and
 94.8), with the shaper's slot back at 22.1 um. The ingress logic needs
 62.6 um of its band. The run used the RTL of commit de89976 on 4 threads,
 from synthesis through the clock tree to global routing, and was stopped in
-global routing when the session's time ran out.
+global routing.
 
 =====================================  =========  =========  =========
 figure                                 run 6      run 7      run 8
