@@ -140,6 +140,21 @@ set cluster_width [expr {2 * $macro_width + $slot}]
 set policer_logic [unit_area {u_policer* u_bank*}]
 set policer_channel [expr {$policer_pins / $tracks_per_um + $policer_logic / $density / $cluster_width + 2 * $halo}]
 
+# Every net between the policer cluster and the rest of the block leaves the
+# channel through its east mouth on the horizontal layers, met1 and met3. On
+# run 8's placed design 524 nets crossed that mouth, and with a channel of
+# 163 um global routing overflowed there. We count 40% of met1's tracks
+# (rails and cell pins take the rest) and 80% of met3's, which gives about
+# 2.4 tracks per micrometre, and the channel is at least as tall as the
+# crossing nets need.
+set mouth_nets 524
+set horizontal_per_um [expr {0.4 / ([[$tech findLayer met1] getPitch] / double($dbu)) +
+  0.8 / ([[$tech findLayer met3] getPitch] / double($dbu))}]
+set mouth_channel [expr {$mouth_nets / $horizontal_per_um + 2 * $halo}]
+puts [format "macros: policer channel %.1f um for its pins and logic, %.1f um for the %d nets through its east mouth" \
+  $policer_channel $mouth_channel $mouth_nets]
+set policer_channel [expr {max($policer_channel, $mouth_channel)}]
+
 # Bands across the core
 # What the clusters and slots leave goes to the ingress band, the middle
 # channel and the release band in the ratio 90 : 200 : 60. Every wire between
@@ -170,6 +185,22 @@ put [lindex $policer 2] $policer_x0 $south_y MX
 put [lindex $policer 3] $policer_x1 $south_y R180
 puts [format "macros: policer channel %.1f um (%d live pins, %.0f um2 of logic), slots %.1f um (%d pins)" \
   [expr {$north_y - $south_y - $macro_height}] $policer_pins $policer_logic $slot $slot_pins]
+
+# Soft placement blockage over the channel's east mouth
+# The placer fills the channel to its end, and the cells' pins and rails then
+# take met1 where every crossing net turns into the middle channel. Keeping
+# cells 40 um back from the mouth on both sides leaves those tracks to the
+# wires; buffers from repair may still go there.
+set mouth_x [expr {$policer_x1 + $macro_width}]
+set mouth_y0 [expr {$south_y + $macro_height}]
+set mouth_y1 $north_y
+set keepout 40.0
+set mouth [odb::dbBlockage_create $block \
+  [expr {round(($mouth_x - $keepout) * $dbu)}] [expr {round($mouth_y0 * $dbu)}] \
+  [expr {round(($mouth_x + $keepout) * $dbu)}] [expr {round($mouth_y1 * $dbu)}]]
+$mouth setSoft
+puts [format "macros: soft blockage %.1f to %.1f um by %.1f to %.1f um at the policer channel's east mouth" \
+  [expr {$mouth_x - $keepout}] [expr {$mouth_x + $keepout}] $mouth_y0 $mouth_y1]
 
 # Shaper rows, north to south
 # The upper two rows read downwards into the shaper channels below them, and

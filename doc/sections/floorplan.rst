@@ -53,7 +53,7 @@ policer cluster          1388.3      two macros of 683.10 and a 22.1 um slot
 middle channel           237.0       share of the width left by the clusters
 shaper cluster           1388.3      as the policer cluster
 release band (east)      71.1        share of the width left by the clusters
-policer channel          163.1       138 live pins / 1.96, logic, halos, rounding
+policer channel          232.1       524 nets through the east mouth / 2.35, halos
 shaper channels          411.0 each  the height left by three rows and two outer channels
 outer shaper channels    26.4 each   36 write pins / 1.96 plus the halos
 column slots             22.1        12 port-1 pins / 1.96, halos, 8 um for straps
@@ -73,7 +73,18 @@ flat synthesis keeps module names only on registers.
 The policer channel takes the data edges of all four policer macros: 69 live
 pins on each of the two facing edges need 70.5 um, and the policer and
 token bank logic (66,400 um2 at a density of 0.55 over the cluster's width)
-needs 87.0 um more. The shaper's logic needs 176 um of each shaper channel.
+needs 87.0 um more, 165.5 um in all. That is not what binds: every net
+between the policer cluster and the rest of the block leaves the channel
+through its east mouth on the horizontal layers, met1 and met3, and run 8
+counted 524 such nets on its placed design, where a channel of 163 um
+overflowed in global routing at that mouth. Counting 40% of met1's tracks
+(rails and cell pins take the rest) and 80% of met3's gives 2.35 tracks per
+micrometre, so the channel is made 230.7 um tall for the crossing nets and
+halos (232.1 um after the macros' edges are snapped). A soft placement
+blockage 40 um to either side of the mouth keeps the placer's cells out of
+the turn, so that their pins and rails leave met1 to the crossing wires;
+repair buffers may still go there.
+The shaper's logic needs 176 um of each shaper channel.
 The slot between the columns holds no rows, because the taps alternate
 between rows and a row shorter than two tap distances can be left without
 one. It carries only port 1's pins on the macros' side edges:
