@@ -10,10 +10,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HO
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8,\
-  $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib))
+  $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib) $(WORK)/lib/$(macro).lef)
 SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts route finish signoff views FORCE
+.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route finish signoff views FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
@@ -25,12 +25,12 @@ $(STAMPS)/$(1).sum: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
-# Run-time SRAM Liberty
+# Run-time SRAM Liberty and LEF
 $(SRAM_LIBS) &: FORCE
-	@sh flow/sram_lib.sh $(WORK)/lib
+	@sh flow/sram_views.sh $(WORK)/lib
 
 # Synthesis
-$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sram_lib.sh $(SRAM_LIBS)))
+$(eval $(call stamp,synth,design.json $(RTL) flow/config.mk flow/sram_views.sh $(SRAM_LIBS)))
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sum
 	$(ORFS) clean_synth synth
 synth: $(RESULTS)/1_synth.odb
@@ -78,7 +78,36 @@ ci-flow: $(RESULTS)/3_3_place_gp.odb
 scan-sim: $(RESULTS)/3_place.odb
 	bash scripts/scan_shift.sh $(RESULTS)/3_place.odb
 
-# Later stages
-cts route finish signoff views:
-	@echo "$@: not part of the flow yet" >&2
-	@exit 1
+# Clock tree: the SRAMs' clock pins join the register tree, and the SDC is read
+# again before repair (flow/pre_cts.tcl, flow/post_cts.tcl)
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) flow/pre_cts.tcl flow/post_cts.tcl flow/tie_padding.tcl flow/config.mk))
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-4_1_cts do-4_cts
+cts: $(RESULTS)/4_cts.odb
+
+# Global routing with its repair and antenna diodes
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+grt: $(RESULTS)/5_1_grt.odb
+
+# Detailed routing and filler cells
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+route: $(RESULTS)/5_route.odb
+
+# Metal fill, the final database, netlist, parasitics and GDS
+$(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk))
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+finish: $(RESULTS)/6_final.gds
+
+# Sign-off from a clean checkout: the flow to GDS, the command in both modes
+# and the project's own scripts on the final database
+signoff: $(RESULTS)/6_final.gds
+	bash scripts/signoff.sh
+
+# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC
+views: $(RESULTS)/6_final.gds
+	bash scripts/views.sh build/views

@@ -11,13 +11,13 @@ export VERILOG_TOP_PARAMS ?= INGRESS_DEPTH 4
 export SDC_FILE = constraints/flow.sdc
 export ORONTES_SDC = $(SDC_FILE)
 
-# Kit views of the SRAMs; the Liberty is a run-time copy (flow/sram_lib.sh)
+# Kit views of the SRAMs; Liberty and LEF are run-time copies (flow/sram_views.sh)
 SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_LIB_DIR = $(WORK_HOME)/lib
 SRAM_LIBS_SLOW = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_slow.lib)
 SRAM_LIBS_FAST = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro)_fast.lib)
-export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/lef/$(macro).lef)
+export ADDITIONAL_LEFS = $(foreach macro,$(SRAM_MACROS),$(SRAM_LIB_DIR)/$(macro).lef)
 export ADDITIONAL_GDS = $(foreach macro,$(SRAM_MACROS),$(SRAM_VIEWS)/gds/$(macro).gds)
 export ADDITIONAL_LIBS = $(SRAM_LIBS_SLOW)
 
@@ -28,7 +28,7 @@ export SLOW_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LI
 export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIBS_FAST)
 
 # Runs repeat exactly only with a fixed thread count
-export NUM_CORES = 4
+export NUM_CORES ?= 8
 
 # Synthesis
 export ABC_AREA = 1
@@ -43,6 +43,8 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1
 
 # Floorplan
 FLOW_TCL = flow
+# Hook scripts source each other from here
+export ORONTES_FLOW_DIR = $(abspath $(FLOW_TCL))
 export PRE_FLOORPLAN_TCL = $(FLOW_TCL)/outline.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_TCL)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_TCL)/macros.tcl
@@ -71,8 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGES = *sync*.stage1*
 
-# Clock tree
+# Detailed placement: conb_1 beside some cells breaks npc.2 in the GDS
+export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/tie_padding.tcl
+
+# Clock tree: the SRAMs' clock pins join the register tree (flow/pre_cts.tcl,
+# flow/post_cts.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(FLOW_TCL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 
@@ -80,3 +87,7 @@ export HOLD_SLACK_MARGIN = 0.05
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_grt.tcl
+# Antennas are repaired with a margin after global routing (flow/post_grt.tcl)
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl

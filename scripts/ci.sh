@@ -19,7 +19,7 @@ record() {
 }
 
 # Sign-off's function checks and the four-state reset simulation run beside the flow
-signoff run signoff/orontes_tm.toml --only lock,design,bench,mutants -j 6 \
+signoff run signoff/orontes_tm.toml --only lock,design,bench,coverage,mutants -j 6 \
   --out build/signoff/ci_function > build/ci/function.log 2>&1 &
 function_job=$!
 bash tests/xcheck/run.sh > build/ci/xcheck.log 2>&1 &

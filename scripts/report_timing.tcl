@@ -1,11 +1,12 @@
 # Setup and hold of a placed database at one corner, against one mode's SDC
-# (TIMING_ODB, TIMING_SDC, TIMING_CORNER: slow or fast)
+# (TIMING_ODB, TIMING_SDC, TIMING_CORNER: slow or fast, TIMING_LIB_DIR: the flow's
+# run-time SRAM Liberty)
 
 set corner $::env(TIMING_CORNER)
 set cells $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
 read_liberty $cells/$corner_lib.lib
-foreach lib [glob build/flow/lib/*_$corner.lib] {
+foreach lib [glob $::env(TIMING_LIB_DIR)/*_$corner.lib] {
   read_liberty $lib
 }
 read_db $::env(TIMING_ODB)

@@ -86,17 +86,39 @@ load_ff = 10
 name = ["*mem*/addr0*", "*mem*/addr1*", "*mem*/wmask0*"]
 reason = "the SRAM views limit these inputs to 0.04 ns, which no cell meets; the SDC holds them to 0.75 ns"
 
+# The shift mode only shifts the chains and is not searched for crossings,
+# so the resets have no entry of their own there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through each domain's reset synchronizer"
 
+# Register port handshake between cfg_clk and clk (doc/interface.rst, register
+# port): a request level, its acknowledge and the core's busy level, each
+# through a two-stage synchronizer
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses the reset synchronizers and the tester holds both resets released while shifting"
+scheme = "synchroniser"
+from = ["u_reg_core.core_ack", "u_reg_core.core_busy", "u_reg_port.core_req"]
+reason = "request and acknowledge levels of the four-phase register handshake, and the core's busy level"
+
+# The request's address, data and direction are held by the register port from
+# before it raises the request until the acknowledge returns, and the core
+# samples them only on the synchronized request's rising edge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.core_we", "u_reg_port.core_wdata", "u_reg_port.core_addr"]
+to = ["u_reg_core.request_we", "u_reg_core.request_wdata", "u_reg_core.request_addr"]
+reason = "held request fields, taken on the synchronized request"
+
+# Read data are held by the core from before it raises the acknowledge until
+# the request falls, and the register port samples them only on the
+# synchronized acknowledge's rising edge.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_core.core_rdata"]
+to = ["u_reg_port.reg_rdata"]
+reason = "held read data, taken on the synchronized acknowledge"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Sign-off of the final database: the signoff command in both modes, then the
+# project's own scripts (scan shift through every chain, clock tree skew and
+# insertion at both corners, utilization and outline). Prints one closing
+# line with the counts; the command's verdict is its last line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+results=build/flow/results/sky130hd/orontes_tm/base
+logs=build/signoff_scripts
+mkdir -p $logs
+passed=0
+failed=0
+
+record() {
+  if [ "$2" -eq 0 ]; then
+    echo "signoff.sh: $1 passed"
+    passed=$((passed + 1))
+  else
+    echo "signoff.sh: $1 FAILED (exit $2, log $logs/$1.log)"
+    failed=$((failed + 1))
+  fi
+}
+
+signoff run signoff/orontes_tm.toml > $logs/signoff.log 2>&1
+record signoff $?
+tail -n 1 $logs/signoff.log
+
+bash scripts/scan_shift.sh $results/6_final.odb > $logs/scan_shift.log 2>&1
+record scan_shift $?
+
+for corner in slow fast; do
+  CLOCK_ODB=$results/6_final.odb CLOCK_SPEF=$results/6_final.spef CLOCK_CORNER=$corner \
+  CLOCK_LIB_DIR=build/flow/lib openroad -no_init -no_splash -exit -threads 4 \
+    scripts/clock_tree_report.tcl > $logs/clock_tree_$corner.log 2>&1
+  record clock_tree_$corner $?
+  grep -E '^(clock|  sram)' $logs/clock_tree_$corner.log | head -n 3
+done
+
+openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $results/6_final.odb \
+  > $logs/utilization.log 2>&1
+record utilization $?
+grep '^utilization:' $logs/utilization.log
+
+echo "signoff.sh: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
