@@ -9,8 +9,8 @@ exist. Area is the standard-cell area without taps, and utilization counts
 cells, taps and macros over the core. Figures that rest on the SRAMs'
 typical view are estimates. For the runs that were stopped in global
 routing, timing is after the clock tree and its repair, and the overflow is
-that of the last report (after 25, 10 and 20 extra iterations for runs 6, 7
-and 8).
+that of the last report (after 25, 10, 20 and 20 extra iterations for runs
+6, 7, 8 and 9).
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 run    stage reached         WNS (ns)  TNS (ns)  hold     overflow    DRC  area (um2), util      cells   commit
@@ -23,6 +23,7 @@ r05    detailed placement    -0.393    -2.177    +0.346   not routed  --   389,8
 r06    global route          -0.011    -0.0      +0.050   3,845       --   (from r04)            --      RTL 3d25280, flow uncommitted
 r07    global route          -0.002    -0.0      +0.051   11,392      --   --                    --      RTL de89976, flow 8a2f841 + slot
 r08    global route          +0.002    0.0       +0.050   513         --   --                    --      RTL de89976, flow 580c4e9
+r09    global route          +0.002    0.0       +0.050   530         --   --                    --      RTL de89976, flow 0f27321
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -44,5 +45,8 @@ Records:
   overflow, which sits in the middle channel.
 * ``r08_middle_channel.rst``: a wider middle channel cut the overflow to
   the policer channel's east mouth, and setup met after the tree.
+* ``r09_policer_mouth_and_sram_clocks.rst``: the policer channel sized for
+  the nets through its east mouth, which then routed; SRAM clock pins on
+  the register tree; the tree's skew.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
