@@ -88,6 +88,13 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_grt.tcl
+# The global router's last few hundred units of overflow lie in the tiles
+# just outside the policer macros' pin edges, whose 0.8 um strip of macro
+# the router counts as blocking every vertical track (capacity 0, usage 1 or
+# 2, run 10); the detailed router reaches those pins from the channel. The
+# stage therefore keeps its routes instead of stopping, and the detailed
+# router's violations are the measure.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 # Antennas are repaired with a margin after global routing (flow/post_grt.tcl)
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl

@@ -185,10 +185,23 @@ on a synchronizer's first stage. The chain order is written to
 Clocking
 ~~~~~~~~
 
-``clk`` enters at the south mouth of the middle channel, where the tree's
-root will be. ``cfg_clk`` enters at the north mouth, next to the register
-port that it serves. The SRAM clock pins are to hang on the register tree
-rather than on a separate macro tree. Once the tree is built the flow reads
-the constraints again, so that port budgets count from the registers' mean
-clock arrival, and only then repairs timing (``flow/post_cts.tcl``). The
-clock tree stage has not been run yet.
+``clk`` enters at the south mouth of the middle channel and ``cfg_clk`` at
+the north mouth, next to the register port that it serves. The tree builder
+(OpenROAD's TritonCTS, ``clkbuf_16`` throughout) builds one tree for the
+flip-flops on ``clk``, a second for the 30 clock gates, balanced against the
+first, and a tree under each gate.
+
+The SRAM clock pins hang on the register tree, not on a tree of their own:
+``flow/pre_cts.tcl`` takes all twenty off ``clk`` before the tree is built,
+and ``flow/post_cts.tcl`` then gives each pin a ``clkbuf_8`` beside it, fed
+from the net that feeds the nearest leaf buffer of the flip-flop tree, so
+that the pin is clocked at the level of the leaves. A leaf counts only if it
+drives flip-flops and reaches ``clk`` through buffers alone, not through a
+gate. Pins on the macros' outer edges lie up to 960 um from any flip-flop,
+and the buffer keeps that feed wire off the macro's pin.
+
+Once the tree is built the flow reads the constraints again, so that port
+budgets count from the registers' mean clock arrival, and only then repairs
+timing (``flow/post_cts.tcl``). ``scripts/clock_tree_report.tcl`` measures
+the insertion delay and skew of every clock at one corner, and each SRAM
+pin's arrival against the registers' mean.
