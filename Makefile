@@ -85,8 +85,8 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 cts: $(RESULTS)/4_cts.odb
 
-# Global routing with its repair and antenna diodes
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/tie_padding.tcl flow/config.mk))
+# Global routing
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 grt: $(RESULTS)/5_1_grt.odb

@@ -95,6 +95,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_grt.tcl
 # stage therefore keeps its routes instead of stopping, and the detailed
 # router's violations are the measure.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antennas are repaired with a margin after global routing (flow/post_grt.tcl)
+# Timing met after the tree. Each repair at global routing is followed by an
+# incremental route that spends 30 more congestion iterations on the same
+# residual overflow (run 10: three such rounds in 40 minutes, unfinished), so
+# the flow repairs after the tree and after detailed routing instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+# Antennas are repaired after detailed routing only: after global routing
+# the repair's incremental routes on the kept overflow had not finished 35
+# minutes after its first 3,229 diodes (run 13).
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl

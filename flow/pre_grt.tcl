@@ -13,3 +13,29 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
+
+# The tree builder gives the upper levels of each clock tree a non-default
+# rule (double spacing). Where such a net crossed a congested tile the global
+# router took the rule off and started its 30 iterations again, twice in
+# run 9 and again in run 10's incremental routing after repair (GRT-0273),
+# so the rule comes off every clock net here.
+set released 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "pre_grt: non-default rule taken off $released clock nets"
+
+# The flow's incremental global routes (after repair and power recovery)
+# pass no -allow_congestion and stop on the overflow that the first route
+# was allowed to keep (GRT-0116, run 13), so every call of global_route
+# allows it.
+if {[info commands orontes_stock_global_route] eq ""} {
+  rename global_route orontes_stock_global_route
+  proc global_route {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    uplevel 1 [list orontes_stock_global_route {*}$args]
+  }
+}

@@ -99,17 +99,24 @@ The test command that CI runs is
 
     make ci
 
-It runs sign-off's `lock`, `design`, `bench` and `mutants` checks and the
-four-state reset simulation in Icarus beside the flow through global
+It runs sign-off's `lock`, `design`, `bench`, `coverage` and `mutants`
+checks and the four-state reset simulation in Icarus beside the flow through global
 placement. After the flow it checks that the registered bank less length
 survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`, and took
-about 17 minutes on this machine's 15 cores.
+21 minutes on this machine's 15 cores (commit of the RTL freeze).
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage
-restarts from the database of the one before, and runs again only when the
-content of its inputs changes), and `make scan-sim` (the scan shift
-simulation on the detailed placement). The clock tree, routing, GDS,
-hand-off views and `make signoff` are not in the Makefile yet.
+Other targets, each restarting from the database of the stage before and
+running again only when the content of its inputs changes: `make synth`,
+`make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`,
+`make route` (detailed routing and filler cells), `make finish` (final
+database, netlist, SPEF and GDS), `make signoff` (the flow to GDS, then
+`signoff run` in both modes and `scripts/signoff.sh`: scan shift through
+every chain of the final netlist, the clock tree's skew and insertion at
+both corners, utilization and the 3:2 outline), `make views` (hand-off
+views in `build/views`: GDS, LEF abstract, Liberty at ss_100C_1v60 and
+ff_n40C_1v95 written in separate sessions, netlist, SPEF and both modes'
+SDC) and `make scan-sim`. The flow runs on 8 threads (`NUM_CORES` in
+`flow/config.mk`); its results repeat exactly only at a fixed count.
