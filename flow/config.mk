@@ -100,6 +100,13 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # residual overflow (run 10: three such rounds in 40 minutes, unfinished), so
 # the flow repairs after the tree and after detailed routing instead.
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing: in run 14 the violations fell from 32,170 to 177 by the
+# 9th iteration and then stayed between 149 and 348 up to the 19th, nearly
+# all shorts and spacing where global routes cross the south-east policer
+# macro's corner. The router stops after the 8th iteration, and one antenna
+# repair follows.
+export DETAILED_ROUTE_END_ITERATION = 8
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # Antennas are repaired after detailed routing only: after global routing
 # the repair's incremental routes on the kept overflow had not finished 35
 # minutes after its first 3,229 diodes (run 13).

@@ -52,3 +52,51 @@ area, and its incremental routing was still running after 20 minutes.
 
 Run 14 is run 13 without the antenna repair after global routing, so that
 the detailed router's own repair serves instead.
+
+Run 14: detailed routing
+------------------------
+
+Run 14's global route ended at 535 units of overflow, as run 13's first
+route, and timing read from its global routes was far worse than after the
+tree (``scripts/report_timing.tcl`` with ``TIMING_PARASITICS
+global_routing``, propagated clocks, functional mode):
+
+====================  ==========  ==========
+figure                ss          ff
+====================  ==========  ==========
+setup WNS (ns)        -3.360      +1.790
+setup TNS (ns)        -368.8      0.0
+setup endpoints       215         0
+hold WNS (ns)         -0.331      -0.275
+====================  ==========  ==========
+
+The worst paths run through nets of 0.6 to 0.7 pF driven by ``buf_12``
+(from the merge register into the policer's P1 stage, and from
+``in_valid`` into the merge): wires of about 3 mm, where the global router
+has taken nets around congested tiles. An experiment on a copy of the
+database (``repair_design`` and ``repair_timing`` against the global routes,
+4 threads, not part of the flow) brought setup to -1.732 ns (TNS -801 ns
+with the shift paths that the flow's SDC leaves free) and stopped there.
+
+Detailed routing, violations after each iteration (8 threads):
+
+::
+
+   32170 16384 15065 3084 572 254 203 189 179 177 177 177 161 151 151 151 149 348 189
+
+The run was stopped in the 20th iteration. The violations left after the
+9th iteration are shorts and spacing between 1300 and 1500 um in x and 800
+and 1000 um in y, several of them against the south-east policer macro
+itself:
+
+::
+
+   violation type: Short
+       srcs: net:_18793_ inst:u_policer.pol_mem3.macro
+       bbox = (1425.1500, 896.2800) - (1425.4700, 896.5400) on Layer met1
+
+Those nets join cells in the channel just north of the macro (y about
+957 um), so their global routes cut across the macro's north-east corner,
+where global routing kept horizontal overflow in tiles that the macro
+blocks. The flow now stops the detailed router after its 8th iteration and
+runs one antenna repair, and run 14's database was routed again that way.

@@ -1,5 +1,8 @@
 include = "signoff/orontes_tm.limits.toml"
 design = "design.json"
+# A flat block of about 50,000 cells and 6.8 mm2: every tool gets three
+# times its default time
+patience = 3
 
 [files]
 synth = "build/flow/results/sky130hd/orontes_tm/base/1_2_yosys.v"
