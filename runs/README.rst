@@ -10,7 +10,10 @@ cells, taps and macros over the core. Figures that rest on the SRAMs'
 typical view are estimates. For the runs that were stopped in global
 routing, timing is after the clock tree and its repair, and the overflow is
 that of the last report (after 25, 10, 20 and 20 extra iterations for runs
-6, 7, 8 and 9).
+6, 7, 8 and 9, and the router's final figure from run 10 on). Run 14's
+timing is read from its global routes with propagated clocks, and its DRC
+figure is the detailed router's count after the 9th iteration. Runs 11 and
+12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 run    stage reached         WNS (ns)  TNS (ns)  hold     overflow    DRC  area (um2), util      cells   commit
@@ -24,6 +27,9 @@ r06    global route          -0.011    -0.0      +0.050   3,845       --   (from
 r07    global route          -0.002    -0.0      +0.051   11,392      --   --                    --      RTL de89976, flow 8a2f841 + slot
 r08    global route          +0.002    0.0       +0.050   513         --   --                    --      RTL de89976, flow 580c4e9
 r09    global route          +0.002    0.0       +0.050   530         --   --                    --      RTL de89976, flow 0f27321
+r10    global route          --        --        --       572         --   --                    --      RTL de89976, flow 0f27321 + met2 0.25
+r13    global route          --        --        --       535         --   --                    --      RTL de89976, flow dd3ef26 less antenna stage
+r14    detailed route        -3.360    -368.8    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -48,5 +54,8 @@ Records:
 * ``r09_policer_mouth_and_sram_clocks.rst``: the policer channel sized for
   the nets through its east mouth, which then routed; SRAM clock pins on
   the register tree; the tree's skew.
+* ``r10_global_route_closure.rst``: runs 10 to 14 from the tree to a kept
+  global route and detailed routing; timing on the global routes; the
+  detailed router's violations at the south-east policer macro's corner.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
