@@ -207,3 +207,13 @@ Floorplan and clocking
 ----------------------
 
 .. include:: sections/floorplan.rst
+
+RTL freeze
+----------
+
+The RTL is frozen: ``rtl/``, ``design.json`` and the SRAM, clock gate and
+synchronizer wrappers stand as in commit de89976, from which every layout
+run since run 5 was synthesized. From here on an RTL change needs a reason
+from a report, a review or a failing test, and the change and its reason
+are recorded in ``runs/``. Coverage (90% of lines and branches, as the sign-off command
+counts them) is part of CI from the freeze on.

@@ -189,7 +189,12 @@ Clocking
 the north mouth, next to the register port that it serves. The tree builder
 (OpenROAD's TritonCTS, ``clkbuf_16`` throughout) builds one tree for the
 flip-flops on ``clk``, a second for the 30 clock gates, balanced against the
-first, and a tree under each gate.
+first, and a tree under each gate. The tree's source is the ``clk`` pin at
+the south mouth; the builder puts the first buffer of each tree at the
+centre of its sinks (run 9: the flip-flop tree's at (1666, 1001) um, in the
+middle channel at the height of the policer's mouth, and the gates' tree's
+at (808, 1177) um), so the root net runs about 1 mm north through the
+middle channel.
 
 The SRAM clock pins hang on the register tree, not on a tree of their own:
 ``flow/pre_cts.tcl`` takes all twenty off ``clk`` before the tree is built,

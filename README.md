@@ -18,59 +18,70 @@ dotted background is the tap cells. Drawn by `scripts/layout_picture.py`.
 
 ## Targets and results
 
-Figures come from the run named in each row. Timing is at ss_100C_1v60 in
-the functional mode with scan flops, clock gates, 5% OCV and 3% setup
-uncertainty, ideal clocks and placement parasitics. The SRAMs have only a
-typical view, so every timing figure that involves them is an estimate.
+Figures come from the run named in each row; `runs/` has the record of each
+run. Timing is at ss_100C_1v60 in the functional mode with scan flops,
+clock gates, 5% OCV and 3% setup uncertainty. The SRAMs have only a typical
+view, so every timing figure that involves them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | placed setup WNS -0.228 ns, TNS -1.044 ns | r08 |
-| core clock after the tree | 82.5 MHz | setup +0.002 ns after repair, propagated clocks | r08 |
-| hold at ss | 50 ps uncertainty | +0.35 ns placed, +0.050 ns after the tree and repair | r08 |
-| hold at ff_n40C_1v95 | not negative | not run yet | -- |
+| core clock | 82.5 MHz (12.121 ns) | setup +0.002 ns after the tree and repair (placement parasitics); -3.360 ns, TNS -368.8 ns on the global routes | r09, r14 |
+| hold at ss | 50 ps uncertainty | +0.050 ns after the tree and repair; -0.331 ns on the global routes | r09, r14 |
+| hold at ff_n40C_1v95 | not negative | -0.275 ns on the global routes | r14 |
+| clock tree | SRAM clock pins on the register tree, root at the south mouth | all 20 SRAM pins on the flip-flop tree; clk insertion 4.01 to 5.33 ns, skew 1.33 ns at ss (0.54 ns at ff) | r09 |
 | standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8) | r05, r04 |
-| utilization | 48% on the routed block | 47.31% after detailed placement | r05 |
-| outline | 3:2, long edges north and south | die 3202.80 x 2135.20 um | r05 |
+| utilization | 48% on the routed block | 47.60% after global routing, 410,040 um2 of standard cells (cells, taps and macros over the core, `scripts/utilization.py`) | r14 |
+| outline | 3:2, long edges north and south | die 3202.80 x 2135.20 um | r05 to r14 |
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, commit de89976 |
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, commit de89976 |
 | mutants | 26 of 30, 14 of 20 | 28 of 30, 16 of 20 | m01 |
-| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | r05 database |
-| static IR drop | 3% per rail | not run yet (no routed block) | -- |
-| global route | no overflow | 513 units after 20 extra iterations, stopped | r08 |
-| routing, DRC, LVS | clean | not run yet | -- |
+| coverage | 90% of lines and branches | passed in CI | CI |
+| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | CI, placed database |
+| global route | no overflow | 535 units, kept (in tiles at the policer macros' edges and corner) | r14 |
+| detailed route | no violations | 177 after the 9th iteration, at the south-east policer macro's corner | r14 |
+| static IR drop | 3% per rail | not run yet | -- |
+| DRC, LVS | clean | not run yet | -- |
 
 ## Status
 
 Closed: the specification (doc/), the reference model, the full RTL of
-every unit with all ten macros, the bench's eight runs, the mutant check,
-both modes' constraints, and the flow through detailed placement with scan
-flops swapped and nine chains stitched, which the scan shift simulation
-passes. `make ci` passes.
+every unit with all ten macros, the bench's eight runs, the mutant and
+coverage checks (both in CI), both modes' constraints, and the flow through
+detailed placement with scan flops swapped and nine chains stitched, which
+the scan shift simulation passes, the clock tree with the SRAM clock pins on
+the register tree, global routing and detailed routing. The RTL is frozen
+(specification, section RTL freeze). `make ci` passes.
 
-Open:
+Open, and the design is not signed off:
 
-* The placed design misses setup by 0.228 ns in the policer's refill
-  products before the clock tree; repair after the tree closes it
-  (+0.002 ns, run r08). Both figures rest on the SRAMs' typical view.
+* Timing read from the global routes misses setup by 3.36 ns at ss and hold
+  by 0.33 ns at ss and 0.28 ns at ff (run 14). The worst paths run through
+  wires of about 3 mm where global routing detoured around congested tiles,
+  from the merge register into the policer's P1 stage and from the
+  descriptor inputs into the merge. The flow does not repair timing after
+  the tree, because every repair at global routing costs another 30
+  congestion iterations on the kept overflow; a repair round on the routed
+  database is the next step.
+* Global routing keeps 535 units of overflow, nearly all in tiles that a
+  policer macro's edge or corner blocks, and the detailed router leaves
+  about 150 to 190 violations where global routes cut across the
+  south-east policer macro's north-east corner (run 14).
+* The clock tree's skew at ss is 1.33 ns: the clock gates' branches arrive
+  earliest and the shaper's north-east registers latest.
 * The synthesized cell count is 18% above the planned 36,000 at the
   smallest legal ingress depth. The difference comes from the 512 calendar
   bitmap flops and their decode, the two refill multipliers, enable
   registers built from a multiplexer in front of a plain scan flop (enable
   flops are barred because their scan versions are slower), and the
   counters of the register map. Nothing was padded or cut.
-* Not run yet: routing to completion, GDS, the complete sign-off run in
-  both modes, hold at the fast corner, IR drop. The design is not signed
-  off. Global routing has not converged yet: widening the middle channel
-  (run r08) cut the overflow to the policer channel's east mouth, which is
-  the next thing to relieve. The tree builder also put the SRAM clock pins
-  on a tree of their own, against the plan.
 * One flow can be released at most once in seven slots (5.89 M/s); the
   interface states this limit.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
   calendar cannot keep up with a full load; the reset value is 2.
 * Six mutants survive, argued unreachable in `runs/m01_mutants.rst`, without
   a proof.
+* Metal density fill is not inserted (the flow's `USE_FILL` is off); the
+  routed block gets filler cells only.
 
 Flat timing across a hierarchy does not apply: the block is one flat
 level.
@@ -85,7 +96,7 @@ level.
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes, and the flow's copy |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, grid, pin, scan and clock scripts |
-| `scripts/` | CI steps and the checks of the placed design |
+| `scripts/` | CI steps, the checks of the placed design, sign-off scripts (scan shift, clock tree, utilization) and the hand-off views |
 | `signoff/` | sign-off configuration; the limits file is the specification's and is not edited here |
 | `runs/` | table of flow runs and a record of each run that decided something |
 
