@@ -100,3 +100,24 @@ Those nets join cells in the channel just north of the macro (y about
 where global routing kept horizontal overflow in tiles that the macro
 blocks. The flow now stops the detailed router after its 8th iteration and
 runs one antenna repair, and run 14's database was routed again that way.
+
+Two of the long nets on the worst paths, read from run 14's global-route
+database (pin places and the lengths of the route guides):
+
+==========================  ========  ===============  ==================
+net (driver)                pins      half-perimeter   guides, summed
+==========================  ========  ===============  ==================
+``net16175`` (place16176)   7         1,011 um         about 4,640 um
+``net14763`` (place14764)   2         915 um           about 4,490 um
+==========================  ========  ===============  ==================
+
+Both cross between the middle channel (x about 1,600 um) and the policer
+channel (x 650 to 915 um), and the global router took them about four times
+their span, around the policer cluster, since the channel's horizontal
+tracks were taken. The second one feeds ``u_merge.merge_next_flow[8]``,
+which the placer put at x = 1,660 um in the middle channel, not in the
+ingress band on the west edge: the merge's registers are drawn east by the
+policer, the register core and the shaper, and each of their nets then
+adds to the traffic through the policer channel. Keeping the ingress units
+in their band (a placement region) and the policer's logic in its channel
+would cut that traffic; it has not been tried.
