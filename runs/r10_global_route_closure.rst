@@ -121,3 +121,11 @@ policer, the register core and the shaper, and each of their nets then
 adds to the traffic through the policer channel. Keeping the ingress units
 in their band (a placement region) and the policer's logic in its channel
 would cut that traffic; it has not been tried.
+
+Run 16 tried that for the ingress: its 878 registers (``u_fifo*``,
+``u_merge*``) in an inclusive region over the west band, on run 9's
+floorplan, 6 threads. After global placement and repair the nets crossing
+the policer channel's east mouth rose from 476 (run 9) to 585, and detailed
+placement stopped with 35 cells outside their region (``DPL-0033``). The
+merge's logic follows its loads east whether or not its registers stay
+west, so the region is not part of the flow.
