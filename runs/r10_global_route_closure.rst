@@ -129,3 +129,17 @@ the policer channel's east mouth rose from 476 (run 9) to 585, and detailed
 placement stopped with 35 cells outside their region (``DPL-0033``). The
 merge's logic follows its loads east whether or not its registers stay
 west, so the region is not part of the flow.
+
+Run 14 again, with the router stopped after its 8th iteration: the same
+counts as before up to there (the run repeats at 8 threads), then the
+antenna repair inserted 2,006 diodes, and the detailed router, run again,
+started over from its first iteration:
+
+::
+
+   32170 16384 15065 3084 572 254 203 189 179 | 31003 12190 10558 5261 ...
+
+A repair after detailed routing therefore costs a whole second detailed
+route (about an hour here). Diodes placed before detailed routing, from the
+global routes, would avoid that, but the antenna repair's incremental
+global routes on the kept overflow did not finish in run 13.
