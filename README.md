@@ -38,9 +38,10 @@ view, so every timing figure that involves them is an estimate.
 | coverage | 90% of lines and branches | passed in CI | CI |
 | full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | CI, placed database |
 | global route | no overflow | 535 units, kept (in tiles at the policer macros' edges and corner) | r14 |
-| detailed route | no violations | 177 after the 9th iteration, at the south-east policer macro's corner | r14 |
+| detailed route | no violations | 177 after the 9th iteration, at the south-east policer macro's corner; after 2,006 antenna diodes the router starts over (3,532 after its 5th iteration) | r14 |
 | static IR drop | 3% per rail | not run yet | -- |
 | DRC, LVS | clean | not run yet | -- |
+| complete sign-off run | verdict in both modes | not reached: the run was to start on run 14's GDS | -- |
 
 ## Status
 
@@ -65,7 +66,12 @@ Open, and the design is not signed off:
 * Global routing keeps 535 units of overflow, nearly all in tiles that a
   policer macro's edge or corner blocks, and the detailed router leaves
   about 150 to 190 violations where global routes cut across the
-  south-east policer macro's north-east corner (run 14).
+  south-east policer macro's north-east corner (run 14). The antenna repair
+  after detailed routing (2,006 diodes) makes the router start over, and its
+  second pass converges more slowly.
+* No complete sign-off run has been made yet, so no verdict is recorded and
+  `signoff/pending` does not exist yet; `make signoff` and `make views` have
+  not been run to the end.
 * The clock tree's skew at ss is 1.33 ns: the clock gates' branches arrive
   earliest and the shaper's north-east registers latest.
 * The synthesized cell count is 18% above the planned 36,000 at the
