@@ -29,7 +29,7 @@ r08    global route          +0.002    0.0       +0.050   513         --   --   
 r09    global route          +0.002    0.0       +0.050   530         --   --                    --      RTL de89976, flow 0f27321
 r10    global route          --        --        --       572         --   --                    --      RTL de89976, flow 0f27321 + met2 0.25
 r13    global route          --        --        --       535         --   --                    --      RTL de89976, flow dd3ef26 less antenna stage
-r14    detailed route        -3.360    -368.8    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
+r14    detailed route        -3.360    -358.4    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

@@ -65,8 +65,8 @@ global_routing``, propagated clocks, functional mode):
 figure                ss          ff
 ====================  ==========  ==========
 setup WNS (ns)        -3.360      +1.790
-setup TNS (ns)        -368.8      0.0
-setup endpoints       215         0
+setup TNS (ns)        -358.4      0.0
+setup endpoints       212         0
 hold WNS (ns)         -0.331      -0.275
 ====================  ==========  ==========
 

@@ -10,12 +10,6 @@ foreach lib [glob $::env(TIMING_LIB_DIR)/*_$corner.lib] {
   read_liberty $lib
 }
 read_db $::env(TIMING_ODB)
-# After the tree (TIMING_PROPAGATED 1) port budgets count from the built
-# tree and clocks are propagated
-set propagated [expr {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED) eq "1"}]
-if {$propagated} { set ::clock_tree_built 1 }
-read_sdc $::env(TIMING_SDC)
-if {$propagated} { set_propagated_clock [all_clocks] }
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 # Parasitics: TIMING_SPEF if given, else estimated from the global routes
 # (TIMING_PARASITICS global_routing) or from the placement (the default)
@@ -26,6 +20,15 @@ if {[info exists ::env(TIMING_SPEF)] && $::env(TIMING_SPEF) ne ""} {
 } else {
   estimate_parasitics -placement
 }
+
+# The SDC comes after the parasitics, so that its reference pins for the
+# port budgets are chosen on the loaded wires. After the tree
+# (TIMING_PROPAGATED 1) port budgets count from the built
+# tree and clocks are propagated
+set propagated [expr {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED) eq "1"}]
+if {$propagated} { set ::clock_tree_built 1 }
+read_sdc $::env(TIMING_SDC)
+if {$propagated} { set_propagated_clock [all_clocks] }
 
 report_worst_slack -max -digits 3
 report_tns -digits 3

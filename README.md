@@ -25,7 +25,7 @@ view, so every timing figure that involves them is an estimate.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | setup +0.002 ns after the tree and repair (placement parasitics); -3.360 ns, TNS -368.8 ns on the global routes | r09, r14 |
+| core clock | 82.5 MHz (12.121 ns) | setup +0.002 ns after the tree and repair (placement parasitics); -3.360 ns, TNS -358.4 ns on the global routes | r09, r14 |
 | hold at ss | 50 ps uncertainty | +0.050 ns after the tree and repair; -0.331 ns on the global routes | r09, r14 |
 | hold at ff_n40C_1v95 | not negative | -0.275 ns on the global routes | r14 |
 | clock tree | SRAM clock pins on the register tree, root at the south mouth | all 20 SRAM pins on the flip-flop tree; clk insertion 4.01 to 5.33 ns, skew 1.33 ns at ss (0.54 ns at ff) | r09 |
