@@ -1,6 +1,6 @@
 #!/bin/bash
 # Hand-off views of the final database into one folder: GDS, LEF abstract,
-# Liberty for the slow and fast corners (one OpenROAD session each), netlist,
+# Liberty for the slow and fast corners (one OpenROAD run each), netlist,
 # SPEF and the SDC of both modes. Fails when any input or output is missing.
 set -euo pipefail
 out=${1:?usage: views.sh OUTPUT_FOLDER}
@@ -27,7 +27,7 @@ for corner in slow fast; do
   VIEWS_ODB=$results/6_final.odb VIEWS_SPEF=$results/6_final.spef VIEWS_SDC=$out/logs/views.sdc \
   VIEWS_CORNER=$corner VIEWS_LIB_DIR=$work/lib VIEWS_OUT=$out VIEWS_LEF=$lef \
     openroad -no_init -no_splash -exit -threads 4 scripts/views.tcl > "$out/logs/views_$corner.log" 2>&1 \
-    || { tail -20 "$out/logs/views_$corner.log"; echo "views: FAIL: the $corner session failed" >&2; exit 1; }
+    || { tail -20 "$out/logs/views_$corner.log"; echo "views: FAIL: the $corner run failed" >&2; exit 1; }
 done
 
 cp $results/6_final.gds "$out/orontes_tm.gds"

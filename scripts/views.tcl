@@ -3,7 +3,7 @@
 # Environment: VIEWS_ODB, VIEWS_SPEF, VIEWS_SDC (the functional SDC without
 # its driving cells), VIEWS_CORNER (slow or fast), VIEWS_LIB_DIR (run-time
 # SRAM Liberty), VIEWS_OUT (folder). Only that corner's Liberty is loaded:
-# with several corners in one session the fast view takes the slow corner's
+# with several corners in one OpenROAD run the fast view takes the slow corner's
 # clock-to-output delays.
 
 proc fail {message} {

@@ -134,6 +134,6 @@ database, netlist, SPEF and GDS), `make signoff` (the flow to GDS, then
 every chain of the final netlist, the clock tree's skew and insertion at
 both corners, utilization and the 3:2 outline), `make views` (hand-off
 views in `build/views`: GDS, LEF abstract, Liberty at ss_100C_1v60 and
-ff_n40C_1v95 written in separate sessions, netlist, SPEF and both modes'
+ff_n40C_1v95, each written by an OpenROAD run of its own, netlist, SPEF and both modes'
 SDC) and `make scan-sim`. The flow runs on 8 threads (`NUM_CORES` in
 `flow/config.mk`); its results repeat exactly only at a fixed count.
