@@ -137,9 +137,12 @@ started over from its first iteration:
 
 ::
 
-   32170 16384 15065 3084 572 254 203 189 179 | 31003 12190 10558 5261 ...
+   32170 16384 15065 3084 572 254 203 189 179 | 31003 12190 10558 5261 3532 2831 2563 2555
 
-A repair after detailed routing therefore costs a whole second detailed
-route (about an hour here). Diodes placed before detailed routing, from the
+The second pass converged far more slowly than the first (2,555 after its
+7th iteration against 189), and it had not finished its 8th iteration when
+work on this run stopped, so run 14 has no final database, GDS, extracted
+timing or routed picture yet. A repair after detailed routing costs a whole
+second detailed route (over an hour here). Diodes placed before detailed routing, from the
 global routes, would avoid that, but the antenna repair's incremental
 global routes on the kept overflow did not finish in run 13.

@@ -38,7 +38,7 @@ view, so every timing figure that involves them is an estimate.
 | coverage | 90% of lines and branches | passed in CI | CI |
 | full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly | CI, placed database |
 | global route | no overflow | 535 units, kept (in tiles at the policer macros' edges and corner) | r14 |
-| detailed route | no violations | 177 after the 9th iteration, at the south-east policer macro's corner; after 2,006 antenna diodes the router starts over (3,532 after its 5th iteration) | r14 |
+| detailed route | no violations | 177 after the 9th iteration, at the south-east policer macro's corner; after 2,006 antenna diodes the router starts over (2,555 after its 7th iteration, unfinished) | r14 |
 | static IR drop | 3% per rail | not run yet | -- |
 | DRC, LVS | clean | not run yet | -- |
 | complete sign-off run | verdict in both modes | not reached: the run was to start on run 14's GDS | -- |
