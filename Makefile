@@ -13,7 +13,7 @@ SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyt
   $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib) $(WORK)/lib/$(macro).lef)
 SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route finish signoff views FORCE
+.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route eco finish signoff views FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
@@ -86,16 +86,27 @@ $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 cts: $(RESULTS)/4_cts.odb
 
 # Global routing
-$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call stamp,grt,$(RESULTS)/4_cts.odb flow/pre_grt.tcl flow/post_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 grt: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
-route: $(RESULTS)/5_route.odb
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell
+route: $(RESULTS)/5_3_fillcell.odb
+
+# ECO round on the routed database: repair against extracted parasitics,
+# incremental routing (scripts/eco_route.tcl); writes 5_route.odb
+$(eval $(call stamp,eco,$(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc $(SDC) scripts/eco_route.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+# The flow's run target pipes the log through tee, so the stage checks that
+# the database was written.
+$(RESULTS)/5_route.odb: $(STAMPS)/eco.sum
+	rm -f $@ $(RESULTS)/5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	test -s $@ && test -s $(RESULTS)/5_route.sdc
+eco: $(RESULTS)/5_route.odb
 
 # Metal fill, the final database, netlist, parasitics and GDS
 $(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk))

@@ -103,11 +103,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed routing: in run 14 the violations fell from 32,170 to 177 by the
 # 9th iteration and then stayed between 149 and 348 up to the 19th, nearly
 # all shorts and spacing where global routes cross the south-east policer
-# macro's corner. The router stops after the 8th iteration, and one antenna
-# repair follows.
-export DETAILED_ROUTE_END_ITERATION = 8
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# Antennas are repaired after detailed routing only: after global routing
-# the repair's incremental routes on the kept overflow had not finished 35
-# minutes after its first 3,229 diodes (run 13).
+# macro's corner, which the policer channel's new height (run 18) is meant
+# to relieve. The router stops after its 20th iteration at the latest.
+export DETAILED_ROUTE_END_ITERATION = 20
+# Antennas are repaired on the global routes (flow/post_grt.tcl), not after
+# detailed routing, where each repair starts the router over (run 14).
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT =

@@ -89,12 +89,26 @@ proc unit_area {patterns} {
 
 set density $::env(PLACE_DENSITY)
 
-# A macro's top edge 0.8 um above a multiple of 6.9 um routed cleanly on this
-# kit, so every macro's y is chosen to put its top edge there.
+# The shaper macros' top edges stand 0.8 um above a multiple of 6.9 um, as
+# in every run up to run 17.
 proc snap_top {y_bottom height} {
   set top [expr {$y_bottom + $height}]
   set top [expr {round(($top - 0.8) / 6.9) * 6.9 + 0.8}]
   return [expr {round(($top - $height) * 200) / 200.0}]
+}
+
+# The global router's tiles are 6.9 um squares from the die's origin, and it
+# counts a tile that a macro covers only in part as blocked on the vertical
+# layers. A data edge inside a tile therefore leaves its pins in a tile of no
+# vertical capacity (run 10: one or two units of overflow for each pin on
+# the policer's data edges). A probe of four edge offsets on a global
+# placement of the previous floorplan (8 iterations of global routing, run
+# 18's record) found no overflow in the rows
+# just outside the data edges where the edge lies on a tile line (0.0 um)
+# and where it lies 0.4 or 6.5 um above one, and found it at 0.8 um, so the
+# policer macros' data edges are put on a tile line.
+proc snap_edge {edge} {
+  return [expr {round(round($edge / 6.9) * 6.9 * 200) / 200.0}]
 }
 
 proc snap_x {x} {
@@ -142,14 +156,21 @@ set policer_channel [expr {$policer_pins / $tracks_per_um + $policer_logic / $de
 
 # Every net between the policer cluster and the rest of the block leaves the
 # channel through its east mouth on the horizontal layers, met1 and met3. On
-# run 8's placed design 524 nets crossed that mouth, and with a channel of
-# 163 um global routing overflowed there. We count 40% of met1's tracks
-# (rails and cell pins take the rest) and 80% of met3's, which gives about
-# 2.4 tracks per micrometre, and the channel is at least as tall as the
-# crossing nets need.
+# run 8's placed design 524 nets crossed that mouth. With the channel sized
+# at 2.35 tracks per micrometre for them (232 um), global routing still
+# detoured the crossing nets around the cluster (run 14) and, after 8
+# iterations on a new placement of that floorplan (run 18's record),
+# overflowed mostly in the channel's
+# eastern half on the horizontal layers. The global router's horizontal
+# capacity is 1.62 tracks per micrometre on met1 and 1.32 on met3 with the
+# adjustments of flow/pre_grt.tcl; the congested tiles of that probe showed
+# 11 to 15 tracks each (1.6 to 2.2 per micrometre) where the cells' pins
+# and rails take met1. Half of the raw capacity is counted for the crossing
+# nets, the rest going to the channel's own logic and the turns into the
+# middle channel.
 set mouth_nets 524
-set horizontal_per_um [expr {0.4 / ([[$tech findLayer met1] getPitch] / double($dbu)) +
-  0.8 / ([[$tech findLayer met3] getPitch] / double($dbu))}]
+set horizontal_per_um [expr {0.5 * ((1.0 - 0.45) / ([[$tech findLayer met1] getPitch] / double($dbu)) +
+  (1.0 - 0.1) / ([[$tech findLayer met3] getPitch] / double($dbu)))}]
 set mouth_channel [expr {$mouth_nets / $horizontal_per_um + 2 * $halo}]
 puts [format "macros: policer channel %.1f um for its pins and logic, %.1f um for the %d nets through its east mouth" \
   $policer_channel $mouth_channel $mouth_nets]
@@ -174,8 +195,8 @@ foreach {name width patterns} [list west $west_band {u_fifo* u_merge*} middle $m
 set policer_x0 [snap_x [expr {$core_x0 + $west_band}]]
 set policer_x1 [snap_x [expr {$policer_x0 + $macro_width + $slot}]]
 set centre_y [expr {($core_y0 + $core_y1) / 2.0}]
-set north_y [snap_top [expr {$centre_y + $policer_channel / 2.0}] $macro_height]
-set south_y [snap_top [expr {$centre_y - $policer_channel / 2.0 - $macro_height}] $macro_height]
+set north_y [snap_edge [expr {$centre_y + $policer_channel / 2.0}]]
+set south_y [expr {[snap_edge [expr {$centre_y - $policer_channel / 2.0}]] - $macro_height}]
 
 # Both pairs turn their data edges (bottom) to the channel and their port-1
 # edges (right) to the slot.

@@ -2,7 +2,8 @@
 # Sign-off of the final database: the signoff command in both modes, then the
 # project's own scripts (scan shift through every chain, clock tree skew and
 # insertion at both corners, utilization and outline). Prints one closing
-# line with the counts; the command's verdict is its last line.
+# line with the counts; the command's verdict is its last line, and its figures
+# go to runs/signoff.csv (--record). SIGNOFF_JOBS sets its cores (12).
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -22,7 +23,7 @@ record() {
   fi
 }
 
-signoff run signoff/orontes_tm.toml > $logs/signoff.log 2>&1
+signoff run signoff/orontes_tm.toml --record -j "${SIGNOFF_JOBS:-12}" > $logs/signoff.log 2>&1
 record signoff $?
 tail -n 1 $logs/signoff.log
 

@@ -132,11 +132,16 @@ reason = "scan flops replace plain ones at the floorplan and the chains are stit
 [power]
 mode = "func"
 
+# The SRAMs' kit LEFs give no antenna gate area, so the run-time copies that
+# the flow reads (flow/sram_views.sh: ANTENNAGATEAREA 0.06 on every input)
+# stand in for them here too, and nets into the SRAMs are judged for antennas.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/flow/lib/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [sim]
 models = ["tb/models/sky130_fd_sc_hd__sdlclkp_1.v"]

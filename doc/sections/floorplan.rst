@@ -53,7 +53,7 @@ policer cluster          1388.3      two macros of 683.10 and a 22.1 um slot
 middle channel           237.0       share of the width left by the clusters
 shaper cluster           1388.3      as the policer cluster
 release band (east)      71.1        share of the width left by the clusters
-policer channel          232.1       524 nets through the east mouth / 2.35, halos
+policer channel          365.7       524 nets through the east mouth / 1.47, halos
 shaper channels          411.0 each  the height left by three rows and two outer channels
 outer shaper channels    26.4 each   36 write pins / 1.96 plus the halos
 column slots             22.1        12 port-1 pins / 1.96, halos, 8 um for straps
@@ -76,11 +76,19 @@ token bank logic (66,400 um2 at a density of 0.55 over the cluster's width)
 needs 87.0 um more, 165.5 um in all. That is not what binds: every net
 between the policer cluster and the rest of the block leaves the channel
 through its east mouth on the horizontal layers, met1 and met3, and run 8
-counted 524 such nets on its placed design, where a channel of 163 um
-overflowed in global routing at that mouth. Counting 40% of met1's tracks
-(rails and cell pins take the rest) and 80% of met3's gives 2.35 tracks per
-micrometre, so the channel is made 230.7 um tall for the crossing nets and
-halos (232.1 um after the macros' edges are snapped). A soft placement
+counted 524 such nets on its placed design. Sized at 2.35 tracks per
+micrometre for them (232.1 um), the channel still sent the crossing nets
+around the cluster in global routing (run 14), and eight iterations of
+global routing on a new placement of that floorplan overflowed mostly in the channel's
+eastern half. With the layer adjustments of global routing, the router
+counts 1.62 horizontal tracks per micrometre on met1 and 1.32 on met3;
+half of that, 1.47 tracks per micrometre, is counted for the crossing nets,
+the rest going to the channel's own logic and the turns into the middle
+channel. The channel is therefore 364.3 um tall for the crossing nets and
+halos (365.7 um once the data edges lie on the router's tile lines). On
+run 18's global placement, eight iterations of global routing left 665
+units of overflow, against 5,223 on the previous floorplan's, with 12% less
+wire (run 18's record). A soft placement
 blockage 40 um to either side of the mouth keeps the placer's cells out of
 the turn, so that their pins and rails leave met1 to the crossing wires;
 repair buffers may still go there.
@@ -95,9 +103,12 @@ Macros
 
 Every macro stays in the R0 family (R0, MX, MY, R180) with its long side
 east-west, so its met4 supply stripes run north-south at its east and west
-ends and every met5 strap that crosses the macro lands on them. A macro's
-top edge is put 0.8 um above a multiple of 6.9 um, a position that routed
-cleanly on this kit, so the channels come out a few micrometres off the
+ends and every met5 strap that crosses the macro lands on them. The global
+router's tiles are 6.9 um squares from the die's origin, and a tile that a
+macro covers in part counts as blocked on the vertical layers, so a data
+edge inside a tile leaves its pins without vertical capacity. The policer
+macros' data edges therefore lie on tile lines, and every shaper macro's top
+edge 0.8 um above one, so the channels come out a few micrometres off the
 figures above.
 
 ===========================  ===========  ==============================================

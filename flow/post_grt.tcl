@@ -1,0 +1,13 @@
+# Antenna repair on the global routes, ahead of detailed routing
+#
+# A repair after detailed routing inserts its diodes into a routed block and
+# the router then starts again from its first iteration (run 14: 2,006
+# diodes, and the second detailed route had 2,555 violations left after its
+# 7th iteration against 189 in the first). Here the diodes go in before
+# detailed routing, with a margin of 30% on the ratio so that the detailed
+# router's own layer choices stay inside the rule. The SRAMs' inputs carry
+# an antenna gate area in their run-time LEF (flow/sram_views.sh), so nets
+# into them are repaired too.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
