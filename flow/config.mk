@@ -88,18 +88,19 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/pre_grt.tcl
-# The global router's last few hundred units of overflow lie in the tiles
-# just outside the policer macros' pin edges, whose 0.8 um strip of macro
-# the router counts as blocking every vertical track (capacity 0, usage 1 or
-# 2, run 10); the detailed router reaches those pins from the channel. The
-# stage therefore keeps its routes instead of stopping, and the detailed
-# router's violations are the measure.
+# Up to run 17 the global router kept a few hundred units of overflow in
+# the tiles just outside the policer macros' data edges, which it counted as
+# blocked (run 10). Since run 18 those edges lie on its tile lines and the
+# route ends without overflow; the stage still keeps its routes rather than
+# stop on a residue, so that the detailed router's violations are the
+# measure, and the overflow is read from its report.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Timing met after the tree. Each repair at global routing is followed by an
-# incremental route that spends 30 more congestion iterations on the same
-# residual overflow (run 10: three such rounds in 40 minutes, unfinished), so
-# the flow repairs after the tree and after detailed routing instead.
-export SKIP_INCREMENTAL_REPAIR = 1
+# Repair at global routing: while global routing kept overflow, each repair
+# round's incremental route spent 30 more congestion iterations on it (run
+# 10), and the repair was skipped. With the policer channel of run 18 the
+# route ends without overflow, so the stage repairs against the global
+# routes again.
+export SKIP_INCREMENTAL_REPAIR = 0
 # Detailed routing: in run 14 the violations fell from 32,170 to 177 by the
 # 9th iteration and then stayed between 149 and 348 up to the 19th, nearly
 # all shorts and spacing where global routes cross the south-east policer

@@ -7,7 +7,10 @@
 # detailed routing, with a margin of 30% on the ratio so that the detailed
 # router's own layer choices stay inside the rule. The SRAMs' inputs carry
 # an antenna gate area in their run-time LEF (flow/sram_views.sh), so nets
-# into them are repaired too.
-repair_antennas -iterations 5 -ratio_margin 30
+# into them are repaired too. Each round's incremental route may keep a
+# little overflow where the diodes crowd the SRAM pins (run 18 stopped with
+# GRT-0232 in its 4th round without -allow_congestion); the detailed router
+# resolves it.
+repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log
