@@ -11,8 +11,9 @@ typical view are estimates. For the runs that were stopped in global
 routing, timing is after the clock tree and its repair, and the overflow is
 that of the last report (after 25, 10, 20 and 20 extra iterations for runs
 6, 7, 8 and 9, and the router's final figure from run 10 on). Run 14's
-timing is read from its global routes with propagated clocks, and its DRC
-figure is the detailed router's count after the 9th iteration. Runs 11 and
+and run 18's timing is read from their global routes with propagated
+clocks, and run 14's DRC figure is the detailed router's count after the
+9th iteration. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -30,6 +31,7 @@ r09    global route          +0.002    0.0       +0.050   530         --   --   
 r10    global route          --        --        --       572         --   --                    --      RTL de89976, flow 0f27321 + met2 0.25
 r13    global route          --        --        --       535         --   --                    --      RTL de89976, flow dd3ef26 less antenna stage
 r14    detailed route        -3.360    -358.4    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
+r18    global route          -0.109    -1.228    +0.292   0           --   427,203, 47.86%       53,271  RTL de89976, flow dca16a0
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -57,5 +59,9 @@ Records:
 * ``r10_global_route_closure.rst``: runs 10 to 14 from the tree to a kept
   global route and detailed routing; timing on the global routes; the
   detailed router's violations at the south-east policer macro's corner.
+* ``r18_policer_channel_height.rst``: the policer channel sized by the
+  global router's horizontal capacity (365.7 um) and its data edges on the
+  router's tile lines; global routing without overflow, repair at global
+  routing again, antenna repair before detailed routing.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.

@@ -7,9 +7,9 @@
 # capacitance, setup and hold against them. Cells that repair leaves alone
 # are locked while detailed placement legalises the new and resized ones;
 # the wires of every net whose pins changed or moved are removed, and the
-# incremental global and detailed routes connect them again. Antennas on the
-# rerouted nets are repaired once more. Writes 5_route.odb and 5_route.sdc,
-# which the flow's finishing stage reads.
+# incremental global and detailed routes connect them again. Antennas are
+# checked, not repaired. Writes 5_route.odb and 5_route.sdc, which the flow's
+# finishing stage reads.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -161,9 +161,10 @@ if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
   lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 detailed_route {*}$drt_args
-if {[repair_antennas]} {
-  detailed_route {*}$drt_args
-}
+
+# Antennas are only reported here. On run 18 the repair after this route
+# inserted 337 diodes on 102 nets, and the detailed route that followed
+# stopped at once on its guides (DRT-0352, input route guides congested).
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
 filler_placement $::env(FILL_CELLS)

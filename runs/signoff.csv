@@ -1,0 +1,16 @@
+name,figure,value
+orontes_tm,bench_accept_mdps,41.09
+orontes_tm,bench_release_mdps,41.07
+orontes_tm,cell_area_um2,427203
+orontes_tm,core_area_um2,6.77972e+06
+orontes_tm,die_area_um2,6.83862e+06
+orontes_tm,excepted_endpoints,332
+orontes_tm,exceptions,16
+orontes_tm,hold_slack_ns,-0.003927
+orontes_tm,max_delays_ns,12
+orontes_tm,period_ns,12.121
+orontes_tm,power_mw,145.902
+orontes_tm,setup_slack_ns,-0.325727
+orontes_tm,synth_cells,42445
+orontes_tm,timed_endpoints,24362
+orontes_tm,wire_length_um,2.74442e+06
