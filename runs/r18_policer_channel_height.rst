@@ -154,3 +154,64 @@ by a separate OpenROAD run, since extracting in the ECO session rewrote the
 wires and the detailed route then stopped on 80 of them (``DRT-1010``).
 With those, the ECO read setup -0.324 ns and hold -0.005 ns, as sign-off
 did.
+
+ECO round
+---------
+
+``scripts/eco_route.tcl`` on the detailed route (``5_3_fillcell.odb``) with
+the kit's extraction, 8 threads:
+
+=============================  ================  ================
+figure (worst of ss and ff)    routed            repaired, before
+                                                 routing
+=============================  ================  ================
+setup WNS (ns)                 -0.324            +0.044
+setup TNS (ns)                 -1.204            0.0
+hold WNS (ns)                  -0.005            +0.050
+=============================  ================  ================
+
+``repair_design`` with a 10% margin found 304 slew, 17 capacitance and 10
+fanout violations and inserted 97 buffers and resized 183 cells;
+``repair_timing`` repaired 19 setup endpoints and inserted 13 hold buffers.
+The wires of the 752 nets that changed were removed, and the first attempt
+stopped in the detailed route on a reset pin beside a new buffer
+(``DRT-1231``, no access point), so the wires of the 3,130 nets on cells
+within 5 um of a changed cell go too. The detailed route then ran clean
+after ten iterations:
+
+::
+
+   14140 3276 2349 592 151 17 9 3 3 0
+
+Its antenna check found 102 nets (113 pins) over the ratio. An antenna
+repair there inserted 337 diodes, and the detailed route after it stopped
+at once (``DRT-0352``, input route guides congested), so the ECO round now
+checks antennas without repairing them. The round takes about 35 minutes.
+
+The ECO's database went through the finishing stage, and sign-off was
+started on it and stopped after its timing checks, once it had shown the
+round to be worse:
+
+::
+
+   FAIL  slack        41 of 43 items passed, 455 s
+           fail setup/func/ss_100C_1v60: -0.72417 ns (at least 0), u_reg_core.tbl_index[2]$_DFF_PN0_/Q to u_shaper.u_queue.e1_fwd[11]$_DFFE_PP_/D; 17 of 11306 endpoints miss, by 7.548 ns in all
+
+Hold at ff was met. The flow's final report on the same database showed
+the cause: slews of up to 6.96 ns at ``u_shaper.rate_mem``'s ``din0``
+inputs, each behind a ``clkbuf_1`` that ``repair_design`` had inserted to
+split a long wire (57 such wire buffers more than before the round). With
+the parasitics read from SPEF, the nets that repair creates carry no wire
+load in its estimate, so a unit-size buffer looked strong enough for a
+wire of several hundred micrometres, and the real route then gave it that
+load. The ECO round is therefore kept out of the path to GDS: ``make eco``
+writes ``5_4_eco.odb`` beside the detailed route, and the finishing stage
+reads the detailed route itself. Its repair should estimate the new nets
+from their placement, or leave slew to resizing, before it is used again.
+
+Sign-off with the pending list
+------------------------------
+
+The detailed route's GDS was signed off again with ``signoff/pending`` in
+place (``scripts/signoff.sh``, ``-j 10``), so that the run's verdict covers
+the listed misses.

@@ -1,6 +1,6 @@
 # ECO round on the routed database (make eco, through the flow's 'run' target)
 #
-# Reads the detailed router's database with filler cells (5_3_fillcell.odb)
+# Reads the detailed router's database with filler cells (5_route.odb)
 # and its parasitics at each corner (ECO_SPEF_SLOW with the kit's maximum RC
 # rules, ECO_SPEF_FAST with its minimum ones, as sign-off extracts them),
 # written by scripts/extract_spef.tcl in runs of their own. It repairs slew,
@@ -8,11 +8,10 @@
 # are locked while detailed placement legalises the new and resized ones;
 # the wires of every net whose pins changed or moved are removed, and the
 # incremental global and detailed routes connect them again. Antennas are
-# checked, not repaired. Writes 5_route.odb and 5_route.sdc, which the flow's
-# finishing stage reads.
+# checked, not repaired. Writes 5_4_eco.odb and 5_4_eco.sdc.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_route.odb 5_route.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 
 # Port budgets count from the built tree (flow/post_cts.tcl)
@@ -171,5 +170,5 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc

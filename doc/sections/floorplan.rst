@@ -220,4 +220,8 @@ Once the tree is built the flow reads the constraints again, so that port
 budgets count from the registers' mean clock arrival, and only then repairs
 timing (``flow/post_cts.tcl``). ``scripts/clock_tree_report.tcl`` measures
 the insertion delay and skew of every clock at one corner, and each SRAM
-pin's arrival against the registers' mean.
+pin's arrival against the registers' mean. On run 18's detailed route,
+``clk`` reached its registers 3.80 to 5.02 ns after the port at ss (skew
+1.21 ns) and 1.51 to 2.02 ns at ff. The release band's output registers on
+the east edge are the latest, and sign-off's port skew on ``clk`` was
+0.68 ns at ss against its limit of 0.5 ns.
