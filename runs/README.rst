@@ -13,7 +13,9 @@ that of the last report (after 25, 10, 20 and 20 extra iterations for runs
 6, 7, 8 and 9, and the router's final figure from run 10 on). Run 14's
 and run 18's timing is read from their global routes with propagated
 clocks, and run 14's DRC figure is the detailed router's count after the
-9th iteration. Runs 11 and
+9th iteration. Run 18's second row is sign-off's, on its GDS: setup at ss
+with the kit's maximum-RC extraction, hold at ff (met at ss), and the
+router's DRC count. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -32,6 +34,7 @@ r10    global route          --        --        --       572         --   --   
 r13    global route          --        --        --       535         --   --                    --      RTL de89976, flow dd3ef26 less antenna stage
 r14    detailed route        -3.360    -358.4    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
 r18    global route          -0.109    -1.228    +0.292   0           --   427,203, 47.86%       53,271  RTL de89976, flow dca16a0
+r18    sign-off (GDS)        -0.326    -0.326    -0.004   0           0    427,203, 47.86%       53,271  RTL de89976, flow dca16a0
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -62,6 +65,8 @@ Records:
 * ``r18_policer_channel_height.rst``: the policer channel sized by the
   global router's horizontal capacity (365.7 um) and its data edges on the
   router's tile lines; global routing without overflow, repair at global
-  routing again, antenna repair before detailed routing.
+  routing again, antenna repair before detailed routing, detailed routing
+  without violations, the complete sign-off run, and an ECO round that made
+  setup worse.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
