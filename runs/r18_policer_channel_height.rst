@@ -213,5 +213,11 @@ Sign-off with the pending list
 ------------------------------
 
 The detailed route's GDS was signed off again with ``signoff/pending`` in
-place (``scripts/signoff.sh``, ``-j 10``), so that the run's verdict covers
-the listed misses.
+place (``scripts/signoff.sh``, ``-j 10``, 64 minutes, DRC alone 3,862 s):
+
+::
+
+   SIGNOFF OPEN orontes_tm (not signed off): 25 passed; open: antenna, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+The figures are those of the first run, and ``runs/signoff.csv`` holds
+them.

@@ -14,8 +14,8 @@ sky130hd at 82.5 MHz.
 The routed block of run 18 (RTL of commit de89976, flow of commit dca16a0,
 detailed route before the ECO round): the four policer macros west of centre
 around the 366 um policer channel, the six shaper macros east of it, the
-ingress band on the west edge and the release logic on the east edge. Cell
-outlines, macros and met4 wiring are drawn; the dotted background is the tap
+ingress band on the west edge and the release logic on the east edge. Macros,
+cell outlines and signal wiring are drawn at this scale; the dotted background is the tap
 cells. Drawn by `scripts/layout_picture.py --routing`.
 
 ## Targets and results
@@ -48,7 +48,7 @@ view, so every timing figure that involves them is an estimate.
 | power | -- | 145.9 mW at tt on the bench's workload, 94.6 mW of it in the SRAMs (estimate) | r18 |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | r18 |
 | hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eight files written by `make views`'s script from run 18's final database; the Liberty timing of SRAM paths is an estimate | r18 |
-| complete sign-off run | verdict in both modes | SIGNOFF FAIL: 25 checks passed; antenna, slack, clocks and electrical failed, each miss now in `signoff/pending` | r18, flow of commit dca16a0 |
+| complete sign-off run | verdict in both modes | SIGNOFF OPEN: 25 checks passed; antenna, slack, clocks and electrical open, each miss in `signoff/pending` (the first run, before the list existed, gave SIGNOFF FAIL on the same four) | r18, flow of commit dca16a0 |
 
 The sign-off figures of the last complete run are in `runs/signoff.csv`
 (written by `signoff run --record`). Flat timing across a hierarchy does
