@@ -146,11 +146,11 @@ database: the scan shift through all nine chains passed; ``clk`` insertion
 3.803 to 5.016 ns at ss (skew 1.213 ns), 1.510 to 2.015 ns at ff
 (0.504 ns); 427,203 um2 of standard cells, 47.86%.
 
-The flow's ECO script first extracted the parasitics in its own session
+The flow's ECO script first extracted the parasitics in the same OpenROAD run
 with the platform's rules and saw setup +0.003 ns, where sign-off, which
 extracts with the kit's maximum-RC rules at ss, saw -0.326 ns. It now reads
 SPEF files written with the kit's rules (maximum RC for ss, minimum for ff)
-by a separate OpenROAD run, since extracting in the ECO session rewrote the
+by a separate OpenROAD run, since extracting in the ECO's own run rewrote the
 wires and the detailed route then stopped on 80 of them (``DRT-1010``).
 With those, the ECO read setup -0.324 ns and hold -0.005 ns, as sign-off
 did.
