@@ -1,12 +1,12 @@
 Orontes-TM design review
 ========================
 
-The plan was reviewed before design work by engineers who had no part in it
-and were given only the requirements and the plan. Each finding below was
-shown with a concrete failing case. A second reading of the plan against the
-requirements added R18 to R23. The table gives the case, its severity, the fix
-that the design carries and the test or run that covers it. Bench runs are
-named by their ``+test`` argument.
+Before design work the plan was read against the requirements by readers
+who had no part in writing it and were given only the requirements and the
+plan. Each finding below was shown with a concrete failing case. A second
+reading of the plan against the requirements added R18 to R23. The table
+gives the case, its severity, the fix that the design carries and the test or
+run that covers it. Bench runs are named by their ``+test`` argument.
 
 First review
 ------------

@@ -1,7 +1,7 @@
 # Orontes-TM sign-off limits, from the specification's targets
 kind = "block"
 kit = "sky130hd"
-cells = 72000                      # ceiling, twice the planned 36,000 cells
+cells = 72000                      # ceiling on the planned cell count
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail
@@ -76,3 +76,9 @@ min = 41.0
 [[goal]]
 figure = "bench_release_mdps"      # FIGURE release_mdps, sustained workload
 min = 41.0
+
+# Outline held from RTL freeze: 48% utilization of the routed cell area
+# (die 3195.3 x 2133.7 um, 3:2)
+[[goal]]
+figure = "die_area_um2"
+max = 6817800

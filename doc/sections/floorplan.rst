@@ -1,40 +1,33 @@
-The block is a 3:2 rectangle, 3202.80 um wide and 2135.20 um high, with its
+The block is a 3:2 rectangle, 3195.30 um wide and 2132.48 um high, with its
 long edges north and south. Data flows from west to east: the descriptor
 inputs enter on the west edge, pass the ingress band and the policer
 cluster, cross the middle channel into the shaper cluster and leave on the
 east edge. The register port enters at the north end of the middle channel,
 and the clock, the resets and the scan pins at its south end. The
 floorplan is built by scripts that query the synthesized netlist and the
-macros' views (``flow/outline.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``),
-so every figure below is recomputed when the netlist changes. The figures
-are those of run 5 (see runs/), with ``INGRESS_DEPTH`` = 4.
+macros' views (``flow/outline.tcl``, ``flow/macros.tcl``, ``flow/pins.tcl``).
+The outline is fixed; the channels and bands below are recomputed from it
+and from the netlist.
 
 Outline
 ~~~~~~~
 
 Utilization is counted as the floorplan tools count it: standard cells with
 taps, ties and clock cells, but no fill or decap, plus the macros, over the
-core area. The target is 48% on the routed block. Synthesis gives
-289,300 um2 of standard cells, and the ten macros take 2,751,600 um2
-(nine 683.10 x 416.54 um macros and one 479.78 x 397.50 um macro). Scan
-replacement, port buffers, the clock tree and repair still add cells, so
-the synthesized area is grown by a factor of 1.5 (the runs so far measured
-1.35 after detailed placement, before the tree and hold repair). Taps fill a
-fixed share of every row outside the macros, one 0.46 um tap cell in 28 um
-of row (1.64%). With
-``A_c`` the synthesized cell area, ``A_m`` the macro area and ``t`` the tap
-share, the core area is::
+core area. The outline was fixed at RTL freeze from the first routed run
+(run 18), whose standard cells took 427,203 um2 after routing. At 48% of a
+3:2 core, with the ten macros' 2,751,600 um2 (nine 683.10 x 416.54 um
+macros and one 479.78 x 397.50 um macro), that gives a die of about
+3195.3 x 2133.7 um, and the specification holds the die area to
+6,817,800 um2 from then on. Cells that closure adds raise the utilization
+and never move the die.
 
-   A_core = (1.5 A_c + (1 - t) A_m) / (0.48 - t)
-          = (434,000 + 2,706,400) / 0.4636 = 6.77 mm2
-
-A 3:2 core of that area is 3188 um wide and 2125 um high. The height is
-rounded to 781 rows of 2.72 um (2124.32 um). The core keeps two rows of
-margin (5.44 um) above and below it and 5.52 um (12 sites) at the sides, for
-the pins and the ends of the rails, so the die is 2135.20 um high and
-1.5 times that wide. The core is 3191.48 um wide (6938 sites) and spans
-5.52 to 3197.00 um in x and 5.44 to 2129.76 um in y. These numbers are
-fixed at RTL freeze from the first routed run's cell area.
+The core keeps two rows of margin (5.44 um) above and below it and 5.52 um
+(12 sites) at the sides, for the pins and the ends of the rails. Its height
+is a whole number of rows, 780 rows of 2.72 um (2121.60 um), so the die is
+2132.48 um high. The die keeps the freeze's width of 3195.30 um, and the
+core is 3184.12 um wide (6922 sites), from 5.52 to 3189.64 um in x and from
+5.44 to 2127.04 um in y. The die area is 6,813,913 um2.
 
 Channel widths
 ~~~~~~~~~~~~~~
@@ -48,19 +41,19 @@ per micrometre. Each macro keeps a halo of 4 um in which no row lies.
 =======================  ==========  =================================================
 space                    width (um)  derivation
 =======================  ==========  =================================================
-ingress band (west)      106.7       share of the width left by the clusters
+ingress band (west)      104.8       share of the width left by the clusters
 policer cluster          1388.3      two macros of 683.10 and a 22.1 um slot
-middle channel           237.0       share of the width left by the clusters
+middle channel           232.8       share of the width left by the clusters
 shaper cluster           1388.3      as the policer cluster
-release band (east)      71.1        share of the width left by the clusters
+release band (east)      69.9        share of the width left by the clusters
 policer channel          365.7       524 nets through the east mouth / 1.47, halos
-shaper channels          411.0 each  the height left by three rows and two outer channels
+shaper channels          409.6 each  the height left by three rows and two outer channels
 outer shaper channels    26.4 each   36 write pins / 1.96 plus the halos
 column slots             22.1        12 port-1 pins / 1.96, halos, 8 um for straps
 =======================  ==========  =================================================
 
 Across the core the two clusters and their slots take 2776.6 um, and the
-414.9 um that remain go to the ingress band, the middle channel and the
+407.5 um that remain go to the ingress band, the middle channel and the
 release band in the ratio 90 : 200 : 60. Every wire between the policer and
 the shaper, the register logic and the clock root cross the middle channel,
 and global routing overflowed there with the plan's 150 : 120 : 80 (runs 6
