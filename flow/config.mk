@@ -52,8 +52,12 @@ export POST_MACRO_PLACE_TCL = $(FLOW_TCL)/pins.tcl
 export TAPCELL_TCL = $(FLOW_TCL)/tapcell.tcl
 export PDN_TCL = $(FLOW_TCL)/pdn.tcl
 export UTILIZATION_TARGET = 48
-# Synthesized cell area grew by 1.36 up to detailed placement (scan flops,
-# port buffers, repair); the tree and hold repair come on top.
+# Outline held from RTL freeze (doc/sections/floorplan.rst): 780 rows and a
+# die 3195.3 um wide
+export CORE_ROWS = 780
+export DIE_WIDTH = 3195.3
+# Unit areas for the channels: synthesized cells grew by 1.36 up to detailed
+# placement (scan flops, port buffers, repair)
 export CELL_GROWTH = 1.5
 export MACRO_HALO = 4
 
@@ -68,8 +72,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Port buffers: the resizer's own pick is a delay cell (clkdlybuf4s15)
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
-# Scan chains, stitched after global placement
-export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/scan_stitch.tcl
+# Scan chains and the SRAM pin buffers, after global placement
+export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
+# Timing repair removes no buffer, so that the SRAM pins keep theirs
+export SKIP_BUFFER_REMOVAL = 1
 export SCAN_CHAINS = 8
 export SCAN_SYNC_FIRST_STAGES = *sync*.stage1*
 
@@ -81,7 +87,14 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/tie_padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_TCL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 0.05
+# Sign-off read hold 0.054 ns under the flow at ff on run 18 (a scan path
+# between the gated and the register tree)
+export HOLD_SLACK_MARGIN = 0.08
+# Every repair_design keeps 20% below the slew and capacitance limits: the
+# global routes' parasitics came out up to 10% under sign-off's extraction
+# on the long nets of run 18, and detailed routing lengthens some of them.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # Routing: signals on met1 to met4, met5 carries the grid only
 export MIN_ROUTING_LAYER = met1
@@ -107,8 +120,11 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # macro's corner, which the policer channel's new height (run 18) is meant
 # to relieve. The router stops after its 20th iteration at the latest.
 export DETAILED_ROUTE_END_ITERATION = 20
-# Antennas are repaired on the global routes (flow/post_grt.tcl), not after
-# detailed routing, where each repair starts the router over (run 14).
+# Antennas are repaired on the global routes (flow/post_grt.tcl). Detailed
+# routing still left 90 nets over the ratio in run 18, mostly on met3 where
+# it routed longer than the guides, so up to two rounds of diodes and
+# incremental routing follow it. With 2,006 diodes such a round started the
+# router over (run 14); a hundred or so change little.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
-export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
