@@ -92,31 +92,32 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 grt: $(RESULTS)/5_1_grt.odb
 
 # Detailed routing and filler cells
-$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/config.mk))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/pre_drt.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb
 
-# ECO round on the routed database (scripts/eco_route.tcl): repair against
-# the kit's extraction, maximum RC for the slow corner and minimum for the
-# fast one, each extracted in a run of its own, then incremental routing.
-# It writes 5_4_eco.odb beside the detailed route and is not part of the
-# path to GDS: on run 18 its wire buffers left long nets on weak drivers
-# and setup got worse (runs/r18_policer_channel_height.rst). The flow's run
-# target pipes the log through tee, so the stage checks that the database
-# was written.
+# Timing repair round on the routed database (scripts/timing_repair.tcl):
+# repair against the kit's extraction, maximum RC for the slow corner and
+# minimum for the fast one, each extracted in a run of its own, with the
+# nets that repair touches estimated from their placement, then incremental
+# routing. It writes 5_4_timing_repair.odb beside the detailed route, and the
+# finishing stage still reads the detailed route. The flow's run target
+# pipes the log through tee, so the stage checks that the database was
+# written.
 RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-$(eval $(call stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/eco_route.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
-$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sum
-	rm -f $@ $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_4_eco_*.spef
-	EXTRACT_ODB=$(RESULTS)/5_route.odb EXTRACT_SPEF=$(RESULTS)/5_4_eco_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
-	  openroad -no_init -no_splash -exit -threads 8 scripts/extract_spef.tcl > $(WORK)/5_4_eco_extract_slow.log 2>&1
-	EXTRACT_ODB=$(RESULTS)/5_route.odb EXTRACT_SPEF=$(RESULTS)/5_4_eco_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
-	  openroad -no_init -no_splash -exit -threads 8 scripts/extract_spef.tcl > $(WORK)/5_4_eco_extract_fast.log 2>&1
-	ECO_SPEF_SLOW=$(abspath $(RESULTS)/5_4_eco_slow.spef) ECO_SPEF_FAST=$(abspath $(RESULTS)/5_4_eco_fast.spef) \
-	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/eco_route.tcl) RUN_LOG_NAME_STEM=5_4_eco
-	test -s $@ && test -s $(RESULTS)/5_4_eco.sdc
-eco: $(RESULTS)/5_4_eco.odb
+REPAIR_THREADS = $(or $(NUM_CORES),8)
+$(eval $(call stamp,timing_repair,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/timing_repair.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(RESULTS)/5_4_timing_repair.odb: $(STAMPS)/timing_repair.sum
+	rm -f $@ $(RESULTS)/5_4_timing_repair.sdc $(RESULTS)/5_4_timing_repair_*.spef
+	EXTRACT_ODB=$(RESULTS)/5_route.odb EXTRACT_SPEF=$(RESULTS)/5_4_timing_repair_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
+	  openroad -no_init -no_splash -exit -threads $(REPAIR_THREADS) scripts/extract_spef.tcl > $(WORK)/5_4_timing_repair_extract_slow.log 2>&1
+	EXTRACT_ODB=$(RESULTS)/5_route.odb EXTRACT_SPEF=$(RESULTS)/5_4_timing_repair_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
+	  openroad -no_init -no_splash -exit -threads $(REPAIR_THREADS) scripts/extract_spef.tcl > $(WORK)/5_4_timing_repair_extract_fast.log 2>&1
+	REPAIR_SPEF_SLOW=$(abspath $(RESULTS)/5_4_timing_repair_slow.spef) REPAIR_SPEF_FAST=$(abspath $(RESULTS)/5_4_timing_repair_fast.spef) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/timing_repair.tcl) RUN_LOG_NAME_STEM=5_4_timing_repair
+	test -s $@ && test -s $(RESULTS)/5_4_timing_repair.sdc
+timing_repair: $(RESULTS)/5_4_timing_repair.odb
 
 # Metal fill, the final database, netlist, parasitics and GDS
 $(eval $(call stamp,finish,$(RESULTS)/5_route.odb flow/config.mk))

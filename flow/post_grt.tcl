@@ -10,22 +10,5 @@
 # with GRT-0232 in its 4th round without -allow_congestion); the detailed
 # router resolves it.
 repair_antennas -iterations 5 -ratio_margin 30 -allow_congestion
-
-# Repair after the diodes
-# The diodes and the reroutes around them lengthened nets that the repair at
-# global routing had already passed: run 18 ended with 654 pins over the
-# slew limit, on nets whose global-route estimate was then within 10% of
-# sign-off's extraction. The nets are buffered once more on the final
-# global routes, and the new nets get their own antenna repair.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -allow_congestion
-repair_antennas -iterations 2 -ratio_margin 30 -allow_congestion
-
-# Checks
 check_placement -verbose
-estimate_parasitics -global_routing
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas.log

@@ -18,10 +18,12 @@ source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
 # rule (double spacing). Where such a net crossed a congested tile the global
 # router took the rule off and started its 30 iterations again, twice in
 # run 9 and again in run 10's incremental routing after repair (GRT-0273),
-# so the rule comes off every clock net here.
+# so the tree builder's rule comes off every clock net here. The trunk
+# keeps its own rule (clock_trunk, flow/pre_cts.tcl).
 set released 0
 foreach net [[ord::get_db_block] getNets] {
-  if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] ne "NULL"} {
+  set rule [$net getNonDefaultRule]
+  if {[$net getSigType] eq "CLOCK" && $rule ne "NULL" && [$rule getName] ne "clock_trunk"} {
     $net setNonDefaultRule NULL
     incr released
   }
