@@ -82,8 +82,20 @@ export SCAN_SYNC_FIRST_STAGES = *sync*.stage1*
 # Detailed placement: conb_1 beside some cells breaks npc.2 in the GDS
 export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/tie_padding.tcl
 
-# Clock tree: the SRAMs' clock pins join the register tree (flow/pre_cts.tcl,
-# flow/post_cts.tcl)
+# Clock tree: a trunk from the clk pin up the middle channel with a rib to a
+# tap in each region (flow/pre_cts.tcl); the tree builder works below the
+# taps and gates, and the taps, clock gates and SRAM clock pins are balanced
+# after it (flow/post_cts.tcl). These arguments replace the stock ones,
+# which would buffer the trunk again.
+# Leaves of at most 16 flops within 50 um: at the placement density of 0.55
+# a 50 um circle holds 16 flops at the median (9 to 24 for four in five),
+# and a clkbuf_16 with 16 flops and their wire keeps the clock pins under
+# 0.15 ns of slew at tt. A tap's tree spans up to 800 um, so a branch gets a
+# buffer every 300 um, about 65 fF of met3 for each clkbuf_16. The trunk
+# has its own non-default rule, so the builder adds none.
+export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50 \
+  -distance_between_buffers 300 -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -apply_ndr none -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_TCL)/pre_cts.tcl
 export POST_CTS_TCL = $(FLOW_TCL)/post_cts.tcl
@@ -126,5 +138,6 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # incremental routing follow it. With 2,006 diodes such a round started the
 # router over (run 14); a hundred or so change little.
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_TCL)/post_grt.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_TCL)/pre_drt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -1,58 +1,185 @@
-# After the tree: SRAM clock pins onto the register tree, port budgets against
-# the built tree, then timing repair
+# After the tree: lone registers and wide leaves, SRAM clock pins onto the
+# register tree, taps balanced, port budgets against the built tree, repair
 
-# Each SRAM clock pin gets a clock buffer of its own beside it, fed from the
-# net that feeds the nearest leaf buffer of clk's register tree, so that the
-# pin sits at the leaves' level of the tree (pins taken off in
-# flow/pre_cts.tcl). A leaf buffer drives flip-flops (beside the tree
-# builder's dummy loads), not clock gates, whose tree is shallower, and its
-# chain of buffers and inverters reaches the clk port without a clock gate.
-# Some pins lie hundreds of micrometres from any register, and the buffer
-# keeps that wire off the pin.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+set macros [macro_boxes $block *]
 
-proc ungated_from_clk {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set input ""
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { set input $iterm }
+# Registers on branch nets
+# The tree builder leaves a register that forms a cluster of its own on the
+# branch net above the leaves, a leaf buffer's delay early. Each such
+# register moves to the nearest leaf on the same branch, or gets a leaf
+# buffer of its own where the branch has none.
+proc branch_nets {net} {
+  set found {}
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" && [[$inst getMaster] isSequential]} {
+      lappend registers $iterm
+      continue
     }
-    if {$input eq "" || [$input getNet] eq "NULL"} { return 0 }
-    set net [$input getNet]
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getName] eq "clk"} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq ""} { return 0 }
-    set master [[$driver getMaster] getName]
-    if {![string match *buf* $master] && ![string match *inv* $master]} { return 0 }
-    set inst $driver
+    if {$output eq "NULL"} { set output [$inst findITerm X] }
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[$inst findITerm GCLK] eq "NULL"} { incr buffers }
+    lappend found {*}[branch_nets [$output getNet]]
   }
-  return 0
+  if {$buffers && [llength $registers]} { lappend found [list $net $registers] }
+  return $found
 }
 
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_* [$inst getName]]} continue
-  set net [[$inst findITerm X] getNet]
-  if {$net eq "NULL"} continue
+# Buffer stages from a net down to the first register
+proc buffer_depth {net} {
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL"} { return $depth }
+      set output [[$iterm getInst] findITerm X]
+      if {$next eq "" && $output ne "NULL" && [$output getNet] ne "NULL"} { set next [$output getNet] }
+    }
+    if {$next eq ""} { return $depth }
+    set net $next
+  }
+  return $depth
+}
+
+set leaf_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set moved 0
+set lone 0
+foreach tap $::orontes_clock_taps {
+  foreach entry [branch_nets [[[$block findInst $tap] findITerm X] getNet]] {
+    lassign $entry net registers
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      set output [[$iterm getInst] findITerm X]
+      if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} continue
+      if {[buffer_depth [$output getNet]] == 0} { lappend leaves [$iterm getInst] }
+    }
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      $iterm disconnect
+      if {$best ne ""} {
+        $iterm connect [[$best findITerm X] getNet]
+        incr moved
+        continue
+      }
+      set name clkbuf_lone_$lone
+      set buffer [odb::dbInst_create $block $leaf_master $name]
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set leaf_net [odb::dbNet_create $block ${name}_net]
+      $leaf_net setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $leaf_net
+      $iterm connect $leaf_net
+      incr lone
+    }
+  }
+}
+puts "post_cts: registers on branch nets: $moved moved to a leaf, $lone with a leaf buffer of their own"
+
+# Wide leaves
+# Where a tap holds only a few hundred flops, the tree builder does not
+# cluster them and some leaves spread over 300 to 450 um, which took their
+# flops' clock slew over 0.15 ns at tt. A leaf whose flops span more than
+# 150 um (half-perimeter) is cut in two across its longer side, and the
+# second half gets a leaf buffer of its own, fed like the first.
+proc leaf_nets {net} {
+  set found {}
   set registers 0
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match *lclkp* [$master getName]]} { incr registers }
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL" && [[$inst getMaster] isSequential]} {
+      incr registers
+      continue
+    }
+    if {$output eq "NULL"} { set output [$inst findITerm X] }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[leaf_nets [$output getNet]]
+    }
   }
-  if {$registers > 0 && [ungated_from_clk $inst]} { lappend leaves $inst }
+  if {$registers} { lappend found $net }
+  return $found
 }
-if {![llength $leaves]} { utl::error FLW 924 "post_cts: the clock tree has no ungated leaf buffers on clk" }
-puts "post_cts: [llength $leaves] ungated leaf buffers on clk"
 
-set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
-set halo [expr {round(($::env(MACRO_HALO) + 2.0) * $dbu)}]
+set split 0
+foreach tap $::orontes_clock_taps {
+  set nets [leaf_nets [[[$block findInst $tap] findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    set driver ""
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+        lappend registers [concat [[$iterm getInst] getLocation] [list $iterm]]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL" || [llength $registers] < 2} continue
+    set xs [lsort -integer [lmap entry $registers { lindex $entry 0 }]]
+    set ys [lsort -integer [lmap entry $registers { lindex $entry 1 }]]
+    set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {$width + $height <= 150 * $dbu} continue
+
+    set axis [expr {$width > $height ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $registers]
+    set half [expr {[llength $sorted] / 2}]
+    set name clkbuf_split_$split
+    set buffer [odb::dbInst_create $block [$driver getMaster] $name]
+    set x 0
+    set y 0
+    foreach entry [lrange $sorted $half end] {
+      set x [expr {$x + [lindex $entry 0]}]
+      set y [expr {$y + [lindex $entry 1]}]
+    }
+    set count [expr {[llength $sorted] - $half}]
+    $buffer setLocation [expr {$x / $count}] [expr {$y / $count}]
+    $buffer setPlacementStatus PLACED
+    set second [odb::dbNet_create $block ${name}_net]
+    $second setSigType CLOCK
+    [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+    [$buffer findITerm X] connect $second
+    foreach entry [lrange $sorted $half end] {
+      set iterm [lindex $entry 2]
+      $iterm disconnect
+      $iterm connect $second
+    }
+    lappend nets $net $second
+    incr split
+  }
+}
+puts "post_cts: $split leaves split"
+
+# SRAM clock pins
+# Each SRAM clock pin is fed from the nearest register tap through as many
+# buffers as the tap's registers have below it, spread evenly from the tap
+# to the pin, the last (a clkbuf_8) just outside the macro's halo on the
+# pin's edge. The pin is then clocked about like the registers of that tap,
+# and no leaf net carries the long wire to a macro edge (pins on the macros'
+# outer edges lie up to a millimetre from any register).
+set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
+set sram_feeds {}
 foreach entry $::orontes_sram_clock_pins {
   lassign $entry inst_name pin_name
   set inst [$block findInst $inst_name]
@@ -60,19 +187,7 @@ foreach entry $::orontes_sram_clock_pins {
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  set parent [[$best findITerm A] getNet]
 
-  # The buffer goes just outside the macro's halo, on the pin's edge
   set macro_box [$inst getBBox]
   set x $pin_x
   set y $pin_y
@@ -81,19 +196,202 @@ foreach entry $::orontes_sram_clock_pins {
   if {$pin_y - [$macro_box yMin] < 2 * $dbu} { set y [expr {[$macro_box yMin] - $halo - 3 * $dbu}] }
   if {[$macro_box yMax] - $pin_y < 2 * $dbu} { set y [expr {[$macro_box yMax] + $halo}] }
 
+  set best ""
+  foreach tap $::orontes_clock_taps {
+    if {[string match *_gates* $tap]} continue
+    lassign [[$block findInst $tap] getLocation] tap_x tap_y
+    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tap
+      set best_distance $distance
+    }
+  }
+  lassign [[$block findInst $best] getLocation] tap_x tap_y
+  set net [[[$block findInst $best] findITerm X] getNet]
+  set depth [expr {max(1, [buffer_depth $net])}]
   set name [string map {. _} "sram_clkbuf_${inst_name}_$pin_name"]
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_net"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm X] connect $net
+  for {set i 0} {$i < $depth} {incr i} {
+    if {$i == $depth - 1} {
+      set buffer [odb::dbInst_create $block $pin_master $name]
+      $buffer setLocation $x $y
+    } else {
+      set buffer [odb::dbInst_create $block $feed_master ${name}_$i]
+      set fraction [expr {($i + 1.0) / $depth}]
+      $buffer setLocation {*}[free_spot [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+        [expr {round($tap_y + ($y - $tap_y) * $fraction)}]]
+    }
+    if {$i == 0} { lappend sram_feeds [list $iterm $buffer] }
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block [$buffer getName]_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+  }
   $iterm connect $net
-  puts [format "post_cts: %s/%s by %s from %s, %.1f um from that leaf buffer" $inst_name $pin_name $name \
-    [$parent getName] [expr {$best_distance / double($dbu)}]]
+  puts [format "post_cts: %s/%s from %s through %d buffers, %.0f um" $inst_name $pin_name $best $depth \
+    [expr {$best_distance / double($dbu)}]]
 }
 global_connect
+
+# Tap balance
+# The tree builder balances the registers below each tap, but not one tap
+# against another, nor the gated registers against the free ones, nor the
+# SRAM pins against either. We measure the mean arrival of the registers
+# below each tap and of each SRAM pin at the slow corner, and put clock
+# delay cells in front of the early taps and SRAM feeds, in two rounds.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set output [$inst findITerm GCLK]
+    if {$output eq "NULL"} {
+      if {[$master isSequential]} {
+        lappend found $inst
+        continue
+      }
+      set output [$inst findITerm X]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend found {*}[registers_below [$output getNet]]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# Delays at the slow corner, each cell driving a clock buffer
+set ::delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_1 0.92
+  sky130_fd_sc_hd__clkdlybuf4s25_1 0.58
+  sky130_fd_sc_hd__clkdlybuf4s15_1 0.43
+  sky130_fd_sc_hd__clkbuf_2 0.21
+}
+
+# The cell whose delay is closest to the gap, if it is closer than none
+proc delay_cell {gap} {
+  set best {}
+  set best_error [expr {abs($gap)}]
+  foreach {cell delay} $::delay_cells {
+    if {abs($gap - $delay) < $best_error} {
+      set best [list $cell $delay]
+      set best_error [expr {abs($gap - $delay)}]
+    }
+  }
+  return $best
+}
+
+# Delay cells in front of the input pin that come closest to the gap. Where
+# an earlier round overshot, the delay cell next to the pin becomes the size
+# that comes closest.
+proc pad {input gap} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$gap < 0 && $driver ne "" && [string match clk_delay_* [$driver getName]]} {
+    set present [dict get $::delay_cells [[$driver getMaster] getName]]
+    set choice [delay_cell [expr {$gap + $present}]]
+    if {[llength $choice] && abs($gap + $present - [lindex $choice 1]) < abs($gap)} {
+      $driver swapMaster [[ord::get_db] findMaster [lindex $choice 0]]
+    }
+    return
+  }
+  while {[llength [set choice [delay_cell $gap]]]} {
+    lassign $choice cell delay
+    set index 0
+    while {[$block findInst clk_delay_$index] ne "NULL"} { incr index }
+    set name clk_delay_$index
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    $inst setLocation {*}[[$input getInst] getLocation]
+    $inst setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect [$input getNet]
+    $input disconnect
+    [$inst findITerm X] connect $net
+    $input connect $net
+    set gap [expr {$gap - $delay}]
+  }
+}
+
+set clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pins [sta::sta_to_db_inst [get_cells -of_objects $pin]] $pin
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# A clock gate is balanced on its own, at its clock pin
+proc gates_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      lappend found $inst
+    } elseif {[$inst findITerm X] ne "NULL" && [[$inst findITerm X] getNet] ne "NULL"} {
+      lappend found {*}[gates_below [[$inst findITerm X] getNet]]
+    }
+  }
+  return $found
+}
+
+set balanced {}
+foreach tap $::orontes_clock_taps {
+  set inst [$block findInst $tap]
+  set items [list $inst A X]
+  if {[string match *_gates* $tap]} {
+    set items {}
+    foreach gate [gates_below [[$inst findITerm X] getNet]] {
+      lappend items $gate CLK GCLK
+    }
+  }
+  foreach {item input output} $items {
+    set pins [lmap register [registers_below [[$item findITerm $output] getNet]] { dict get $clock_pins $register }]
+    if {![llength $pins]} { utl::error FLW 927 "post_cts: no register below [$item getName]" }
+    lappend balanced [list [$item getName] [$item findITerm $input] $pins]
+  }
+}
+foreach entry $sram_feeds {
+  lassign $entry iterm feed
+  foreach pin [get_pins -of_objects [get_cells -of_objects [dict get $clock_pins [$iterm getInst]]]] {
+    if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} break
+  }
+  lappend balanced [list [get_full_name $pin] [$feed findITerm A] [list $pin]]
+}
+
+# Taps and gates first, then the SRAM feeds below the taps. Arrivals are
+# read afresh after each round, since they follow a netlist edit only once
+# the parasitics are estimated again.
+set before [lmap entry $balanced { mean_arrival [lindex $entry 2] }]
+set latest [tcl::mathfunc::max {*}[lrange $before 0 end-[llength $sram_feeds]]]
+set taps_and_gates [lrange $balanced 0 end-[llength $sram_feeds]]
+set srams [lrange $balanced end-[expr {[llength $sram_feeds] - 1}] end]
+foreach group [list $taps_and_gates $taps_and_gates $srams $srams] {
+  set gaps [lmap entry $group { expr {$latest - [mean_arrival [lindex $entry 2]]} }]
+  foreach entry $group gap $gaps {
+    pad [lindex $entry 1] $gap
+  }
+  estimate_parasitics -placement
+}
+foreach entry $balanced arrival $before {
+  lassign $entry name input pins
+  puts [format "post_cts: %-44s %5d sinks, mean arrival %.3f ns, %.3f ns after delay cells" \
+    $name [llength $pins] $arrival [mean_arrival $pins]]
+}
+set cells [llength [lsearch -all [lmap inst [$block getInsts] { $inst getName }] clk_delay_*]]
+puts [format "post_cts: %d delay cells, balanced to %.3f ns" $cells $latest]
 
 # The SDC measures port delays from the registers' mean clock arrival once the
 # tree exists, so it is read again before any repair.
@@ -101,7 +399,9 @@ set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
 estimate_parasitics -placement
 
-repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN)
+# No buffer is removed, so that the SRAM pins keep theirs (flow/sram_buffers.tcl)
+repair_timing -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  -skip_buffer_removal
 
 source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
 detailed_placement

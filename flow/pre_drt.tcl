@@ -18,6 +18,16 @@ repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
+
+# Timing after the diodes
+# Their reroutes also cost setup: run 20 read -0.031 ns after the repair at
+# global routing and -3.72 ns after the diodes, on a net that a detour had
+# loaded with 0.46 pF.
+estimate_parasitics -global_routing
+repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max

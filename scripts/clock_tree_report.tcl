@@ -9,7 +9,8 @@
 # register and SRAM that the clock reaches and reports the late rising
 # arrival at each: the insertion delay (least, mean and greatest), the skew
 # (greatest less least) and the SRAMs' arrivals against the registers' mean.
-# Any missing input, clock without sinks or unreadable arrival is an error.
+# Any missing input, clock without sinks or unreadable arrival is an error,
+# and so is a skew or greatest insertion delay over the corner's budget.
 
 proc fail {message} {
   puts "clock_tree_report: FAIL: $message"
@@ -28,6 +29,24 @@ if {[llength $sram_libs] != 2} { fail "expected two SRAM libraries in $::env(CLO
 foreach file [list $::env(CLOCK_ODB) $cell_lib {*}$sram_libs] {
   if {![file readable $file]} { fail "cannot read $file" }
 }
+
+# Budget
+# Sign-off holds every register on a port path to 0.5 ns from the mean
+# arrival of those registers, at every corner. A clock whose registers and
+# SRAM pins all lie within 0.4 ns of each other meets that wherever the mean
+# falls, and keeps 0.1 ns for what routing and extraction change between
+# branches (run 18 lost 0.054 ns of hold at ff that way, on a path between
+# the gated and the free tree, which the flow's hold margin now covers). The
+# derates of 0.95 and 1.05 charge 10% of the clock path below the last
+# common buffer to every check between branches. At ss we let that charge
+# reach the setup uncertainty of 0.364 ns, which allows 3.64 ns below the
+# root buffer, or 4.0 ns from the clock pin. At ff a clock buffer has 0.43
+# to 0.45 of its delay at ss, so the same tree's budget there is 1.8 ns.
+set budget [dict create \
+  slow [dict create skew 0.40 insertion 4.0] \
+  fast [dict create skew 0.40 insertion 1.8]]
+set skew_budget [dict get $budget $corner skew]
+set insertion_budget [dict get $budget $corner insertion]
 
 read_liberty $cell_lib
 foreach lib $sram_libs { read_liberty $lib }
@@ -72,8 +91,17 @@ foreach clock {clk cfg_clk} {
   set sum 0.0
   foreach value $arrivals { set sum [expr {$sum + $value}] }
   set mean [expr {$sum / [llength $arrivals]}]
+  set skew [expr {$greatest - $least}]
   puts [format "clock %-7s registers %6d  insertion least %.3f mean %.3f greatest %.3f ns  skew %.3f ns" \
-    $clock [llength $registers] $least $mean $greatest [expr {$greatest - $least}]]
+    $clock [llength $registers] $least $mean $greatest $skew]
+  if {$skew > $skew_budget} {
+    puts [format "clock_tree_report: FAIL: %s skew %.3f ns over its budget of %.2f ns" $clock $skew $skew_budget]
+    set status 1
+  }
+  if {$greatest > $insertion_budget} {
+    puts [format "clock_tree_report: FAIL: %s insertion delay %.3f ns over its budget of %.2f ns" $clock $greatest $insertion_budget]
+    set status 1
+  }
   foreach pin $srams {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival > 1e10} {
@@ -83,3 +111,5 @@ foreach clock {clk cfg_clk} {
       [get_full_name $pin] $arrival [expr {$arrival - $mean}]]
   }
 }
+if {$status} { exit 1 }
+puts [format "clock_tree_report: every clock within %.2f ns of skew and %.2f ns of insertion delay" $skew_budget $insertion_budget]

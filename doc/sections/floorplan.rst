@@ -173,6 +173,16 @@ core. The placer's routability mode is off: it counts the tiles over the
 macros (46% of the core) as overflowed and never converges. Congestion is
 judged at global routing instead.
 
+After global placement every live SRAM signal pin gets a buffer of its own
+just outside the macro's halo (``flow/sram_buffers.tcl``): a ``buf_2`` in
+front of each input and a ``buf_4`` behind each read output. The SRAM pins
+carry only a small antenna gate area, so on run 18 a long net into one broke
+the antenna rule even with a dozen diodes on it, the diodes then broke the
+slew limit, and a read output that drove its loads directly went over its
+own 27.6 fF limit. With the buffer, the long wire and any diodes sit on a
+standard-cell gate, and the read output drives a few micrometres of wire.
+Timing repair removes no buffers, so that the pins keep theirs.
+
 Scan
 ~~~~
 
@@ -190,31 +200,64 @@ Clocking
 ~~~~~~~~
 
 ``clk`` enters at the south mouth of the middle channel and ``cfg_clk`` at
-the north mouth, next to the register port that it serves. The tree builder
-(OpenROAD's TritonCTS, ``clkbuf_16`` throughout) builds one tree for the
-flip-flops on ``clk``, a second for the 30 clock gates, balanced against the
-first, and a tree under each gate. The tree's source is the ``clk`` pin at
-the south mouth; the builder puts the first buffer of each tree at the
-centre of its sinks (run 9: the flip-flop tree's at (1666, 1001) um, in the
-middle channel at the height of the policer's mouth, and the gates' tree's
-at (808, 1177) um), so the root net runs about 1 mm north through the
-middle channel.
+the north mouth, next to the register port that it serves. The ``clk``
+tree has a trunk that the flow places itself (``flow/pre_cts.tcl``). A root
+``clkbuf_16`` sits beside the pin, and the trunk runs north from it through
+the middle channel. At the height of each tap a rib buffer on the trunk
+drives a rib across to the tap's buffer. The taps are found from the placed
+registers: one at the centre of the ingress FIFOs (``u_fifo*``), one at the
+register logic (``u_reg*``), one in the release band (the registers east of
+the shaper macros), and one in each part of the policer channel and of each
+shaper channel, which are cut into parts no wider than 800 um. Every
+register joins the nearest tap that it can reach along the channels, and
+the clock gates get taps of their own. The trunk's
+nets carry a non-default rule with twice the spacing on met3 and met4, the
+flow's clock layers.
 
-The SRAM clock pins hang on the register tree, not on a tree of their own:
-``flow/pre_cts.tcl`` takes all twenty off ``clk`` before the tree is built,
-and ``flow/post_cts.tcl`` then gives each pin a ``clkbuf_8`` beside it, fed
-from the net that feeds the nearest leaf buffer of the flip-flop tree, so
-that the pin is clocked at the level of the leaves. A leaf counts only if it
-drives flip-flops and reaches ``clk`` through buffers alone, not through a
-gate. Pins on the macros' outer edges lie up to 960 um from any flip-flop,
-and the buffer keeps that feed wire off the macro's pin.
+Below the taps, under every clock gate and on ``cfg_clk`` the tree builder
+(OpenROAD's TritonCTS) builds the rest, with leaves of at most 16 flops
+within 50 um. At the placement density of 0.55 a 50 um circle holds 16
+flops at the median, and a ``clkbuf_16`` leaf with 16 flops and their wire
+keeps the clock pins' slew under 0.15 ns at tt. The tree builder balances
+the registers below one tap, but not the taps against each other, nor a
+gated branch against a free one, so ``flow/post_cts.tcl`` finishes the
+tree:
 
-Once the tree is built the flow reads the constraints again, so that port
-budgets count from the registers' mean clock arrival, and only then repairs
-timing (``flow/post_cts.tcl``). ``scripts/clock_tree_report.tcl`` measures
-the insertion delay and skew of every clock at one corner, and each SRAM
-pin's arrival against the registers' mean. On run 18's detailed route,
-``clk`` reached its registers 3.80 to 5.02 ns after the port at ss (skew
-1.21 ns) and 1.51 to 2.02 ns at ff. The release band's output registers on
-the east edge are the latest, and sign-off's port skew on ``clk`` was
-0.68 ns at ss against its limit of 0.5 ns.
+* A register that the builder left alone on a branch net moves to the
+  nearest leaf on that branch, and a leaf whose flops span more than 150 um
+  is cut in two.
+* Each SRAM clock pin is fed from the nearest register tap through as many
+  buffers as the flops there have below the tap, the last one just outside
+  the macro's halo. The SRAMs thus stay on the register tree, where the
+  builder would have given them a tree of their own (run 8).
+* The mean arrival below each tap and each clock gate, and the arrival at
+  each SRAM pin, are measured at ss, and clock delay cells go in front of
+  the early ones until each is as close to the latest tap as a cell allows.
+  The gated FIFO registers of the ingress band on the west edge and the
+  output registers of the release band on the east edge then arrive
+  together.
+
+Only then does the flow read the constraints again, so that port budgets
+count from the registers' mean clock arrival, and repair timing.
+
+Sign-off holds every register on a port path to 0.5 ns from the mean
+arrival of those registers, at every corner. We hold the skew of each
+clock, over all its registers and SRAM pins, to 0.40 ns at both corners.
+The port rule is then met wherever the mean falls, and 0.10 ns remain for
+what routing and extraction change between branches: on run 18 that cost
+0.054 ns of hold at ff on a path between the gated and the free tree, which
+the flow's hold margin now covers. The derates of 0.95 and 1.05 charge 10%
+of the clock path below the last common buffer to every setup and hold
+check between branches. At ss we let that charge reach the setup
+uncertainty of 0.364 ns, which allows 3.64 ns below the root buffer, or
+4.0 ns of insertion delay from the pin. A clock buffer at ff has 0.43 to
+0.45 of its delay at ss, so the insertion budget there is 1.8 ns.
+``scripts/clock_tree_report.tcl`` measures each clock's skew and insertion
+delay at one corner and fails when either exceeds its budget.
+
+=======  =========  ============================
+corner   skew (ns)  greatest insertion delay (ns)
+=======  =========  ============================
+ss       0.40       4.0
+ff       0.40       1.8
+=======  =========  ============================
