@@ -170,7 +170,18 @@ def threshold_value(register):
     return value - (1 << 24) if value & 0x800000 else value
 
 
-def may_lend(bank_value, threshold_register):
+BANK_LESS_FLOOR = -(1 << 31)
+
+
+def may_lend(bank_value, threshold_register, length=0, strict=False):
+    """Lending decision on the bank in 1/256 byte.
+
+    With `strict` (the lending revision's LEND_CTRL bit of the class) the bank
+    less the descriptor's length must stay above the threshold. The bank less
+    length is limited at -2^31 as the hardware keeps it.
+    """
+    if strict:
+        bank_value = max(bank_value - length * 256, BANK_LESS_FLOOR)
     return (bank_value >> 8) > threshold_value(threshold_register)
 
 

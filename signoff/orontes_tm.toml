@@ -1,13 +1,14 @@
-include = "signoff/orontes_tm.limits.toml"
-design = "design.json"
+# Two revisions share this configuration: base, and eco with the strict
+# lending rule (signoff run ... -D variant=eco). Each one's design file,
+# netlist and database are in its own file.
+name = "orontes_tm-$variant"
+include = ["signoff/orontes_tm.limits.toml", "signoff/orontes_tm-$variant.toml"]
 # A flat block of about 50,000 cells and 6.8 mm2: every tool gets three
 # times its default time
 patience = 3
 
-[files]
-synth = "build/flow/results/sky130hd/orontes_tm/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/orontes_tm/base/6_final.odb"
-gds = "build/flow/results/sky130hd/orontes_tm/base/6_final.gds"
+[vars]
+variant = "base"
 
 [[mode]]
 name = "func"

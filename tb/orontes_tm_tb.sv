@@ -584,6 +584,10 @@ module orontes_tm_tb;
 
   `include "tb_program.svh"
   `include "tb_runs.svh"
+  `include "mutant_cases.svh"
+`ifdef LENDING_RULE
+  `include "eco_runs.svh"
+`endif
 
   // Clock generators
   initial begin
@@ -626,6 +630,11 @@ module orontes_tm_tb;
       "reset_core": watchdog_cycles = 40000;
       "reset_cfg": watchdog_cycles = 40000;
       "idle_wrap": watchdog_cycles = 160000;
+      "policer_state": watchdog_cycles = 40000;
+      "time_wrap": watchdog_cycles = 280000;
+`ifdef LENDING_RULE
+      "eco_smoke", "eco_lending", "eco_reset": watchdog_cycles = 60000;
+`endif
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -651,6 +660,11 @@ module orontes_tm_tb;
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "idle_wrap": run_program("tests/cases/idle_wrap.hex");
+      "policer_state": run_policer_state();
+      "time_wrap": run_time_wrap();
+`ifdef LENDING_RULE
+      "eco_smoke", "eco_lending", "eco_reset": run_eco(test_name);
+`endif
       default: ;
     endcase
 
