@@ -133,3 +133,27 @@ signoff: $(RESULTS)/6_final.gds
 # Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC
 views: $(RESULTS)/6_final.gds
 	bash scripts/views.sh build/views
+
+# Lending revision: a copy of rtl/ under build/eco with eco/lending_rule.patch
+# applied, which must apply exactly, and the revision's design file for
+# sign-off's variant eco (signoff/orontes_tm-eco.toml). eco-synth runs the
+# flow's synthesis on that copy, in a work folder of its own.
+ECO_HOME := build/eco
+ECO_FLOW := $(ECO_HOME)/flow
+
+.PHONY: eco-rtl eco-synth
+eco-rtl:
+	rm -rf $(ECO_HOME)/rtl $(ECO_HOME)/design.json
+	mkdir -p $(ECO_HOME)
+	cp -r rtl $(ECO_HOME)/rtl
+	patch -p1 -d $(ECO_HOME) --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	  < eco/lending_rule.patch > $(ECO_HOME)/patch.log || { cat $(ECO_HOME)/patch.log; exit 1; }
+	@if grep -E 'offset|fuzz|Reversed' $(ECO_HOME)/patch.log; then echo "eco-rtl: the patch did not apply exactly"; exit 1; fi
+	python3 eco/revision_design.py design.json $(ECO_HOME)/design.json
+
+eco-synth: eco-rtl
+	sh flow/sram_views.sh $(ECO_FLOW)/lib
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) \
+	  VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_HOME)/design.json"))["files"]))')" \
+	  clean_synth synth

@@ -35,6 +35,14 @@ captured still completes inside the core. After the reset the register side
 takes a new request only once the core has finished any request that it still
 holds, so an old acknowledge is never taken for a new request.
 
+In the lending revision only, ``cfg_rst_n`` also clears LEND_CTRL. The
+core samples ``cfg_rst_n`` through a two-flop synchronizer on clk and clears
+the bits at a clk edge 2 to 4 cycles after the fall, so every descriptor
+is marked with either the old bits or the cleared ones. The bits stay 0 up
+to the second or third clk edge after the release. The clear is certain
+only if ``cfg_rst_n`` stays low for at least 30 ns, and a shorter pulse may
+leave LEND_CTRL unchanged. The rest of the configuration is kept as above.
+
 In the shift mode (``test_mode`` = 1, ``scan_en`` = 1) both clock ports carry
 the 20 MHz shift clock and the scan chains shift from ``scan_in`` to
 ``scan_out``. In functional mode ``scan_en`` and ``test_mode`` must be 0.
@@ -243,7 +251,11 @@ addr     name            type  reset   fields
 0x009    BANK_RATE       RW    0       [15:0] bank refill, bytes per cycle with 8 fractional bits
 0x00A    BANK_CAP        RW    0       [23:0] bank capacity in bytes
 0x00B    BANK            RO    0       [31:0] bank value, signed, whole bytes
-0x00C    LEND_CTRL       RW    0       reserved, reads 0
+0x00C    LEND_CTRL       RW    0       lending revision only, reserved and reads 0 in the
+                                       base: [3:0] strict bit of classes 3 to 0. While bit c
+                                       is 1, a class-c descriptor of length L lends only if
+                                       BANK - L > THR[c]. Cleared by rst_n, and by cfg_rst_n
+                                       2 to 4 clk cycles after its fall
 0x010    CLASS_THR0      RW    0       [23:0] class 0 threshold, signed bytes
 0x011    CLASS_THR1      RW    0       class 1 threshold
 0x012    CLASS_THR2      RW    0       class 2 threshold
@@ -390,6 +402,12 @@ the outcome is as follows.
    * - A register request and a register-side reset
      - A request that the core has captured completes there. The register
        side takes no new request until the core reports that it holds none.
+   * - A LEND_CTRL write and a register-side reset (lending revision only)
+     - LEND_CTRL reads 0 after the reset, whether the write came before it or
+       was captured during it, provided ``cfg_rst_n`` is low for at least
+       30 ns. The master writes LEND_CTRL again after the reset. After a
+       shorter pulse LEND_CTRL may hold its old value, 0 or the value
+       written.
 
 Register handshake
 ------------------

@@ -217,3 +217,8 @@ run since run 5 was synthesized. From here on an RTL change needs a reason
 from a report, a review or a failing test, and the change and its reason
 are recorded in ``runs/``. Coverage (90% of lines and branches, as the sign-off command
 counts them) is part of CI from the freeze on.
+
+Lending revision
+----------------
+
+.. include:: sections/lending_revision.rst

@@ -73,7 +73,11 @@ at a capture and at the decode cycle. Configuration registers (BANK_RATE,
 BANK_CAP, CLASS_THR0 to CLASS_THR3, TBL_CMD) and the four TBL_DATA words
 have a clock gate each, opened by their write. CAL_SHIFT is three flip-flops
 with an enable that includes ``cal_empty``, sampled in the decode cycle.
-LEND_CTRL has no storage in the base revision and reads 0.
+LEND_CTRL has no storage in the base revision and reads 0. In the lending
+revision its bits 3:0 are four flip-flops with an enable, like CAL_SHIFT.
+The core reset clears them asynchronously. The register-side reset clears
+them at a clk edge, after a ``tm_sync`` of ``cfg_rst_n`` on clk (see
+`Lending revision`_).
 
 The eight event counters each add one on their event pulse. They are
 32 bits, wrap, and are cleared only by the core reset. BANK shows
