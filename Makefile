@@ -13,7 +13,7 @@ SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyt
   $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib) $(WORK)/lib/$(macro).lef)
 SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route eco finish signoff views FORCE
+.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route timing_repair finish signoff views FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
@@ -101,10 +101,11 @@ route: $(RESULTS)/5_route.odb
 # repair against the kit's extraction, maximum RC for the slow corner and
 # minimum for the fast one, each extracted in a run of its own, with the
 # nets that repair touches estimated from their placement, then incremental
-# routing. It writes 5_4_timing_repair.odb beside the detailed route, and the
-# finishing stage still reads the detailed route. The flow's run target
-# pipes the log through tee, so the stage checks that the database was
-# written.
+# routing and a diode at each gate that the rerouted nets leave over the
+# antenna ratio. It writes 5_4_timing_repair.odb beside the detailed route,
+# and the finishing stage still reads the detailed route. The flow's run
+# target pipes the log through tee, so the stage checks that the database
+# was written.
 RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 REPAIR_THREADS = $(or $(NUM_CORES),8)
 $(eval $(call stamp,timing_repair,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/timing_repair.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))

@@ -4,8 +4,9 @@
 #
 # OpenRCX rewrites the database's wires as it extracts them, and a detailed
 # route in the same OpenROAD run then stops on them (DRT-1010, non-orthogonal
-# wire, on 80 nets of run 18), so the ECO round reads its parasitics from
-# this separate run and keeps its own wires as the router wrote them.
+# wire, on 80 nets of run 18), so the timing repair round reads its
+# parasitics from this separate run and keeps its own wires as the router
+# wrote them.
 foreach name {EXTRACT_ODB EXTRACT_SPEF RCX_RULES} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts stderr "extract_spef: $name is not set"
