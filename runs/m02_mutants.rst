@@ -6,9 +6,10 @@ again in ``signoff run signoff/orontes_tm.toml --only mutants -j 2``) left
 eight survivors: the six of the second draw (see ``m01_mutants.rst``) and two
 that the first record did not list, 3 and 27. We answered each one either
 with a directed bench case written from the specification or with a proof on
-the unit that holds it. Two of the eight are now caught, one is proved
-equivalent, one is proved equivalent under a stated rule of its inputs, and
-four stay open.
+the unit that holds it. Two of the eight are now caught by the bench, three
+are proved equivalent, one is proved to differ from the design only through
+undefined SRAM read data, one is proved equivalent under a stated rule of
+its inputs, and one stays open.
 
 =====  =======  =====  ==========================================  ====================================
 no.    draw     m01    mutant                                      outcome
@@ -20,13 +21,16 @@ no.    draw     m01    mutant                                      outcome
 3      all      no     committed refill ``product[4]`` stuck at 0  caught by ``policer_state``
 13     all      yes    ``u_release.req_valid`` never reset         proved equivalent on its unit
 27     all      no     T0 difference carry into bit 18 stuck at 1  caught by ``time_wrap``
-96     control  yes    ``u_calendar.far_inflight`` never reset     open: proof undecided in 900 s
+96     control  yes    ``u_calendar.far_inflight`` never reset     proved equivalent on its unit
 99     control  yes    ``free_count + 1`` with bit 9 stuck at 0    open: argument only
-100    control  yes    ``p1_word`` also loaded at the even edge    open: caught only when the SRAM
-                                                                   model's undefined read data set
-                                                                   bit 93
-108    control  yes    ``u_policer.op_refresh`` never reset        open: proof undecided in 900 s
+100    control  yes    ``p1_word`` also loaded at the even edge    proved equal to the design whenever
+                                                                   bit 93 of the undefined read data
+                                                                   is 0
+108    control  yes    ``u_policer.op_refresh`` never reset        proved equivalent on its unit
 =====  =======  =====  ==========================================  ====================================
+
+Sign-off still counts 0, 13, 96, 99, 100 and 108 as survivors, since its own
+proof of each one did not finish. The bars (26 of 30 and 14 of 20) are met.
 
 New bench cases
 ---------------
@@ -65,91 +69,187 @@ Sign-off's run with the new cases, from its report:
    27,all,caught,test=time_wrap,"rtl/tm_bucket_update.sv:152: 'read_propagate[level - 1][i] & read_generate[level - 1][i - (1 << (level - 1))]' stuck at 1, in the logic of u_policer.u_update.read_generate"
    100,control,survived,,"rtl/tm_bucket_update.sv:182: u_policer.u_update.slot_end stuck at 0 as the condition of 'if (!slot_end) begin', in the logic of u_policer.u_update.p1_word"
 
+Why no bench case catches the rest
+----------------------------------
+
+We found no run that the interface allows in which one of the remaining six
+changes a port value under sign-off's simulation. Four of them are settled
+by proofs on their units (13, 96 and 108 equivalent, 100 different only on
+undefined data), and for 0 and 99 we have the arguments below, so the bench
+stays at ten runs.
+
+Mutants 96 and 108 act only while the core is in reset and during the
+table clear that follows it, where the ports are quiet and the policer
+macros belong to the clear.
+
 Mutant 100 reloads ``p1_word`` at the even edge from the policer macros'
-read data, which the kit's model leaves undefined after a write or idle
-cycle. A disabled flow then takes its forwarded T0 from the arrival time
-when bit 93 of that undefined word is 1. The disabled-flow case catches it
-under Verilator seeds 2, 5 and 6 of 1 to 6, where the undefined value has
-that bit set, and not under seed 1, which sign-off uses. No input reaches it
-otherwise, and it is not equivalent either, since the design's outputs then
-depend on undefined read data.
+port-0 read data. Port 0 reads only at even edges, so in the second cycle
+of every slot these data follow a write or an idle edge, and the kit's model
+drives them unknown. A disabled flow then takes its forwarded T0 from the
+arrival time when bit 93 of that unknown word is 1. The disabled-flow case
+catches it under Verilator seeds 2, 5 and 6 of 1 to 6, where the random
+value chosen for the unknown has that bit set, and not under seed 1, which
+sign-off uses. Verilator picks that value once per run, so no sequence of
+inputs changes it. The specification gives no value for these data, and no
+table word can be read before it is written, because the clear writes every
+word of all four macros through port 0 before ``in_ready`` rises and the
+register core takes no request before then. Port 1 of the policer macros
+is tied off.
+
+Mutant 99 changes ``free_count + 1`` only when the count is 512 or more,
+that is when a release frees an entry while all 512 are free. That needs a
+release of a flow whose queue is empty, which the calendar never schedules.
+A register write cannot make one either, since the queue table's writes
+change only the limit code and tables 3 and 4 are read only. Every run ends
+with a free count of 512, which the bench checks.
+
+Mutant 0 needs one flow released twice within three slots, and the
+interface allows once in seven.
 
 Proofs
 ------
 
 ``tests/formal/run.sh OUT_DIR`` runs the proofs listed in
 ``tests/formal/proofs.txt``. For each one it copies ``rtl/``, applies the
-mutation in ``tests/formal/mutants/``, builds the original and the mutated
-unit with Yosys, and proves with SymbiYosys (ABC ``scorr`` and ``pdr``) that
-every output and every register but the listed ones stay equal in every
-cycle. Both copies start from zeros and share all inputs. The SRAM macros
-are cut out: a read's address and a write's address, lanes and data leave as
-outputs that must agree, and the read data come back as inputs common to
-both copies, so the copies see the same memory as long as their pins agree.
-Asynchronous resets are modelled with Yosys ``async2sync``, and each unit
-carries its own reset synchronizer (``test_mode`` 0), time base and table
-clear. Anything other than PASS, a mutation that does not apply or a unit
-that does not build fails the script. We saw it fail on an observable
-mutation (``req_valid`` without ``res_next``), with a counterexample at
-step 5.
+mutation in ``tests/formal/mutants/``, and builds the original and the
+mutated unit with Yosys, each with its own reset synchronizer
+(``test_mode`` 0), time base and table clear. ``tests/formal/miter.py``
+then writes a proof top that drives both copies with the same inputs and
+asserts, in every cycle, that every output, every register and every macro
+write (enable, lanes, address, data) of the two is equal. The registers
+left out of that list are named in ``proofs.txt``, and
+``tests/formal/invariants/NAME.sv`` says when they may differ, together with
+the invariants that make the induction go through. Those assertions are
+proved in the same run. SymbiYosys proves everything either
+by k-induction (Yices) or with ABC (``scorr``, then ``pdr``). Both copies
+start from zeros and asynchronous resets are modelled with Yosys
+``async2sync``.
 
-=============================  =========================================  ======================================
-proof                          unit and what its inputs may do            result
-=============================  =========================================  ======================================
-release_req_valid_reset        ``tm_release``, ``tm_departure`` and       PASS (PDR, unbounded)
-                               ``rate_mem``, every input free
-queue_g1r_limit_bit            ``tm_queue_manager`` and its three         PASS (PDR, unbounded)
-                               macros, release requests loaded at odd
-                               edges and never naming a flow released
-                               in the three slots before
-calendar_far_inflight_reset    ``tm_calendar`` with ``time_mem`` and      undecided, stopped at the script's
-                               ``calendar_mem``, every input free         limit of 900 s
-policer_op_refresh_reset       ``tm_policer``, merge, table port and      undecided, stopped at the script's
-                               class thresholds idle until the clear      limit of 900 s
-                               is done
-=============================  =========================================  ======================================
+The SRAM macros are cut out at their pins. Read data come back as inputs
+shared by both copies as long as both drove the same read pins (enable and
+address) at the edge before, and the mutant gets read data of its own after
+an edge at which they differed. Read pins are therefore not compared, and a
+read that only one copy makes cannot hide behind data that the other copy
+never asked for. Modules listed in the last column are cut out in the same
+way as pure functions, with a shared result while their inputs agree.
+Anything other than PASS, a mutation that does not apply, a proof top that
+cannot be written (a left-out name that matches nothing, for instance) or a
+unit that does not build fails the script.
 
-Each proof also leaves a few registers out of the comparison: the mutated
-one, and those that may legitimately differ for a while, namely the queue
-manager's forwarded release record while no release is valid, the
-calendar's join queue entries written by a stale far step during a reset,
-and the policer's P2 to write-back registers behind a stale refresh. They
-are listed in ``tests/formal/proofs.txt``. The outputs are always compared.
+================================  =========================================  =============  =========================
+proof                             unit and what its inputs may do            engine         result
+================================  =========================================  =============  =========================
+release_req_valid_reset (13)      ``tm_release``, ``tm_departure`` and       ABC pdr        PASS, 3 s
+                                  ``rate_mem``, every input free
+calendar_far_inflight_reset (96)  ``tm_calendar`` with ``time_mem`` and      k-induction,   PASS, 93 s
+                                  ``calendar_mem``, every input free but     depth 2
+                                  ``late_time_read``, 0 in reset
+policer_op_refresh_reset (108)    ``tm_policer``, merge, table port and      ABC pdr        PASS, 72 s
+                                  class thresholds idle until the clear
+                                  is done
+policer_p1_word_even_edge (100)   as 108, the merge register loading at      k-induction,   PASS, 47 s
+                                  even edges only, and bit 93 of the read    depth 2,
+                                  data 0 in the second cycle of a slot       ``tm_refill``
+                                                                             cut out
+queue_g1r_limit_bit (0)           ``tm_queue_manager`` and its three         ABC pdr        PASS, 86 s
+                                  macros, release requests loaded at odd
+                                  edges and never naming a flow released
+                                  in the three slots before
+================================  =========================================  =============  =========================
 
-Mutant 13 is therefore equivalent for any inputs of its unit, and so at the
-block's ports. Mutant 0 is equivalent as long as the release side keeps the
-rule that the bench now checks at ``out_desc``. That rule comes from the
-shaper's release pipeline and calendar, which we did not prove. As a check
-that the queue proof can see the forwarding path at all, the same unit and
-rule with bit 30 of ``g1e_record`` stuck at 1 (enqueue three slots back,
-which the rule allows) fails with a counterexample at step 17.
+The whole list passed (``FORMAL PASS``) in about seven minutes, and the
+times are each proof's own, from ``sby``. As a check that the new proof
+top can fail, a change of the clear's write data from 0 to 1 in
+``tm_calendar`` and in ``tm_policer``, with the invariants of 96 and 108,
+failed with a counterexample at step 3. The release unit with ``req_valid``
+set without ``res_next`` failed at step 2. The assumptions of 96 and 100
+restrict inputs only, never state, and an added assertion that ``now``
+stays below 3 failed at step 5 in both proofs, so they do not hide every
+trace.
 
-For mutant 96 the induction that the proof must find runs through the
-reset: a far step in flight when ``rst_n`` falls keeps ``far_inflight`` set
-for the first edge of the reset and writes a join queue entry, and the
-second edge clears it, since the synchronizer holds the core in reset for at
-least two edges. For mutant 108 a stale ``op_refresh`` sends one refresh
-down the policer after the reset, which writes back while the table clear
-owns the macro port. Both arguments are from reading the RTL, and neither
-proof finished.
+Mutant 96. In reset the time counter holds ``slot_end`` at 0, so the
+mutant's ``far_inflight`` loads at every edge. A far step in flight when
+``rst_n`` falls can issue one more far read of ``time_mem`` and push one
+join queue entry, while ``join_write`` is held at 0. The step loads
+``far_flow`` with the link it follows, so at the next edge the link no
+longer continues and ``far_inflight`` clears. The synchronizer holds the
+core in reset for the two edges after ``rst_n`` rises, so the flag is 0 once
+the core leaves reset. The invariants state this in five parts:
+
+* ``far_inflight`` differs only in reset, and after the first synchronizer
+  edge only with ``far_flow`` equal to the link.
+* ``far_flow`` and ``far_held_flow`` differ only while their flags are 0.
+* ``odd_raw`` differs only in reset and in the first cycle after it, whose
+  read both copies make.
+* Join queue entries differ only outside the live window.
+* ``now`` and the clear counter stay in step during the clear.
+
+The earlier attempt compared the read pins as well, which that read in
+reset makes differ, and any trace to it is longer than the 520 cycles of
+the clear. PDR ran out of its 900 s on it.
+
+Mutant 108. A refresh left in ``op_refresh`` by a reset enters P1 at the
+first odd edge after the release and leaves the write-back register five
+cycles later. It marks nothing, so ``pol_valid``, ``bank_debit`` and the
+events stay 0, and its write-back meets the clear, which owns port 0 for 512
+cycles. The invariants let each stage's valid and refresh flags differ only
+in that pattern (the original idle, the mutant a refresh) and only up to
+``now`` = 1, 2, 3, 4 and 5 for the operation, P1, P2, result and write-back
+stages, with no operation entering during the clear. With these the
+comparison narrows to seven flags, against every P2 to write-back register
+in the earlier attempt.
+
+Mutant 100. The proof leaves ``p1_word`` out of the comparison and states
+that it is equal in the second cycle of a slot, and that after the even
+edge, while P1 holds a valid operation, the mutant's copy has ENABLE 0 and
+the T0 that the design forwards. ``pol_tbl_rdata`` (which is ``p1_word``)
+is compared when ``pol_tbl_done`` is 1, the only cycle in which the
+register core takes it. The proof also asserts that port 0 of the policer
+macros never reads in the first cycle of a slot, so the data that it
+assumes are always data that the specification leaves undefined. The
+design itself loads P1 only at odd edges and never uses those data, so the
+result means that wherever the mutant's outputs do not depend on the
+undefined bit, they equal the design's. From the RTL, a four-state
+simulation of the mutant would put X into a disabled flow's T0 when a
+second descriptor of the flow follows one slot behind, and from there into
+whatever is later computed from that T0. We did not run one. The two refill multipliers (``tm_refill``) are cut out of
+this proof as functions. Without the cut, ``scorr`` and ``pdr`` did not
+finish in 900 s, and with it k-induction at depth 2 takes under a minute.
+
+Mutant 0's proof is unchanged and passes under the new proof top. Its rule
+comes from the shaper's release pipeline and calendar, which we did not
+prove.
 
 Figures
 -------
 
+Sign-off's run on the unchanged bench (``signoff run
+signoff/orontes_tm.toml --only bench,mutants -j 2 --out
+build/mutants2_dev/signoff``):
+
 =======================================  ==================  ==================
-figure                                   before              after
+figure                                   run 18's draw       this run
 =======================================  ==================  ==================
-all modules caught                       26 of 30            28 of 30
+all modules caught                       28 of 30            28 of 30
 control logic caught                     16 of 20            16 of 20
-bench runs                               8                   10
-bench simulation time (sign-off)         11.3 s              26.8 s
-``time_wrap`` alone (our build)          --                  15.7 s
-mutant check time                        834 s               834 s
+bench runs                               10                  10
+bench simulation time (sign-off)         26.8 s              24.2 s
+mutant check time                        834 s               836 s
+accept and release rate (M/s)            41.09, 41.07        41.09, 41.07
 =======================================  ==================  ==================
 
 The simulation time is sign-off's ``rtl_simulation_s`` over all runs,
-against the bench's budget of 40 s. ``time_wrap`` takes most of the rise,
-since it simulates 265,000 cycles.
+against the bench's budget of 40 s. The bench did not change, so the
+difference is the machine's.
+
+Commands
+--------
+
+::
+
+   signoff run signoff/orontes_tm.toml --only bench,mutants -j 2 --out build/mutants2_dev/signoff
+   tests/formal/run.sh build/mutants2_dev/formal
+   tests/formal/run.sh OUT_DIR tests/formal/proofs.txt NAME     (one proof)
 
 Not settled
 -----------
@@ -157,11 +257,12 @@ Not settled
 Mutant 99 rests on an invariant of the whole shaper, that no entry is freed
 while all 512 are free, and mutant 0 on the release rule above. Both involve
 the queue and calendar contents held in SRAM, which a unit proof with free
-read data cannot see, and we did not attempt a proof with memory models.
-The proofs for mutants 96 and 108 are undecided. Mutant 100 depends on
-undefined read data as described above. The full ``tests/formal/run.sh``
-list therefore fails today, on the two undecided proofs.
+read data cannot see, and we did not attempt a proof with the macros
+modelled as memories. Mutant 100's proof holds only for read data with bit
+93 at 0, so it shows that the mutant differs only on undefined data, and
+not that it is equivalent. The list has no proof for 99, so its passing
+says nothing about 99, and the proof for 0 holds only under its rule.
 
-The bench's ten runs now take 26.8 s of the 40 s budget. The lending
-revision's design file is derived from this one and adds two runs, which
-brings it to the limit of twelve runs.
+The bench's ten runs take 24.2 s to 26.8 s of the 40 s budget. The lending
+revision's design file is derived from this one, and its three lending runs,
+one of which takes the place of ``smoke``, bring it to twelve, the limit.

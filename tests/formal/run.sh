@@ -1,8 +1,8 @@
 #!/bin/sh
 # Usage: tests/formal/run.sh OUT_DIR [LIST [PROOF...]]
 # Runs the proofs of LIST (default tests/formal/proofs.txt), each with the
-# mutation in mutants/NAME.patch beside the list, and fails unless every one
-# ends PASS.
+# mutation in mutants/NAME.patch beside the list and the assertions in
+# invariants/NAME.sv if there are any, and fails unless every one ends PASS.
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -16,22 +16,28 @@ out=$(cd "$out" && pwd)
 [ -f "$list" ] || { echo "FORMAL FAIL: no list $list"; exit 1; }
 list=$(cd "$(dirname "$list")" && pwd)/$(basename "$list")
 patches=$(dirname "$list")/mutants
+invariants=$(dirname "$list")/invariants
 
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))" | sed 's#rtl/orontes_tm.sv##')
 
-# One copy of the unit: macros cut out at their port cells, registers
-# other than the left-out ones exposed as outputs
+# One copy of the unit: macros cut out at their port cells, the listed
+# modules cut out whole, every register exposed as an output
 build_copy() {
   copy=$1
   source_root=$2
   unit=$3
-  leave_out=$(echo "$4" | sed 's/,/ %d w:/g; s/^/w:/; s/$/ %d/')
+  boxes=""
+  cut_cells=""
+  for module in $(echo "$4" | tr ',' ' '); do
+    boxes="$boxes --blackboxed-module $module"
+    cut_cells="$cut_cells t:$module"
+  done
   files=""
   for f in $rtl_files; do
     files="$files $source_root/$f"
   done
   cat > "$work/$copy.ys" <<EOF
-read_slang $here/macros.v $files $here/units.sv --top $unit
+read_slang $here/macros.v $files $here/units.sv --top $unit$boxes
 hierarchy -top $unit
 proc
 memory
@@ -39,9 +45,9 @@ flatten
 opt_clean
 techmap t:\$shiftx
 setundef -zero
-expose -evert t:formal_port_512 t:formal_port_256
+expose -evert t:formal_port_512 t:formal_port_256$cut_cells
 sim -clock clk -zinit -n 0 -w
-expose -dff w:* $leave_out
+expose -dff w:*
 async2sync
 rename $unit $copy
 hierarchy -top $copy
@@ -55,6 +61,7 @@ run_proof() {
   unit=$2
   depth=$3
   skipped=$4
+  cut=$5
   engine="smtbmc yices"
   [ "$depth" = "pdr" ] && engine="abc scorr; pdr" && depth=20
   work=$out/$name
@@ -68,13 +75,14 @@ run_proof() {
     return 1
   fi
 
-  build_copy original "$root" "$unit" "$skipped" || { echo "$name: original does not build"; return 1; }
-  build_copy mutant "$work/mutant" "$unit" "$skipped" || { echo "$name: mutant does not build"; return 1; }
+  build_copy original "$root" "$unit" "$cut" || { echo "$name: original does not build"; return 1; }
+  build_copy mutant "$work/mutant" "$unit" "$cut" || { echo "$name: mutant does not build"; return 1; }
 
-  # Both copies start from zeros and see the same inputs and read data
-  yosys -q -l "$work/miter.log" -p "read_rtlil $work/original.il; read_rtlil $work/mutant.il; \
-    miter -equiv -flatten -make_assert original mutant miter; hierarchy -top miter; setundef -zero; \
-    write_rtlil $work/miter.il" > /dev/null || { echo "$name: no miter"; return 1; }
+  # Both copies start from zeros and see the same inputs
+  extra=""
+  [ -f "$invariants/$name.sv" ] && extra=$invariants/$name.sv
+  python3 "$here/miter.py" "$work/original.il" "$skipped" $extra > "$work/proof.sv" \
+    || { echo "$name: no proof top"; return 1; }
 
   cat > "$work/$name.sby" <<EOF
 [options]
@@ -85,11 +93,15 @@ depth $depth
 $engine
 
 [script]
-read_rtlil miter.il
-prep -top miter
+read_rtlil original.il
+read_rtlil mutant.il
+read_verilog -sv -formal proof.sv
+prep -top proof
 
 [files]
-$work/miter.il
+$work/original.il
+$work/mutant.il
+$work/proof.sv
 EOF
   (cd "$work" && timeout 900 sby -f "$name.sby" > sby.log 2>&1)
   if [ $? -eq 124 ]; then
@@ -106,12 +118,12 @@ EOF
 
 selected="$*"
 rm -f "$out/failed" "$out/passed"
-grep -v '^#' "$list" | while read -r name unit depth skipped; do
+grep -v '^#' "$list" | while read -r name unit depth skipped cut; do
   [ -n "$name" ] || continue
   if [ -n "$selected" ] && ! echo " $selected " | grep -q " $name "; then
     continue
   fi
-  if run_proof "$name" "$unit" "$depth" "$skipped"; then
+  if run_proof "$name" "$unit" "$depth" "$skipped" "$cut"; then
     echo "$name" >> "$out/passed"
   else
     echo "$name" >> "$out/failed"
