@@ -133,8 +133,11 @@ placement. After the flow it checks that the registered bank less length
 survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
-placed database. It ends with a line `ci: N passed, N failed`, and took
-21 minutes on this machine's 15 cores (commit of the RTL freeze).
+placed database. It ends with a line `ci: N passed, N failed`. On commit
+b326a56 it passed in a clean clone in 29 minutes on this machine's 15
+cores, with a detailed route running beside it at 8 threads (the
+function checks took 7 minutes, the flow through global placement the
+rest); on an idle machine it took 21 to 25 minutes in earlier runs.
 
 Other targets, each restarting from the database of the stage before and
 running again only when the content of its inputs changes: `make synth`,
