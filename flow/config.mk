@@ -107,6 +107,11 @@ export HOLD_SLACK_MARGIN = 0.08
 # on the long nets of run 18, and detailed routing lengthens some of them.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+# The repair before detailed routing also splits nets longer than 800 um:
+# on run 20 sign-off found eleven single-sink nets of 1,000 to 1,300 um,
+# each with 11 to 66 diodes, at 1.03 ns of slew at ss, which the global
+# routes' estimate had passed.
+export MAX_WIRE_LENGTH = 800
 
 # Routing: signals on met1 to met4, met5 carries the grid only
 export MIN_ROUTING_LAYER = met1
