@@ -15,7 +15,10 @@ and run 18's timing is read from their global routes with propagated
 clocks, and run 14's DRC figure is the detailed router's count after the
 9th iteration. Run 18's second row is sign-off's, on its GDS: setup at ss
 with the kit's maximum-RC extraction, hold at ff (met at ss), and the
-router's DRC count. Runs 11 and
+router's DRC count. Run 19's row is read from its global routes after the
+antenna repair with the stock tree, its area after detailed placement
+(pl). Run 20's first row is the flow's final report with its own
+extraction. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -35,6 +38,8 @@ r13    global route          --        --        --       535         --   --   
 r14    detailed route        -3.360    -358.4    -0.331   535         177  see record            --      RTL de89976, flow dd3ef26
 r18    global route          -0.109    -1.228    +0.292   0           --   427,203, 47.86%       53,271  RTL de89976, flow dca16a0
 r18    sign-off (GDS)        -0.326    -0.326    -0.004   0           0    427,203, 47.86%       53,271  RTL de89976, flow dca16a0
+r19    global route          -0.24     -1.25     +0.02    0           --   384,406, 47.39% (pl)  47,404  RTL de89976, flow 3c30785 to f6dc479
+r20    detailed route        -0.01     -0.01     --       0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -66,7 +71,21 @@ Records:
   global router's horizontal capacity (365.7 um) and its data edges on the
   router's tile lines; global routing without overflow, repair at global
   routing again, antenna repair before detailed routing, detailed routing
-  without violations, the complete sign-off run, and an ECO round that made
-  setup worse.
+  without violations, the complete sign-off run, and a repair round on the
+  routed database that made setup worse.
+* ``r18_timing_repair_round.rst``: the repair round on run 18's routed
+  database, renamed the timing repair round, with new nets estimated from
+  their placement; hold, slew and antennas better, setup, port skew and
+  capacitance not, so it stays out of the path to GDS.
+* ``r19_fixed_outline_and_sram_buffers.rst``: the outline held at the
+  specification's die area, a buffer at every SRAM pin, and the repair
+  after the diodes, which stopped the antenna session (EST-0104) and moved
+  to the detailed routing stage.
+* ``r20_designed_clock_tree.rst``: the designed clock tree, repair of slew,
+  capacitance and timing after the diodes, bounded antenna rounds after
+  detailed routing, and the sign-off run.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
+* ``m02_mutants.rst``: the survivors of the later draws, two caught by new
+  bench runs, four proved equivalent or set apart by proofs in
+  ``tests/formal``, one open.

@@ -11,44 +11,46 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed block of run 18 (RTL of commit de89976, flow of commit dca16a0,
-detailed route before the ECO round): the four policer macros west of centre
-around the 366 um policer channel, the six shaper macros east of it, the
-ingress band on the west edge and the release logic on the east edge. Macros,
-cell outlines and signal wiring are drawn at this scale; the dotted background is the tap
-cells. Drawn by `scripts/layout_picture.py --routing`.
+The routed block of run 20 (RTL of commit de89976, flow of commit b518732):
+the four policer macros west of centre around the 366 um policer channel,
+the six shaper macros east of it, the ingress band on the west edge and the
+release logic on the east edge, with the clock trunk up the middle channel.
+Macros, cell outlines and signal wiring are drawn at this scale; the dotted
+background is the tap cells. Drawn by `scripts/layout_picture.py
+--routing`.
 
 ## Targets and results
 
 Figures come from the run named in each row; `runs/` has the record of each
-run. Timing is sign-off's, at ss_100C_1v60 in the functional mode with scan
-flops, clock gates, 5% OCV, 3% setup uncertainty and the kit's maximum-RC
-extraction, unless the row says otherwise. The SRAMs have only a typical
-view, so every timing figure that involves them is an estimate.
+run. Timing is sign-off's, in both modes with scan flops, clock gates, 5%
+OCV, the locked uncertainties and the kit's extraction (maximum RC at ss,
+minimum at ff), unless the row says otherwise. The SRAMs have only a
+typical view, so every timing, power and IR figure that involves them is an
+estimate. Run 20's sign-off ran from a clean clone of commit 20110ff on the
+run's final database; the run itself went stage by stage (its record names
+the commit of each stage), not as one `make signoff`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | setup -0.326 ns at one endpoint (calendar `s1_read`), all other 11,305 endpoints met | r18 |
-| hold at ss | 50 ps uncertainty | met | r18 |
-| hold at ff_n40C_1v95 | not negative | -0.004 ns at three endpoints (register core) | r18 |
-| clock tree | SRAM clock pins on the register tree, root at the south mouth | all 20 SRAM pins on the flip-flop tree; clk insertion 3.803 to 5.016 ns at ss (skew 1.213 ns), 1.510 to 2.015 ns at ff (0.504 ns); port skew 0.677 ns at ss against 0.5 | r18 |
-| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8); 53,271 routed, with 4,432 antenna diodes | r05, r18 |
-| utilization | 48% on the routed block | 47.86%, 427,203 um2 of standard cells (cells, taps and macros over the core, `scripts/utilization.py`) | r18 |
-| outline | 3:2, long edges north and south | die 3202.80 x 2135.20 um, core 3191.5 x 2124.3 um; at 48% the core would be 3184.2 x 2122.8 um | r18 |
-| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, commit de89976 |
-| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, commit de89976 |
-| mutants | 26 of 30, 14 of 20 | 26 of 30 caught (4 proved equivalent, 1 set aside), 16 of 20 in control logic | r18 |
-| coverage | 90% of lines and branches | passed in CI and in sign-off | r18 |
-| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly on the final netlist | r18 |
-| global route | no overflow | none | r18 |
-| detailed route | no violations | none after the 9th iteration | r18 |
-| antenna | clean | 90 nets over the ratio | r18 |
-| electrical | 0.75 ns slew, Liberty capacitance | 654 pins over the slew limit at ss, 10 over capacitance | r18 |
-| static IR drop | 3% per rail | 0.048% (VDD), 0.047% (VSS), fed at the block's met5 pins | r18 |
-| power | -- | 145.9 mW at tt on the bench's workload, 94.6 mW of it in the SRAMs (estimate) | r18 |
-| DRC, LVS | clean | clean (SRAMs as black boxes) | r18 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all eight files written by `make views`'s script from run 18's final database; the Liberty timing of SRAM paths is an estimate | r18 |
-| complete sign-off run | verdict in both modes | SIGNOFF OPEN: 25 checks passed; antenna, slack, clocks and electrical open, each miss in `signoff/pending` (the first run, before the list existed, gave SIGNOFF FAIL on the same four) | r18, flow of commit dca16a0 |
+| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.145 ns at ss (estimate) | r20 |
+| hold | not negative at ss and ff | met; worst +0.075 ns at ff | r20 |
+| clock tree | SRAM clock pins on the register tree, root at the south mouth, port skew and clock-pin slew within sign-off's limits | designed trunk and taps; all 20 SRAM pins on the register tree; port skew and clock-pin slew pass at every corner; clk insertion 3.140 to 3.552 ns at ss (skew 0.412 ns, 12 ps over the clocking section's budget of 0.40 ns, so `scripts/clock_tree_report.tcl` fails there) and 1.211 to 1.403 ns at ff (0.192 ns), with the flow's extraction | r20 |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8); 55,096 routed, with 5,847 antenna diodes and 808 SRAM pin buffers | r05, r20 |
+| outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | r20 |
+| utilization | 48% on the routed block | 48.18%, 437,771 um2 of standard cells (cells, taps and macros over the core, `scripts/utilization.py`) | r20 |
+| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, r20's sign-off |
+| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, r20's sign-off |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | r20's sign-off |
+| coverage | 90% of lines and branches | passed in CI and in sign-off | r20 |
+| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | r20 |
+| global route | no overflow | none | r20 |
+| detailed route | no violations | none, after 9 iterations and two bounded antenna rounds | r20 |
+| antenna | clean | clean in sign-off | r20 |
+| electrical | 0.75 ns slew, Liberty capacitance and fanout | capacitance and fanout clean; 448 pins over the slew limit at ss and 4 at tt, on three long output nets and eleven long nets with many diodes | r20 |
+| static IR drop | 3% per rail | 0.05% (VDD) and 0.05% (VSS), fed at the block's met5 pins (estimate) | r20 |
+| power | -- | 147.5 mW at tt on the bench's workload, about 94.5 mW of it in the SRAMs (estimate) | r20 |
+| DRC, LVS | clean | clean (SRAMs as black boxes) | r20 |
+| complete sign-off run | verdict in both modes | SIGNOFF FAIL with run 18's pending list: 25 checks passed (DRC, LVS, IR drop, equivalence, gate simulation, crossings, mutants and coverage among them); antenna, slack and clocks failed only because their pending rows had nothing left under them, electrical on slew. Those four checks run again with the list cleared: antenna, slack and clocks PASS, electrical OPEN (slew) | r20, commit 20110ff |
 
 The sign-off figures of the last complete run are in `runs/signoff.csv`
 (written by `signoff run --record`). Flat timing across a hierarchy does
@@ -57,33 +59,35 @@ not apply: the block is one flat level.
 ## Status
 
 Closed: the specification (doc/), the reference model, the full RTL of
-every unit with all ten macros, the bench's eight runs, the mutant and
+every unit with all ten macros, the bench's ten runs, the mutant and
 coverage checks (both in CI), both modes' constraints, and the flow to GDS:
-scan flops swapped and nine chains stitched, the clock tree with the SRAM
-clock pins on the register tree, global routing without overflow, detailed
-routing without violations, and a complete sign-off run in both modes with
-DRC, LVS, IR drop, equivalence and gate simulation clean. The RTL is frozen
-(specification, section RTL freeze). `make ci` passes.
+the outline held at the specification's die area, scan flops swapped and
+nine chains stitched, a buffer at every SRAM pin, a designed clock tree
+with the SRAM clock pins on the register tree and a skew and insertion
+budget that the clock tree report enforces, global routing without
+overflow, antenna repair and a repair of slew, capacitance and timing after
+it, detailed routing without violations or antenna misses, and a complete
+sign-off run in both modes. The RTL is frozen (specification, section RTL
+freeze). `make ci` passes. The lending revision's RTL change, its
+specification, model option, bench runs and sign-off variant are in place
+(`eco/`, `make eco-rtl`, `make eco-synth`).
 
 Open, and the design is not signed off (each item in `signoff/pending`):
 
-* Setup misses by 0.326 ns at one calendar endpoint and hold by 0.004 ns
-  at three at ff. The ECO round (`make eco`, scripts/eco_route.tcl) reads
-  the kit's extraction as sign-off does and repaired both before routing on
-  run 18, but its wire buffers on SPEF-annotated nets left long wires on
-  unit-size drivers, and after routing setup was -0.724 ns at 17 endpoints.
-  It is kept out of the path to GDS until its repair estimates new nets from
-  their placement.
-* 654 pins miss the 0.75 ns slew limit at ss, mostly on nets where the
-  antenna repair added diodes after the repair at global routing, and ten
-  miss their capacitance limit (SRAM read outputs among them).
-* 90 nets break the antenna rule after detailed routing. The flow repairs
-  antennas on the global routes only (4,432 diodes); a repair after
-  detailed routing starts the router over, and one after the ECO round
-  stopped the detailed router on congested guides.
-* Port skew on clk is 0.677 ns at ss against 0.5 ns: the release band's
-  output registers on the east edge are clocked late. One calendar clock pin
-  has a slew of 302 ps at tt against 150 ps.
+* 448 pins miss the 0.75 ns slew limit at ss on run 20: three `drop_desc`
+  output nets of about 1.9 mm from their buffers to the east pins, and
+  eleven single-sink nets of 1,000 to 1,300 um carrying 11 to 66 antenna
+  diodes each, all of which the global routes' estimate passed. The flow
+  now also splits nets longer than 800 um before detailed routing
+  (`flow/pre_drt.tcl`); that change has not yet reached a sign-off run.
+* `make signoff` has not been run from a clean checkout in one piece: runs
+  18 to 20 ran their stages one at a time from the committed scripts.
+* The timing repair round on the routed database (`make timing_repair`)
+  improved hold, slew and antennas on run 18 but not setup, port skew or
+  capacitance, and stays out of the path to GDS
+  (`runs/r18_timing_repair_round.rst`).
+* The lending revision's physical change (a script on the base's routed
+  database) and its sign-off are not done yet.
 * The synthesized cell count is 18% above the planned 36,000 at the
   smallest legal ingress depth. The difference comes from the 512 calendar
   bitmap flops and their decode, the two refill multipliers, enable
@@ -94,14 +98,13 @@ Open, and the design is not signed off (each item in `signoff/pending`):
   interface states this limit.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
   calendar cannot keep up with a full load; the reset value is 2.
-* Six mutants survive, argued unreachable in `runs/m01_mutants.rst`, without
-  a proof.
+* Mutant 99 survives on an argument only, mutant 0 is proved only under
+  the rule that a flow is never released twice within three slots, and
+  mutant 100 differs from the design only on undefined SRAM read data
+  (`runs/m02_mutants.rst`).
 * Metal density fill is not inserted (the flow's `USE_FILL` is off), and
   sign-off's DRC did not check density; the routed block gets filler cells
   only.
-* `make signoff` has not been run from a clean checkout in one piece: run 18
-  ran its stages one at a time from the committed scripts (its record says
-  which commit each stage came from).
 
 ## Using the repository
 
@@ -109,7 +112,8 @@ Open, and the design is not signed off (each item in `signoff/pending`):
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `orontes_tm` |
 | `doc/` | specification, interface (ports, registers, tables), design review |
-| `tb/`, `tests/` | self-checking testbench, directed cases, four-state reset check |
+| `tb/`, `tests/` | self-checking testbench, directed cases, four-state reset check, formal proofs of mutant equivalence (`tests/formal`) |
+| `eco/` | the lending revision: RTL patch, its design file and its bench cases' generator |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes, and the flow's copy |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, grid, pin, scan and clock scripts |
@@ -142,10 +146,10 @@ rest); on an idle machine it took 21 to 25 minutes in earlier runs.
 Other targets, each restarting from the database of the stage before and
 running again only when the content of its inputs changes: `make synth`,
 `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`,
-`make route` (detailed routing and filler cells), `make eco` (a repair
-round on the routed database against the kit's extraction at both corners,
-with incremental routing, written beside the route and not used by the
-later stages), `make finish` (final database, netlist, SPEF and GDS), `make signoff` (the flow to GDS, then `signoff run --record` in both
+`make route` (detailed routing and filler cells), `make timing_repair`
+(a repair round on the routed database against the kit's extraction at
+both corners, with incremental routing, written beside the route and not
+used by the later stages), `make finish` (final database, netlist, SPEF and GDS), `make signoff` (the flow to GDS, then `signoff run --record` in both
 modes and `scripts/signoff.sh`: scan shift through
 every chain of the final netlist, the clock tree's skew and insertion at
 both corners, utilization and the 3:2 outline), `make views` (hand-off
