@@ -18,7 +18,7 @@ with the kit's maximum-RC extraction, hold at ff (met at ss), and the
 router's DRC count. Run 19's row is read from its global routes after the
 antenna repair with the stock tree, its area after detailed placement
 (pl). Run 20's first row is the flow's final report with its own
-extraction. Runs 11 and
+extraction, its second sign-off's as for run 18. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -40,6 +40,7 @@ r18    global route          -0.109    -1.228    +0.292   0           --   427,2
 r18    sign-off (GDS)        -0.326    -0.326    -0.004   0           0    427,203, 47.86%       53,271  RTL de89976, flow dca16a0
 r19    global route          -0.24     -1.25     +0.02    0           --   384,406, 47.39% (pl)  47,404  RTL de89976, flow 3c30785 to f6dc479
 r20    detailed route        -0.01     -0.01     --       0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
+r20    sign-off (GDS)        +0.145    0.0       +0.075   0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
