@@ -4,8 +4,8 @@
 # global routing had already passed: run 18 ended with 654 pins over the
 # slew limit, on nets whose global-route estimate was then within 10% of
 # sign-off's extraction. The nets are buffered once more on the final global
-# routes, in a session of its own, because the parasitics estimate fails
-# (EST-0104) in the session that repaired the antennas. The new nets then get
+# routes, in an OpenROAD run of its own, because the parasitics estimate
+# fails (EST-0104) in the run that repaired the antennas. The new nets then get
 # their own antenna repair.
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 set_dont_use $::env(DONT_USE_CELLS)

@@ -80,7 +80,7 @@ Records:
   capacitance not, so it stays out of the path to GDS.
 * ``r19_fixed_outline_and_sram_buffers.rst``: the outline held at the
   specification's die area, a buffer at every SRAM pin, and the repair
-  after the diodes, which stopped the antenna session (EST-0104) and moved
+  after the diodes, which stopped the antenna repair's OpenROAD run (EST-0104) and moved
   to the detailed routing stage.
 * ``r20_designed_clock_tree.rst``: the designed clock tree, repair of slew,
   capacitance and timing after the diodes, bounded antenna rounds after

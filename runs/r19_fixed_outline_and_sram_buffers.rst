@@ -50,7 +50,7 @@ They are now plain buffers, and timing repair removes none
 (``SKIP_BUFFER_REMOVAL``, and ``-skip_buffer_removal`` in the tree's own
 repair). This run's global placement was not repeated for that: its
 database had the mark taken off the 808 buffers by a short OpenROAD
-session and was written again. Placed timing with ideal clocks: WNS -1.50 ns, TNS -364 ns (run 18
+run and was written again. Placed timing with ideal clocks: WNS -1.50 ns, TNS -364 ns (run 18
 at the same point: -3.38 ns, -1,522 ns).
 
 Repair after the diodes
@@ -72,8 +72,8 @@ It stopped the run:
    Error: global_route.tcl, 121 EST-0104
 
 The same estimate after one round of repair_antennas on run 18's database,
-in a session of its own, passed, so the repair moved into the detailed
-routing stage's session (``flow/pre_drt.tcl``). Tried on this run's global
+in an OpenROAD run of its own, passed, so the repair moved into the
+detailed routing stage's run (``flow/pre_drt.tcl``). Tried on this run's global
 routes, it found 83 slew and one capacitance violation and inserted 25
 buffers; what was left over the limit was on the stock tree's clock nets
 and the clk port's net (0.94 ns), which repair_design leaves alone, and a

@@ -60,7 +60,7 @@ repair reached -0.031 ns at one endpoint. The antenna repair then put in
 5,598 diodes, and the flow's report after it read -3.72 ns: a rerouted net
 behind ``_66396_`` (nand2_4) had grown to 0.46 pF with a slew of 1.95 ns.
 ``flow/pre_drt.tcl`` now repairs slew, capacitance and timing in the
-detailed routing stage's own session before the router starts:
+detailed routing stage's own OpenROAD run before the router starts:
 
 ::
 
