@@ -126,14 +126,64 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 finish: $(RESULTS)/6_final.gds
 
-# Sign-off from a clean checkout: the flow to GDS, the command in both modes
-# and the project's own scripts on the final database
-signoff: $(RESULTS)/6_final.gds
+# Sign-off from a clean checkout: both revisions to GDS, the command in both
+# modes and the project's own scripts on each final database. The base is
+# signed off before the revision is built, and the target fails if either
+# revision does.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	echo "base: $$(tail -n 1 build/signoff_scripts/signoff.log 2>/dev/null)"; \
+	echo "lending revision: $$(tail -n 1 $(ECO_SIGNOFF_LOGS)/signoff.log 2>/dev/null)"; \
+	exit $$status
+
+signoff-base: $(RESULTS)/6_final.gds
 	bash scripts/signoff.sh
 
-# Hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF, SDC
-views: $(RESULTS)/6_final.gds
+signoff-eco: $(ECO_LAYOUT)/6_final.gds
+	@mkdir -p $(ECO_SIGNOFF_LOGS)
+	@failed=0; \
+	signoff run signoff/orontes_tm.toml -D variant=eco --record -j "$${SIGNOFF_JOBS:-12}" \
+	  > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
+	bash scripts/scan_shift.sh $(ECO_LAYOUT)/6_final.odb > $(ECO_SIGNOFF_LOGS)/scan_shift.log 2>&1 || failed=$$((failed + 1)); \
+	tail -n 1 $(ECO_SIGNOFF_LOGS)/scan_shift.log; \
+	for corner in slow fast; do \
+	  CLOCK_ODB=$(ECO_LAYOUT)/6_final.odb CLOCK_SPEF=$(ECO_LAYOUT)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_LIB_DIR=$(ECO_FLOW)/lib openroad -no_init -no_splash -exit -threads 4 \
+	    scripts/clock_tree_report.tcl > $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log 2>&1 || failed=$$((failed + 1)); \
+	  grep -E '^(clock|  sram)' $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log | head -n 3; \
+	done; \
+	openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $(ECO_LAYOUT)/6_final.odb \
+	  > $(ECO_SIGNOFF_LOGS)/utilization.log 2>&1 || failed=$$((failed + 1)); \
+	grep '^utilization:' $(ECO_SIGNOFF_LOGS)/utilization.log; \
+	echo "lending revision: $$(tail -n 1 $(ECO_SIGNOFF_LOGS)/signoff.log) ($$failed of its checks and scripts failed)"; \
+	test $$failed -eq 0
+
+# Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
+# netlist, SPEF, SDC. scripts/views.sh serves the base; the lending
+# revision's views are made the same way from its own database.
+views: $(RESULTS)/6_final.gds $(ECO_LAYOUT)/6_final.gds
 	bash scripts/views.sh build/views
+	rm -rf build/views_eco
+	mkdir -p build/views_eco/logs
+	grep -v '^ *set_driving_cell' constraints/func.sdc > build/views_eco/logs/views.sdc
+	for corner in slow fast; do \
+	  VIEWS_ODB=$(ECO_LAYOUT)/6_final.odb VIEWS_SPEF=$(ECO_LAYOUT)/6_final.spef VIEWS_SDC=build/views_eco/logs/views.sdc \
+	  VIEWS_CORNER=$$corner VIEWS_LIB_DIR=$(ECO_FLOW)/lib VIEWS_OUT=build/views_eco VIEWS_LEF=$$(test $$corner = slow && echo 1) \
+	    openroad -no_init -no_splash -exit -threads 4 scripts/views.tcl > build/views_eco/logs/views_$$corner.log 2>&1 \
+	    || { tail -n 20 build/views_eco/logs/views_$$corner.log; exit 1; }; \
+	done
+	cp $(ECO_LAYOUT)/6_final.gds build/views_eco/orontes_tm.gds
+	cp $(ECO_LAYOUT)/6_final.v build/views_eco/orontes_tm.v
+	cp $(ECO_LAYOUT)/6_final.spef build/views_eco/orontes_tm.spef
+	cp constraints/func.sdc build/views_eco/orontes_tm_func.sdc
+	cp constraints/shift.sdc build/views_eco/orontes_tm_shift.sdc
+	for file in orontes_tm.gds orontes_tm.lef orontes_tm_ss_100C_1v60.lib orontes_tm_ff_n40C_1v95.lib \
+	  orontes_tm.v orontes_tm.spef orontes_tm_func.sdc orontes_tm_shift.sdc; do \
+	  test -s build/views_eco/$$file || { echo "views: FAIL: build/views_eco/$$file was not written"; exit 1; }; \
+	done
+	@echo "views: PASS (build/views, build/views_eco)"
 
 # Lending revision: a copy of rtl/ under build/eco with eco/lending_rule.patch
 # applied, which must apply exactly, and the revision's design file for
@@ -141,8 +191,12 @@ views: $(RESULTS)/6_final.gds
 # flow's synthesis on that copy, in a work folder of its own.
 ECO_HOME := build/eco
 ECO_FLOW := $(ECO_HOME)/flow
+ECO_NETLIST := $(ECO_FLOW)/results/sky130hd/orontes_tm/base/1_2_yosys.v
+ECO_LAYOUT := $(ECO_HOME)/layout
+ECO_STAMPS := $(ECO_HOME)/stamps
+ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
 
-.PHONY: eco-rtl eco-synth
+.PHONY: eco-rtl eco-synth eco signoff-base signoff-eco
 eco-rtl:
 	rm -rf $(ECO_HOME)/rtl $(ECO_HOME)/design.json
 	mkdir -p $(ECO_HOME)
@@ -158,3 +212,42 @@ eco-synth: eco-rtl
 	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) \
 	  VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_HOME)/design.json"))["files"]))')" \
 	  clean_synth synth
+
+# The revision's synthesis and its physical ECO run again when the content
+# of their inputs changes, as the base's stages do, with stamps of their own
+define eco_stamp
+$(ECO_STAMPS)/$(1).sum: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call eco_stamp,eco_synth,design.json $(RTL) eco/lending_rule.patch eco/revision_design.py flow/config.mk flow/sram_views.sh))
+$(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
+	$(MAKE) --no-print-directory eco-synth
+
+# Physical ECO (scripts/eco_lending.tcl, scripts/eco_patch.tcl) on the base's
+# routed database, which is copied in as 5_0_base.odb: the functional patch,
+# the new flops on clock leaves and scan chains, placement of the new cells
+# alone, incremental routing and fill, written as the revision's
+# 5_route.odb. The flow's finishing stages then run in the same folder and
+# write 6_final.odb, .gds, .v, .spef and .sdc. The run target pipes the log
+# through tee, so the stage checks that the database was written.
+ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_LAYOUT) \
+  LOG_DIR=$(ECO_LAYOUT)/logs REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects
+
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
+	rm -rf $(ECO_LAYOUT)
+	mkdir -p $(ECO_LAYOUT)
+	cp $(RESULTS)/5_route.odb $(ECO_LAYOUT)/5_0_base.odb
+	cp $(RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_0_base.sdc
+	sh flow/sram_views.sh $(ECO_FLOW)/lib
+	ECO_NETLIST=$(abspath $(ECO_NETLIST)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
+	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
+
+$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/5_route.odb
+	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco: $(ECO_LAYOUT)/6_final.gds

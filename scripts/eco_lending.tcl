@@ -1,0 +1,436 @@
+# Physical ECO of the lending revision on the base's routed database
+# (make eco, through the flow's run target)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_0_base.odb 5_0_base.sdc
+source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
+source [file join [file dirname [info script]] eco_patch.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(ORONTES_SDC)
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+set report [open $::env(REPORTS_DIR)/5_eco_cells.txt w]
+
+# Each net's pins, and each cell's master and place, before the change
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return [lsort $pins]
+}
+
+set nets_before [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  dict set nets_before [$net getName] [net_signature $net]
+}
+set fill_masters $::env(FILL_CELLS)
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} continue
+  dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+
+# Functional patch
+eco::read_liberty [lindex $::env(SLOW_LIB_FILES) 0]
+set plan [eco::compute_patch $::env(ECO_NETLIST)]
+set dead [eco::dead_cells]
+set created [eco::apply_plan $plan]
+set removed [eco::sweep $dead]
+puts "eco: [llength $created] cells added, [llength $removed] dead cells removed"
+foreach name $removed { puts $report "removed $name" }
+
+# Starting places: the mean of the placed pins on each cell's nets, taken
+# again until the new cells settle. Resets, scan and nets of more than 24
+# pins are left out, since they would pull the new flops to wherever the
+# patch took their copy from.
+set new_cells [lmap inst $created {$inst getName}]
+proc pin_centre {iterm} {
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc place_at_centres {created new_cells rounds} {
+  upvar placed placed
+  foreach round [lrepeat $rounds 1] {
+    foreach inst $created {
+      set sum_x 0
+      set sum_y 0
+      set count 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+        if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCD SCE CLK}} continue
+        foreach other [$net getITerms] {
+          set other_inst [$other getInst]
+          if {$other_inst eq $inst} continue
+          if {[$other_inst getName] in $new_cells && ![dict exists $placed $other_inst]} continue
+          lassign [pin_centre $other] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+      if {$count == 0} continue
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      dict set placed $inst 1
+    }
+  }
+}
+
+set placed {}
+place_at_centres $created $new_cells 8
+
+foreach inst $created {
+  if {![dict exists $placed $inst]} {
+    utl::error FLW 961 "eco: [$inst getName] is connected to no placed cell"
+  }
+}
+
+# A net that the block buffers (a reset, say) is taken from the buffer
+# nearest to the new cell, since the patch picked one of its copies at
+# random
+proc buffer_root {net} {
+  set steps 0
+  while {[incr steps] < 32} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq "" || ![regexp {__(buf|clkbuf|dlygate)} [[[$driver getInst] getMaster] getName]]} { return $net }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+set copies {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set root [buffer_root $net]
+  if {$root ne $net} { dict lappend copies [$root getName] $net }
+}
+set retaken 0
+foreach inst $created {
+  lassign [$inst getLocation] x y
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    set root [buffer_root $net]
+    if {![dict exists $copies [$root getName]]} continue
+    set best $net
+    set best_distance ""
+    foreach candidate [concat [list $root] [dict get $copies [$root getName]]] {
+      foreach driver [$candidate getITerms] {
+        if {![$driver isOutputSignal]} continue
+        lassign [pin_centre $driver] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $candidate
+          set best_distance $distance
+        }
+      }
+    }
+    if {$best ne $net} {
+      $iterm disconnect
+      $iterm connect $best
+      incr retaken
+    }
+  }
+}
+puts "eco: $retaken pins of new cells moved to a nearer copy of their net"
+place_at_centres $created $new_cells 4
+
+# Clock of the new flops: the leaf of the clk tree nearest to each, past no
+# clock gate
+proc clock_root {net} {
+  set steps 0
+  while {$net ne "NULL" && [incr steps] < 64} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![regexp {__(buf|inv|clkbuf|clkinv|clkdlybuf|dlygate|dlymetal)} $master]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return ""
+}
+
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set sinks 0
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [string match *__*df* [[[$iterm getInst] getMaster] getName]]} { incr sinks }
+  }
+  if {$sinks == 0 || [clock_root $net] ne "clk"} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    lassign [pin_centre $iterm] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength [$net getITerms]]
+  lappend leaves [list $net [expr {$sum_x / $count}] [expr {$sum_y / $count}] $sinks]
+}
+puts "eco: [llength $leaves] leaf nets of the clk tree"
+if {$leaves eq {}} { utl::error FLW 964 "eco: no leaf of the clk tree found" }
+
+proc nearest {items x y} {
+  set best ""
+  set best_distance 0
+  foreach item $items {
+    set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $item
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+set new_flops {}
+foreach inst $created {
+  if {[string match *__*df* [[$inst getMaster] getName]]} { lappend new_flops $inst }
+}
+
+# A new flop far from every leaf of the clk tree goes beside the nearest
+# one, and the new logic follows it
+set gates {}
+foreach inst $created {
+  if {$inst ni $new_flops} { lappend gates $inst }
+}
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  lassign [nearest $leaves $x $y] leaf distance
+  if {$distance > 50 * $dbu} {
+    $flop setLocation [lindex $leaf 1] [lindex $leaf 2]
+    puts "eco: [$flop getName] taken [format %.0f [expr {double($distance) / $dbu}]] um to the clock leaf [[lindex $leaf 0] getName]"
+  }
+}
+place_at_centres $gates $new_cells 4
+
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  lassign [nearest $leaves $x $y] leaf distance
+  [$flop findITerm CLK] connect [lindex $leaf 0]
+  puts $report "clock [$flop getName] [[lindex $leaf 0] getName] [format %.1f [expr {double($distance) / $dbu}]] um"
+}
+
+# Scan: each new flop goes into the chain of the nearest scan flop on clk,
+# between that flop and the one before it
+set scan_flops {}
+foreach inst [$block getInsts] {
+  if {![string match *__sdf* [[$inst getMaster] getName]] || $inst in $new_flops} continue
+  set scan_in [$inst findITerm SCD]
+  if {[$scan_in getNet] eq "NULL" || [clock_root [[$inst findITerm CLK] getNet]] ne "clk"} continue
+  set source ""
+  foreach iterm [[$scan_in getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match *__sdf* [[[$iterm getInst] getMaster] getName]]} { set source $iterm }
+  }
+  if {$source eq ""} continue
+  lassign [pin_centre $scan_in] x y
+  lappend scan_flops [list $inst $x $y]
+}
+foreach flop $new_flops {
+  lassign [$flop getLocation] x y
+  lassign [nearest $scan_flops $x $y] item distance
+  set next [lindex $item 0]
+  set link [[$next findITerm SCD] getNet]
+  [$flop findITerm SCD] connect $link
+  [$flop findITerm SCE] connect [[$next findITerm SCE] getNet]
+  set output [[$flop findITerm Q] getNet]
+  [$next findITerm SCD] disconnect
+  [$next findITerm SCD] connect $output
+  puts $report "scan [$flop getName] before [$next getName] from [$link getName]"
+}
+
+# Cells by place, in squares of 20 um
+set bin [expr {20 * $dbu}]
+proc cells_near {bins box reach} {
+  global bin
+  set found {}
+  for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
+    for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
+      if {[dict exists $bins $bx,$by]} { lappend found {*}[dict get $bins $bx,$by] }
+    }
+  }
+  set result {}
+  foreach inst $found {
+    set other [$inst getBBox]
+    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
+    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
+    lappend result $inst
+  }
+  return [lsort -unique $result]
+}
+
+proc bin_cells {insts} {
+  global bin
+  set bins {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
+      dict lappend bins $bx,[expr {[$box yMin] / $bin}] $inst
+    }
+  }
+  return $bins
+}
+
+foreach inst $created {
+  lassign [$inst getLocation] x y
+  dict set start [$inst getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
+# Legal places: fill goes from around the new cells, the cells of the base
+# stay locked, and only the new cells move
+set fills {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} { lappend fills $inst }
+}
+set fill_bins [bin_cells $fills]
+set fill_removed 0
+foreach inst $created {
+  foreach other [cells_near $fill_bins [$inst getBBox] [expr {8 * $dbu}]] {
+    if {[info exists gone($other)]} continue
+    set gone($other) 1
+    odb::dbInst_destroy $other
+    incr fill_removed
+  }
+}
+puts "eco: $fill_removed fill cells taken out around the new cells"
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_cells} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+# A site free on either side of each new cell keeps the pins of its old
+# neighbours reachable
+source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
+foreach inst $created {
+  dpl::set_padding_inst $inst 1 1
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells added and moved, fill aside
+set added 0
+set moved 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    incr added
+    lassign [$inst getLocation] x y
+    puts $report "added $name [[$inst getMaster] getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] from [dict get $start $name]"
+  } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
+    incr moved
+    puts $report "moved $name"
+  }
+}
+puts "eco: $added cells added, $moved moved, [llength $removed] removed"
+
+# Wires of every net whose pins changed or moved go, and so do those of the
+# nets on the cells beside a new cell, whose pin access it may block (the
+# clock and nets of more than 32 pins aside)
+set changed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  incr changed
+}
+set standard_cells {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { lappend standard_cells $inst }
+}
+set cell_bins [bin_cells $standard_cells]
+set cleared 0
+foreach inst $created {
+  foreach other [cells_near $cell_bins [$inst getBBox] [expr {5 * $dbu}]] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {[llength [$net getITerms]] > 32} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+}
+puts "eco: wires of $changed changed nets and $cleared nets beside new cells removed"
+
+# Routing
+# The detailed router can stop on an old pin near the change that has lost
+# its access point (DRT-1231), on a net that must be routed again. The nets
+# on the cells around that pin then lose their wires too, and the route
+# runs again, up to three times.
+proc clear_around {inst reach} {
+  global cell_bins
+  set cleared 0
+  foreach other [cells_near $cell_bins [$inst getBBox] $reach] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+global_route -end_incremental -allow_congestion \
+  -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
+set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
+if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+  lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+foreach attempt {1 2 3 4} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_arguments} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\w+ does not have access point} $output]
+  if {$attempt == 4 || $pins eq {}} { utl::error FLW 962 "eco: detailed routing failed: $message" }
+  foreach {- name} $pins {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 963 "eco: no instance $name" }
+    puts "eco: pin access lost on $name, wires of [clear_around $inst [expr {5 * $dbu}]] nets around it removed"
+  }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+
+# Fill where the new cells left room
+filler_placement -prefix ECO_FILLER_ $fill_masters
+global_connect
+check_placement -verbose
+
+puts $report "summary added $added moved $moved removed [llength $removed]"
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
