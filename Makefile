@@ -13,6 +13,14 @@ SRAM_LIBS := $(foreach macro,sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyt
   $(foreach corner,slow fast,$(WORK)/lib/$(macro)_$(corner).lib) $(WORK)/lib/$(macro).lef)
 SDC := constraints/flow.sdc constraints/func.sdc constraints/shift.sdc
 
+# Lending revision's work folders
+ECO_HOME := build/eco
+ECO_FLOW := $(ECO_HOME)/flow
+ECO_NETLIST := $(ECO_FLOW)/results/sky130hd/orontes_tm/base/1_2_yosys.v
+ECO_LAYOUT := $(ECO_HOME)/layout
+ECO_STAMPS := $(ECO_HOME)/stamps
+ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
+
 .PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route timing_repair finish signoff views FORCE
 all: place
 
@@ -161,40 +169,15 @@ signoff-eco: $(ECO_LAYOUT)/6_final.gds
 	test $$failed -eq 0
 
 # Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
-# netlist, SPEF, SDC. scripts/views.sh serves the base; the lending
-# revision's views are made the same way from its own database.
+# netlist, SPEF at maximum and minimum RC, SDC per mode, register map
 views: $(RESULTS)/6_final.gds $(ECO_LAYOUT)/6_final.gds
-	bash scripts/views.sh build/views
-	rm -rf build/views_eco
-	mkdir -p build/views_eco/logs
-	grep -v '^ *set_driving_cell' constraints/func.sdc > build/views_eco/logs/views.sdc
-	for corner in slow fast; do \
-	  VIEWS_ODB=$(ECO_LAYOUT)/6_final.odb VIEWS_SPEF=$(ECO_LAYOUT)/6_final.spef VIEWS_SDC=build/views_eco/logs/views.sdc \
-	  VIEWS_CORNER=$$corner VIEWS_LIB_DIR=$(ECO_FLOW)/lib VIEWS_OUT=build/views_eco VIEWS_LEF=$$(test $$corner = slow && echo 1) \
-	    openroad -no_init -no_splash -exit -threads 4 scripts/views.tcl > build/views_eco/logs/views_$$corner.log 2>&1 \
-	    || { tail -n 20 build/views_eco/logs/views_$$corner.log; exit 1; }; \
-	done
-	cp $(ECO_LAYOUT)/6_final.gds build/views_eco/orontes_tm.gds
-	cp $(ECO_LAYOUT)/6_final.v build/views_eco/orontes_tm.v
-	cp $(ECO_LAYOUT)/6_final.spef build/views_eco/orontes_tm.spef
-	cp constraints/func.sdc build/views_eco/orontes_tm_func.sdc
-	cp constraints/shift.sdc build/views_eco/orontes_tm_shift.sdc
-	for file in orontes_tm.gds orontes_tm.lef orontes_tm_ss_100C_1v60.lib orontes_tm_ff_n40C_1v95.lib \
-	  orontes_tm.v orontes_tm.spef orontes_tm_func.sdc orontes_tm_shift.sdc; do \
-	  test -s build/views_eco/$$file || { echo "views: FAIL: build/views_eco/$$file was not written"; exit 1; }; \
-	done
-	@echo "views: PASS (build/views, build/views_eco)"
+	bash scripts/views.sh build/views/base $(RESULTS) $(WORK)/lib base
+	bash scripts/views.sh build/views/lending $(ECO_LAYOUT) $(ECO_FLOW)/lib lending
 
 # Lending revision: a copy of rtl/ under build/eco with eco/lending_rule.patch
 # applied, which must apply exactly, and the revision's design file for
 # sign-off's variant eco (signoff/orontes_tm-eco.toml). eco-synth runs the
 # flow's synthesis on that copy, in a work folder of its own.
-ECO_HOME := build/eco
-ECO_FLOW := $(ECO_HOME)/flow
-ECO_NETLIST := $(ECO_FLOW)/results/sky130hd/orontes_tm/base/1_2_yosys.v
-ECO_LAYOUT := $(ECO_HOME)/layout
-ECO_STAMPS := $(ECO_HOME)/stamps
-ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
 
 .PHONY: eco-rtl eco-synth eco signoff-base signoff-eco
 eco-rtl:

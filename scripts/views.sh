@@ -1,43 +1,102 @@
 #!/bin/bash
-# Hand-off views of the final database into one folder: GDS, LEF abstract,
-# Liberty for the slow and fast corners (one OpenROAD run each), netlist,
-# SPEF and the SDC of both modes. Fails when any input or output is missing.
+# Hand-off views of one revision's final database
 set -euo pipefail
-out=${1:?usage: views.sh OUTPUT_FOLDER}
-work=build/flow
-results=$work/results/sky130hd/orontes_tm/base
-for file in $results/6_final.odb $results/6_final.gds $results/6_final.v $results/6_final.spef; do
-  [ -s "$file" ] || { echo "views: FAIL: $file is missing" >&2; exit 1; }
+
+fail() {
+  echo "views: FAIL: $*" >&2
+  exit 1
+}
+
+[ $# -eq 4 ] || fail "usage: views.sh OUT_DIR RESULTS_DIR LIB_DIR REVISION (base or lending)"
+out=$1
+results=$2
+lib_dir=$3
+revision=$4
+root=$(cd "$(dirname "$0")/.." && pwd)
+design=orontes_tm
+
+# Inputs
+case $revision in
+  base | lending) ;;
+  *) fail "revision $revision is neither base nor lending" ;;
+esac
+[ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
+rules=$PDK_ROOT/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+for file in $results/6_final.odb $results/6_final.gds $results/6_final.v $rules.max.calibre $rules.min.calibre \
+  $root/constraints/func.sdc $root/constraints/shift.sdc $root/doc/interface.rst; do
+  [ -s "$file" ] || fail "$file is missing"
+done
+[ -d "$lib_dir" ] || fail "library folder $lib_dir is missing"
+command -v openroad > /dev/null || fail "openroad is not installed"
+
+# The register map follows the revision argument, so the netlist must agree
+# with it: only the lending revision has the LEND_CTRL flops.
+if grep -q 'lend_strict' "$results/6_final.v"; then
+  [ "$revision" = lending ] || fail "$results/6_final.v has the LEND_CTRL flops of the lending revision"
+else
+  [ "$revision" = base ] || fail "$results/6_final.v has no LEND_CTRL flops, so it is not the lending revision"
+fi
+
+# rm -rf of the output folder must never reach the inputs
+out_path=$(realpath -m "$out")
+[ "$out_path" != / ] || fail "output folder $out is the root"
+for input in "$results" "$lib_dir" "$root"; do
+  case $(realpath -m "$input")/ in
+    "$out_path"/*) fail "output folder $out contains the input $input" ;;
+  esac
 done
 rm -rf "$out"
 mkdir -p "$out/logs"
 
+python3 "$root/scripts/register_map.py" "$revision" "$out" > "$out/logs/register_map.log" 2>&1 \
+  || { cat "$out/logs/register_map.log" >&2; fail "the register map failed"; }
+
 # The views' SDC leaves out the ports' driving cells: write_timing_model
 # would count them into every arc, and the top applies its own drivers.
-grep -v '^ *set_driving_cell' constraints/func.sdc > "$out/logs/views.sdc"
+grep -v '^ *set_driving_cell' "$root/constraints/func.sdc" > "$out/logs/views.sdc"
 if grep -q set_driving_cell "$out/logs/views.sdc" || ! grep -q create_clock "$out/logs/views.sdc"; then
-  echo "views: FAIL: the views' SDC was not made as intended" >&2
-  exit 1
+  fail "the views' SDC was not made as intended"
 fi
 
-corner=slow
-for corner in slow fast; do
-  lef=0
-  [ $corner = slow ] && lef=1
-  VIEWS_ODB=$results/6_final.odb VIEWS_SPEF=$results/6_final.spef VIEWS_SDC=$out/logs/views.sdc \
-  VIEWS_CORNER=$corner VIEWS_LIB_DIR=$work/lib VIEWS_OUT=$out VIEWS_LEF=$lef \
-    openroad -no_init -no_splash -exit -threads 4 scripts/views.tcl > "$out/logs/views_$corner.log" 2>&1 \
-    || { tail -20 "$out/logs/views_$corner.log"; echo "views: FAIL: the $corner run failed" >&2; exit 1; }
+# Parasitics at maximum and minimum RC
+for rc in max min; do
+  EXTRACT_ODB=$results/6_final.odb EXTRACT_SPEF=$out/${design}_$rc.spef RCX_RULES=$rules.$rc.calibre \
+    openroad -no_init -no_splash -exit -threads 4 "$root/scripts/extract_spef.tcl" > "$out/logs/extract_$rc.log" 2>&1 \
+    || { tail -n 20 "$out/logs/extract_$rc.log" >&2; fail "the $rc RC extraction failed"; }
+  [ -s "$out/${design}_$rc.spef" ] || fail "the $rc RC extraction wrote no SPEF"
 done
 
-cp $results/6_final.gds "$out/orontes_tm.gds"
-cp $results/6_final.v "$out/orontes_tm.v"
-cp $results/6_final.spef "$out/orontes_tm.spef"
-cp constraints/func.sdc "$out/orontes_tm_func.sdc"
-cp constraints/shift.sdc "$out/orontes_tm_shift.sdc"
-for file in orontes_tm.gds orontes_tm.lef orontes_tm_ss_100C_1v60.lib orontes_tm_ff_n40C_1v95.lib \
-  orontes_tm.v orontes_tm.spef orontes_tm_func.sdc orontes_tm_shift.sdc; do
-  [ -s "$out/$file" ] || { echo "views: FAIL: $out/$file was not written" >&2; exit 1; }
+# Timing models, slow with maximum RC and fast with minimum, and the LEF
+for corner in slow fast; do
+  rc=max
+  lef=1
+  if [ $corner = fast ]; then
+    rc=min
+    lef=0
+  fi
+  VIEWS_ODB=$results/6_final.odb VIEWS_SPEF=$out/${design}_$rc.spef VIEWS_SDC=$out/logs/views.sdc \
+  VIEWS_CORNER=$corner VIEWS_LIB_DIR=$lib_dir VIEWS_OUT=$out VIEWS_LEF=$lef \
+    openroad -no_init -no_splash -exit -threads 4 "$root/scripts/views.tcl" > "$out/logs/views_$corner.log" 2>&1 \
+    || { tail -n 20 "$out/logs/views_$corner.log" >&2; fail "the $corner run failed"; }
+done
+
+cat > "$out/${design}_views.txt" << NOTE
+Hand-off views of the $design $revision revision, generated by scripts/views.sh from $results.
+SPEF: ${design}_max.spef (maximum RC, used for the ss_100C_1v60 Liberty) and ${design}_min.spef
+(minimum RC, used for the ff_n40C_1v95 Liberty), extracted by OpenRCX with the kit's rules.
+Both Liberty views take the SRAMs' timing from the kit's typical SRAM view, so their arcs
+through the SRAMs are estimates.
+Register map: ${design}_registers.csv and ${design}_tables.csv, with word addresses in ${design}_registers.h.
+NOTE
+
+cp "$results/6_final.gds" "$out/$design.gds"
+cp "$results/6_final.v" "$out/$design.v"
+cp "$root/constraints/func.sdc" "$out/${design}_func.sdc"
+cp "$root/constraints/shift.sdc" "$out/${design}_shift.sdc"
+for file in $design.gds $design.lef ${design}_ss_100C_1v60.lib ${design}_ff_n40C_1v95.lib $design.v \
+  ${design}_max.spef ${design}_min.spef ${design}_func.sdc ${design}_shift.sdc \
+  ${design}_registers.csv ${design}_tables.csv ${design}_registers.h ${design}_views.txt; do
+  [ -s "$out/$file" ] || fail "$out/$file was not written"
 done
 ls -l "$out"
-echo "views: PASS"
+echo "views: PASS ($revision revision in $out)"

@@ -1,10 +1,10 @@
 # One hand-off timing view (and, with VIEWS_LEF set, the LEF abstract)
 #
-# Environment: VIEWS_ODB, VIEWS_SPEF, VIEWS_SDC (the functional SDC without
-# its driving cells), VIEWS_CORNER (slow or fast), VIEWS_LIB_DIR (run-time
-# SRAM Liberty), VIEWS_OUT (folder). Only that corner's Liberty is loaded:
-# with several corners in one OpenROAD run the fast view takes the slow corner's
-# clock-to-output delays.
+# Environment: VIEWS_ODB, VIEWS_SPEF (maximum RC for slow, minimum for fast),
+# VIEWS_SDC (the functional SDC without its driving cells), VIEWS_CORNER (slow
+# or fast), VIEWS_LIB_DIR (run-time SRAM Liberty), VIEWS_OUT (folder). Only
+# that corner's Liberty is loaded: with several corners in one OpenROAD run
+# the fast view takes the slow corner's clock-to-output delays.
 
 proc fail {message} {
   puts "views: FAIL: $message"
