@@ -220,14 +220,25 @@ ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLO
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_LAYOUT) \
   LOG_DIR=$(ECO_LAYOUT)/logs REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects
 
-$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+# The revision's lending select (eco/lend_select.v) as gates, mapped by ABC
+# at the slow corner with the flow's barred cells
+ECO_LEND_NETLIST := $(ECO_HOME)/lend_select_gates.v
+$(ECO_LEND_NETLIST): eco/lend_select.v eco/lend_select.tcl flow/config.mk
+	mkdir -p $(@D)
+	LIBERTY=$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	DONT_USE="$$($(MAKE) --no-print-directory -s -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=flow/config.mk print-DONT_USE_CELLS | sed 's/^DONT_USE_CELLS: *//')" \
+	OUT=$@ yosys -q -l $(ECO_HOME)/lend_select.log -c eco/lend_select.tcl
+	! grep -q '^ *assign' $@
+
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)
 	cp $(RESULTS)/5_route.odb $(ECO_LAYOUT)/5_0_base.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_0_base.sdc
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
-	ECO_NETLIST=$(abspath $(ECO_NETLIST)) $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
+	ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_LEND_NETLIST=$(abspath $(ECO_LEND_NETLIST)) \
+	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
 
 $(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/5_route.odb

@@ -43,11 +43,126 @@ global_route -start_incremental
 
 # Functional patch
 eco::read_liberty [lindex $::env(SLOW_LIB_FILES) 0]
-set plan [eco::compute_patch $::env(ECO_NETLIST)]
+# The lending decision reaches the bank and bucket registers through the
+# base's adders, which synthesis maps differently in the revision, so a
+# patch found by simulation there rests on patterns that miss the long
+# carry chains. Those registers are held out, and the decision itself is
+# replaced below by the revision's select (eco/lend_select.v).
+set held {u_bank.bank_value* u_policer.u_update.result_*}
+set plan [eco::compute_patch $::env(ECO_NETLIST) $held]
 set dead [eco::dead_cells]
 set created [eco::apply_plan $plan]
 set removed [eco::sweep $dead]
 puts "eco: [llength $created] cells added, [llength $removed] dead cells removed"
+
+# Lending decision: the base's net (and its inverted or buffered copies) is
+# found by its function, signed threshold below bank, on the simulated
+# patterns
+set register_by_name {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [eco::plain [$inst getName]]
+  set cut [string first {$_} $name]
+  if {$cut > 0} { dict set register_by_name [string range $name 0 [expr {$cut - 1}]] $inst }
+}
+
+proc register_output {name} {
+  global register_by_name
+  if {![dict exists $register_by_name $name]} { utl::error FLW 967 "eco: no register $name" }
+  set inst [dict get $register_by_name $name]
+  set net [[$inst findITerm Q] getNet]
+  if {$net eq "NULL"} { utl::error FLW 967 "eco: $name drives no net" }
+  return $net
+}
+
+proc pattern_value {net} {
+  set name [eco::plain [$net getName]]
+  if {[info exists ::eco::base_value(B,$name)]} { return $::eco::base_value(B,$name) }
+  return [eco::cut_value B $name {} {}]
+}
+
+set update u_policer.u_update
+set inputs {}
+set less 0
+for {set bit 0} {$bit < 24} {incr bit} {
+  set threshold_net [register_output "$update.p2_threshold_value\[$bit\]"]
+  set bank_net [register_output "$update.p2_bank\[$bit\]"]
+  dict set inputs "threshold\[$bit\]" $threshold_net
+  dict set inputs "bank_less_length\[$bit\]" [register_output "$update.bank_base\[[expr {$bit + 8}]\]"]
+  set a [pattern_value $threshold_net]
+  set b [pattern_value $bank_net]
+  if {$bit == 23} { lassign [list $b $a] a b }
+  set less [expr {((~$a & $b) | (~($a ^ $b) & $less)) & $::eco::mask}]
+}
+for {set class 0} {$class < 4} {incr class} {
+  dict set inputs "strict_bits\[$class\]" [register_output "u_reg_core.lend_strict\[$class\]"]
+}
+dict set inputs "class_id\[0\]" [register_output "u_policer.descriptor\[44\]"]
+dict set inputs "class_id\[1\]" [register_output "u_policer.descriptor\[45\]"]
+dict set inputs refresh [register_output "$update.p2_refresh"]
+
+set block [ord::get_db_block]
+set lend_nets {}
+foreach name [array names ::eco::base_value B,*] {
+  set word $::eco::base_value($name)
+  if {$word == $less} {
+    lappend lend_nets [list [$block findNet [eco::block_net [string range $name 2 end]]] 0]
+  } elseif {$word == (~$less & $::eco::mask)} {
+    lappend lend_nets [list [$block findNet [eco::block_net [string range $name 2 end]]] 1]
+  }
+}
+set found [lmap item $lend_nets {[lindex $item 0] getName}]
+set sources {}
+foreach item $lend_nets {
+  lassign $item net inverted
+  set copy 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {__(buf|clkbuf|inv|clkinv)_} [[$driver getMaster] getName]]} continue
+    if {[[[$driver findITerm A] getNet] getName] in $found} { set copy 1 }
+  }
+  if {!$copy} { lappend sources $item }
+}
+puts "eco: lending decision on [llength $lend_nets] nets, [llength $sources] of them computed apart"
+set base_source ""
+foreach item $sources {
+  if {![lindex $item 1]} { set base_source [lindex $item 0] }
+}
+if {$base_source eq ""} { utl::error FLW 969 "eco: no net of the block carries the lending decision" }
+dict set inputs lend_base $base_source
+
+set dead [eco::dead_cells]
+lassign [eco::insert_netlist L $::env(ECO_LEND_NETLIST) eco_lend_ $inputs] lend_cells lend_outputs
+set lend [dict get $lend_outputs lend]
+set lend_inverse ""
+foreach item $sources {
+  lassign $item net inverted
+  set target $lend
+  if {$inverted} {
+    if {$lend_inverse eq ""} {
+      set inverter [eco::make_inst sky130_fd_sc_hd__clkinv_1 eco_lend_inverter]
+      lappend lend_cells $inverter
+      set lend_inverse [eco::make_net eco_lend_inverse]
+      eco::connect $inverter A $lend
+      eco::connect $inverter Y $lend_inverse
+    }
+    set target $lend_inverse
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] || ([$iterm getInst] in $lend_cells)} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    $iterm disconnect
+    eco::connect $inst $pin $target
+  }
+}
+set lend_removed [eco::sweep $dead]
+lappend created {*}$lend_cells
+lappend removed {*}$lend_removed
+puts "eco: lending select of [llength $lend_cells] cells, [llength $lend_removed] cells of the base's decision removed"
+if {[eco::verify $plan] != 0} {
+  utl::error FLW 965 "eco: the edited block differs from the revision"
+}
 foreach name $removed { puts $report "removed $name" }
 
 # Starting places: the mean of the placed pins on each cell's nets, taken
@@ -119,8 +234,11 @@ foreach net [$block getNets] {
   set root [buffer_root $net]
   if {$root ne $net} { dict lappend copies [$root getName] $net }
 }
+# A buffer among the new cells keeps its input, since the copies of its net
+# include its own output and those below it
 set retaken 0
 foreach inst $created {
+  if {[regexp {__(buf|clkbuf|dlygate)} [[$inst getMaster] getName]]} continue
   lassign [$inst getLocation] x y
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -258,6 +376,12 @@ foreach flop $new_flops {
   [$next findITerm SCD] disconnect
   [$next findITerm SCD] connect $output
   puts $report "scan [$flop getName] before [$next getName] from [$link getName]"
+}
+
+# The edited block against the revision again, now that pins were taken
+# from nearer copies and the chains pass the new flops
+if {[eco::verify $plan] != 0} {
+  utl::error FLW 966 "eco: the block differs from the revision after its clock and scan edits"
 }
 
 # Cells by place, in squares of 20 um

@@ -577,11 +577,79 @@ proc eco::amplify {rare aliases} {
   return [llength $blocks]
 }
 
+# Patterns that random values almost never give: every bus equal to every
+# other bit by bit (a comparator at equality, a difference of zero), buses
+# nearly equal (long carry chains), nearly all inputs at 0 or 1, and all
+# inputs at 0 but one. The equality blocks share one value among all bits
+# of the same index, modulo 64 or modulo 8, so that buses taken at a byte
+# offset are equal too. The new registers stay mostly at 1 throughout, or
+# the changed logic would sleep in these blocks.
+proc eco::structured {new_registers} {
+  variable random_value
+  variable block_width
+  variable biases
+  variable width
+  set keys [lsort [array names random_value]]
+  set shared [llength $biases]
+  set near {3 4 5 6 7 8 9 10}
+  set sparse {5 6 7 8 9 -5 -6 -7 -8 -9}
+  set single [expr {([llength $keys] + $block_width - 1) / $block_width}]
+  set total [expr {2 * $shared + [llength $sparse] + $single}]
+  set old_width $width
+  set_width [expr {$width + $block_width * $total}]
+  for {set block 0} {$block < $shared} {incr block} {
+    for {set index 0} {$index < 64} {incr index} {
+      set table($block,$index) [random_block [lindex $biases $block]]
+      set table_near($block,$index) [random_block 1]
+    }
+  }
+  set number 0
+  foreach key $keys {
+    set word $random_value($key)
+    set new 0
+    foreach cell $new_registers {
+      if {[string match "reg|$cell|*" $key]} { set new 1 }
+    }
+    if {$new} {
+      for {set block 0} {$block < $total} {incr block} {
+        set word [expr {$word | ([random_block -2] << ($old_width + $block * $block_width))}]
+      }
+      set random_value($key) $word
+      incr number
+      continue
+    }
+    set index -1
+    regexp {\[(\d+)\][^\[]*$} $key -> index
+    set offset $old_width
+    for {set block 0} {$block < $shared} {incr block} {
+      set modulus [expr {$block % 2 ? 8 : 64}]
+      set part [expr {$index >= 0 ? $table($block,[expr {$index % $modulus}]) : [random_block [lindex $biases $block]]}]
+      set word [expr {$word | ($part << $offset)}]
+      incr offset $block_width
+    }
+    for {set block 0} {$block < $shared} {incr block} {
+      set modulus [expr {$block % 2 ? 8 : 64}]
+      set part [expr {$index >= 0 ? $table_near($block,[expr {$index % $modulus}]) : [random_block 1]}]
+      set part [expr {$part ^ [random_block [lindex $near $block]]}]
+      set word [expr {$word | ($part << $offset)}]
+      incr offset $block_width
+    }
+    foreach bias $sparse {
+      set word [expr {$word | ([random_block $bias] << $offset)}]
+      incr offset $block_width
+    }
+    set word [expr {$word | (1 << ($offset + $number))}]
+    set random_value($key) $word
+    incr number
+  }
+  return $total
+}
+
 # The patch, as a plan: copied and newly made cells, clones of block cells,
 # fix gates and pin moves, each on a net reference: b:NET (a net of the
 # block), r:NET (a copied net of the revision), i:NET (its inverse),
 # c:NET (the clone's output of a block net), f:N (a fix gate).
-proc eco::compute_patch {revision_netlist} {
+proc eco::compute_patch {revision_netlist {held {}}} {
   variable value
   variable master
   variable pins_in
@@ -655,6 +723,8 @@ proc eco::compute_patch {revision_netlist} {
   set rare [lrange [lsort [dict keys $rare]] 0 15]
   set blocks [amplify $rare $aliases]
   puts "eco: $blocks blocks of patterns for rare inputs, $width patterns"
+  set blocks [structured $new_registers]
+  puts "eco: $blocks blocks of patterns with equal buses and single ones, $width patterns"
 
   simulate B {}
   variable base_value
@@ -667,8 +737,17 @@ proc eco::compute_patch {revision_netlist} {
 
   # Targets: register, clock gate and macro inputs, and output ports
   set targets {}
+  set held_count 0
   foreach cell [registers R] {
     if {$cell in $new_registers} continue
+    set hold 0
+    foreach pattern $held {
+      if {[string match $pattern $cell]} { set hold 1 }
+    }
+    if {$hold} {
+      incr held_count
+      continue
+    }
     set base_cell [expr {[dict exists $aliases $cell] ? [dict get $aliases $cell] : $cell}]
     foreach {pin net} $pins_in(R,$cell) {
       if {$pin in {CLK clk0 clk1}} continue
@@ -686,6 +765,7 @@ proc eco::compute_patch {revision_netlist} {
     if {[net_value R $net $aliases] != [net_value B $base_net {}]} { incr changed }
   }
   puts "eco: [llength $targets] register, macro and port inputs, $changed of them changed"
+  puts "eco: $held_count registers held out for a patch by hand"
 
   # Anchors: block nets that carry the unchanged value of a changed net,
   # or its inverse
@@ -1307,6 +1387,7 @@ proc eco::make_net {name} {
   set block [ord::get_db_block]
   set name [escaped $name]
   if {[$block findNet $name] ne "NULL"} { utl::error FLW 955 "eco: net $name exists already" }
+  if {[$block findInst $name] ne "NULL"} { utl::error FLW 955 "eco: net $name would share an instance's name" }
   return [odb::dbNet_create $block $name]
 }
 proc eco::make_inst {master_name name} {
@@ -1315,6 +1396,7 @@ proc eco::make_inst {master_name name} {
   if {$cell_master eq "NULL"} { utl::error FLW 956 "eco: no master $master_name" }
   set name [escaped $name]
   if {[$block findInst $name] ne "NULL"} { utl::error FLW 957 "eco: instance $name exists already" }
+  if {[$block findNet $name] ne "NULL"} { utl::error FLW 957 "eco: instance $name would share a net's name" }
   return [odb::dbInst_create $block $cell_master $name]
 }
 proc eco::connect {inst pin net} {
@@ -1372,7 +1454,7 @@ proc eco::apply_plan {plan} {
     foreach {pin net} $pins_out(R,$cell) { connect $inst $pin [resolve "r:$net"] }
   }
   foreach cell $copy_order {
-    set inst [make_inst $master(R,$cell) "eco_$cell"]
+    set inst [make_inst $master(R,$cell) "eco_copy_$cell"]
     lappend created $inst
     foreach {pin net} $pins_in(R,$cell) { connect $inst $pin [resolve [copy_net $net]] }
     foreach {pin net} $pins_out(R,$cell) { connect $inst $pin [resolve "r:$net"] }
@@ -1387,7 +1469,7 @@ proc eco::apply_plan {plan} {
     incr index
   }
   dict for {cell pins} [dict get $plan clones] {
-    set inst [make_inst $master(B,$cell) "eco_clone_$cell"]
+    set inst [make_inst $master(B,$cell) "eco_clone_cell_$cell"]
     lappend created $inst
     dict for {pin ref} $pins { connect $inst $pin [resolve $ref] }
     foreach {pin net} $pins_out(B,$cell) { connect $inst $pin [resolve "c:$net"] }
@@ -1410,7 +1492,7 @@ proc eco::apply_plan {plan} {
       continue
     }
     lassign $fix kind gate cell pin ref references inner
-    set inst [make_inst sky130_fd_sc_hd__$gate "eco_fix_$index"]
+    set inst [make_inst sky130_fd_sc_hd__$gate "eco_fix_cell_$index"]
     lappend created $inst
     set output [resolve "f:$index"]
     if {$kind eq "pin"} {
@@ -1435,6 +1517,44 @@ proc eco::apply_plan {plan} {
     incr index
   }
   return $created
+}
+
+# A small gate netlist (one flat module) into the block: its cells and inner
+# nets take the prefix, its inputs the block nets given by port bit, and
+# each output a new net. Returns the new cells and the output nets by port.
+proc eco::insert_netlist {tag path prefix inputs} {
+  variable cells
+  variable master
+  variable pins_in
+  variable pins_out
+  variable port_net
+  variable output_port
+  read_verilog $tag $path
+  set block [ord::get_db_block]
+  set nets {}
+  foreach name [array names port_net $tag,*] {
+    set bit [string range $name [string length $tag,] end]
+    if {[info exists output_port($tag,$bit)]} continue
+    if {![dict exists $inputs $bit]} { utl::error FLW 968 "eco: input $bit of $path is not connected" }
+    dict set nets $bit [dict get $inputs $bit]
+  }
+  set outputs {}
+  foreach name [array names output_port $tag,*] {
+    set bit [string range $name [string length $tag,] end]
+    set net [make_net "$prefix$bit"]
+    dict set nets $bit $net
+    dict set outputs $bit $net
+  }
+  set created {}
+  foreach cell $cells($tag) {
+    set inst [make_inst $master($tag,$cell) "${prefix}cell_[string trim $cell _]"]
+    lappend created $inst
+    foreach {pin net} [concat $pins_in($tag,$cell) $pins_out($tag,$cell)] {
+      if {![dict exists $nets $net]} { dict set nets $net [make_net "${prefix}net_[string trim $net _]"] }
+      connect $inst $pin [dict get $nets $net]
+    }
+  }
+  return [list $created $outputs]
 }
 
 # Cells whose outputs nobody reads any more, and nets left without pins.
