@@ -452,10 +452,28 @@ foreach inst $created {
   dpl::set_padding_inst $inst 1 1
 }
 detailed_placement
+
+# Sizing of the new cells alone, with every other cell held by dont_touch:
+# the lending select ends in the bucket update's critical path
+estimate_parasitics -placement
+set new_names {}
+foreach inst $created { dict set new_names [$inst getName] 1 }
+set held_cells {}
+foreach inst [$block getInsts] {
+  if {[$inst isBlock] || [$inst isDoNotTouch] || [dict exists $new_names [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  lappend held_cells $inst
+}
+repair_timing -setup -setup_margin 0.1 -sequence sizeup
+foreach inst $held_cells {
+  $inst setDoNotTouch 0
+}
+detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+report_worst_slack -max
 
 # Cells added and moved, fill aside
 set added 0
@@ -547,7 +565,15 @@ foreach attempt {1 2 3 4} {
     puts "eco: pin access lost on $name, wires of [clear_around $inst [expr {5 * $dbu}]] nets around it removed"
   }
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log
+# Rerouted nets can break the antenna rule again, so repair and route
+# again, as the flow's detailed routing stage does
+set rounds 0
+while {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log] \
+    && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_arguments
+  incr rounds
+}
 
 # Fill where the new cells left room
 filler_placement -prefix ECO_FILLER_ $fill_masters
