@@ -111,9 +111,9 @@ Open, and the design is not signed off (each item in `signoff/pending`):
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file, top `orontes_tm` |
-| `doc/` | specification, interface (ports, registers, tables), design review |
+| `doc/` | specification, interface (ports, registers, tables), design review, integration notes |
 | `tb/`, `tests/` | self-checking testbench, directed cases, four-state reset check, formal proofs of mutant equivalence (`tests/formal`) |
-| `eco/` | the lending revision: RTL patch, its design file and its bench cases' generator |
+| `eco/` | the lending revision: RTL patch, its design file, its bench cases' generator and the lending select that the physical ECO places |
 | `model/` | Python reference model and the generator of `tests/cases/` |
 | `constraints/` | SDC of the functional and scan shift modes, and the flow's copy |
 | `flow/` | OpenROAD-flow-scripts configuration and the floorplan, grid, pin, scan and clock scripts |
@@ -149,11 +149,19 @@ running again only when the content of its inputs changes: `make synth`,
 `make route` (detailed routing and filler cells), `make timing_repair`
 (a repair round on the routed database against the kit's extraction at
 both corners, with incremental routing, written beside the route and not
-used by the later stages), `make finish` (final database, netlist, SPEF and GDS), `make signoff` (the flow to GDS, then `signoff run --record` in both
-modes and `scripts/signoff.sh`: scan shift through
-every chain of the final netlist, the clock tree's skew and insertion at
-both corners, utilization and the 3:2 outline), `make views` (hand-off
-views in `build/views`: GDS, LEF abstract, Liberty at ss_100C_1v60 and
-ff_n40C_1v95, each written by an OpenROAD run of its own, netlist, SPEF and both modes'
-SDC) and `make scan-sim`. The flow runs on 8 threads (`NUM_CORES` in
-`flow/config.mk`); its results repeat exactly only at a fixed count.
+used by the later stages), `make finish` (final database, netlist, SPEF
+and GDS), `make eco-rtl` and `make eco-synth` (the lending revision's RTL,
+patched from `eco/lending_rule.patch` into a copy, and its synthesis),
+`make eco` (the lending revision's physical ECO on the base's routed
+database, then fill, final database and GDS in `build/eco/layout`),
+`make signoff` (`make signoff-base`, then `make signoff-eco`: each builds
+its revision to GDS, runs `signoff run --record` in both modes and the
+project's scripts: scan shift through every chain of the final netlist,
+the clock tree's skew and insertion at both corners, utilization and the
+3:2 outline), `make views` (hand-off views of each revision in
+`build/views/base` and `build/views/lending`: GDS, LEF abstract, Liberty
+at ss_100C_1v60 and ff_n40C_1v95, each written by an OpenROAD run of its
+own, netlist, SPEF at maximum and minimum RC, both modes' SDC and the
+register map generated from the interface document) and `make scan-sim`.
+The flow runs on 8 threads (`NUM_CORES` in `flow/config.mk`); its results
+repeat exactly only at a fixed count.
