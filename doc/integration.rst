@@ -91,7 +91,7 @@ channel. The SRAM clock pins hang on the same tree as the registers.
 tree of its own. The Liberty models include each tree's insertion delay and
 take a source latency of 0. The chip therefore times its paths against its
 own clock at the pins and adds its own source latency. The insertion delays
-of run 20 are given under `Sign-off figures`_.
+of run 21 are given under `Sign-off figures`_.
 
 =======  =========  =====================  ===================================
 port     mode       period                 relation
@@ -204,7 +204,7 @@ buffer just outside the macro's halo (``flow/sram_buffers.tcl``), a
 ``buf_2`` in front of each input and a ``buf_4`` behind each read output, so
 every long net and every diode sits on a standard-cell gate. Diodes are
 inserted on the global routes, after the repair before detailed routing,
-and in up to two rounds after detailed routing. Run 20's counts are given
+and in up to two rounds after detailed routing. Run 21's counts are given
 under `Sign-off figures`_.
 
 Sign-off's antenna check covers the block's own wiring only. A chip net into
@@ -324,40 +324,37 @@ plain clocks.
 Sign-off figures
 ----------------
 
-The figures below are the base's, from run 20 (RTL of commit de89976, flow
-of commit b518732), with sign-off run from a clean clone of commit 20110ff
-on that run's final database. Run 20 ran its stages one at a time, not as
-one ``make signoff``. Timing is sign-off's, with the kit's extraction
-(maximum RC at ss, minimum RC at ff) and 5% OCV. Clock insertion is from
+The figures below are the base's, from run 21, which built the block with
+``make signoff`` from a clean checkout of commit 1bcad6c (RTL of commit
+de89976). Timing is sign-off's, with the kit's extraction (maximum RC at
+ss, minimum RC at ff) and 5% OCV. Clock insertion is from
 ``scripts/clock_tree_report.tcl`` with the flow's extraction.
 
 =====================================  =================================================
-figure                                 base, run 20
+figure                                 base, run 21
 =====================================  =================================================
-setup, worst, ss, both modes           +0.145 ns (estimate)
-hold, worst, ff                        +0.075 ns (estimate)
-clk insertion delay, ss                3.140 to 3.552 ns, skew 0.412 ns
-clk insertion delay, ff                1.211 to 1.403 ns, skew 0.192 ns
+setup, worst, ss, both modes           +0.107 ns (estimate)
+hold, worst, ff                        +0.081 ns (estimate)
+clk insertion delay, ss                3.155 to 3.596 ns, skew 0.441 ns
+clk insertion delay, ff                1.216 to 1.409 ns, skew 0.193 ns
 port skew, clock-pin slew              pass at every corner
-standard cells                         55,096, with 5,847 antenna diodes and 808
+standard cells                         55,623, with 5,924 antenna diodes and 808
                                        SRAM pin buffers
-standard-cell area, utilization        437,771 um2, 48.18%
+standard-cell area, utilization        448,221 um2, 48.34%
 die area                               6,813,913 um2
 antenna nets                           0
-pins over the 0.75 ns slew limit, ss   448, worst ``drop_desc[45]`` at 1.235 ns
-static IR drop, block                  0.05% on VDD, 0.05% on VSS (estimate)
+slew, capacitance, fanout              clean at every corner
+static IR drop, block                  0.047% on VDD, 0.046% on VSS (estimate)
 static IR drop, chip's share           2.95% per rail, 47.2 mV at 1.60 V (estimate)
-power, tt, bench workload              147.5 mW, about 94.5 mW of it in the SRAMs
+power, tt, bench workload              148.3 mW, 94.5 mW of it in the SRAMs
                                        (estimate)
 DRC, LVS                               clean (SRAMs as black boxes in LVS)
-scan shift, all nine chains            pass on the final netlist
+scan shift, all nine chains            pass on the final netlist (5,393 flops)
 =====================================  =================================================
 
-The base is not signed off. The slew misses sit on three ``drop_desc``
-output nets of about 1.9 mm from their buffers to the east pins and on
-eleven long nets into SRAM input buffers. The clk skew at ss is 12 ps over
-the budget of 0.40 ns in the specification's clocking section. Both stand in
-``signoff/pending``. Those three ``drop_desc`` outputs therefore reach
-their pins with more than 0.75 ns of transition at ss into 20 fF.
+The base is not signed off. The clk skew at ss is 41 ps over the budget of
+0.40 ns in the specification's clocking section, and that item stands in
+``signoff/pending``. Sign-off's own port skew and clock-pin slew checks
+pass, so the port budgets above hold as stated.
 
 The revision's figures are given in the README's targets table.

@@ -17,8 +17,8 @@ clocks, and run 14's DRC figure is the detailed router's count after the
 with the kit's maximum-RC extraction, hold at ff (met at ss), and the
 router's DRC count. Run 19's row is read from its global routes after the
 antenna repair with the stock tree, its area after detailed placement
-(pl). Run 20's first row is the flow's final report with its own
-extraction, its second sign-off's as for run 18. Runs 11 and
+(pl). Run 20's and run 21's first rows are the flow's final report with its
+own extraction, their second sign-off's as for run 18. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -41,6 +41,8 @@ r18    sign-off (GDS)        -0.326    -0.326    -0.004   0           0    427,2
 r19    global route          -0.24     -1.25     +0.02    0           --   384,406, 47.39% (pl)  47,404  RTL de89976, flow 3c30785 to f6dc479
 r20    detailed route        -0.01     -0.01     --       0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
 r20    sign-off (GDS)        +0.145    0.0       +0.075   0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
+r21    detailed route        -0.03     -0.15     --       0           0    448,221, 48.34%       55,623  RTL de89976, flow 1bcad6c
+r21    sign-off (GDS)        +0.107    0.0       +0.081   0           0    448,221, 48.34%       55,623  RTL de89976, flow 1bcad6c
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -85,6 +87,13 @@ Records:
 * ``r20_designed_clock_tree.rst``: the designed clock tree, repair of slew,
   capacitance and timing after the diodes, bounded antenna rounds after
   detailed routing, and the sign-off run.
+* ``r21_release_run.rst``: ``make signoff`` from a clean checkout, nets
+  over 800 um split before detailed routing, which cleared the slew
+  misses, three detailed routing passes, and a clock tree report 41 ps over
+  its budget at ss.
+* ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
+  21's database, the simulated patch that sign-off's equivalence check
+  refuted, and the lending select that replaced it.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
 * ``m02_mutants.rst``: the survivors of the later draws, two caught by new

@@ -1558,30 +1558,34 @@ proc eco::insert_netlist {tag path prefix inputs} {
 }
 
 # Cells whose outputs nobody reads any more, and nets left without pins.
-# Returns the names of the removed cells.
-proc eco::dead_cells {} {
-  set block [ord::get_db_block]
-  set dead {}
-  foreach inst [$block getInsts] {
-    set cell_master [$inst getMaster]
-    if {[$cell_master isBlock] || ![combinational [$cell_master getName]]} continue
-    set outputs 0
-    set read 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      incr outputs
-      set net [$iterm getNet]
-      if {$net eq "NULL"} continue
-      if {[llength [$net getBTerms]]} { set read 1 }
-      foreach other [$net getITerms] {
-        if {$other ne $iterm && ![string match *__diode_* [[[$other getInst] getMaster] getName]]} { set read 1 }
-      }
+# A diode is no reader.
+proc eco::unread {inst} {
+  set cell_master [$inst getMaster]
+  if {[$cell_master isBlock] || ![combinational [$cell_master getName]]} { return 0 }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]]} { return 0 }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ![string match *__diode_* [[[$other getInst] getMaster] getName]]} { return 0 }
     }
-    if {$outputs > 0 && !$read} { dict set dead [$inst getName] 1 }
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc eco::dead_cells {} {
+  set dead {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[unread $inst]} { dict set dead [$inst getName] 1 }
   }
   return $dead
 }
 
+# Removes the cells that became unread since dead_before was taken, and
+# returns their names
 proc eco::sweep {dead_before} {
   set block [ord::get_db_block]
   set removed {}
@@ -1589,21 +1593,7 @@ proc eco::sweep {dead_before} {
   while {$again} {
     set again 0
     foreach inst [$block getInsts] {
-      set cell_master [$inst getMaster]
-      if {[$cell_master isBlock] || ![combinational [$cell_master getName]]} continue
-      set outputs 0
-      set read 0
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isOutputSignal]} continue
-        incr outputs
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        if {[llength [$net getBTerms]]} { set read 1 }
-        foreach other [$net getITerms] {
-          if {$other ne $iterm && ![string match *__diode_* [[[$other getInst] getMaster] getName]]} { set read 1 }
-        }
-      }
-      if {$outputs == 0 || $read || [dict exists $dead_before [$inst getName]]} continue
+      if {![unread $inst] || [dict exists $dead_before [$inst getName]]} continue
       set nets {}
       foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }

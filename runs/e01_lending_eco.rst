@@ -1,0 +1,124 @@
+ECO 1: the lending revision as a physical ECO
+============================================
+
+The lending revision is made by ``make eco`` (``scripts/eco_lending.tcl``
+with ``scripts/eco_patch.tcl``) on the base's routed database. The
+revision's netlist comes from ``make eco-rtl eco-synth`` (42,531 cells), and
+the lending select from ``eco/lend_select.v``, which ``make`` maps to gates
+with Yosys and ABC. The script was developed on run 21's clock tree
+database (``4_cts.odb``, commit 1bcad6c), where everything up to routing
+can be checked. 4 threads.
+
+Functional patch
+----------------
+
+No tool computes the patch, so the script compares the two netlists by
+simulation. Registers, macro outputs and ports of both take the same
+values, registers matched by name or, where the revision's synthesis
+merged them under another name (20 in the shaper's queue), by their
+next-state function. Random values rarely hit the decodes of the 12-bit
+register address or the carry chains of the bucket update, so the pattern
+set has blocks of its own for rare inputs, for buses equal bit by bit
+(also at a byte offset), for nearly equal buses, for nearly all inputs at 0
+or 1, and for each input alone at 1 (31,744 patterns in all).
+
+The first version of the script kept the base's logic and fed it copies of
+the revision's changed values (anchors), which made 112 cells. It matched
+the revision on all patterns, but sign-off's equivalence check found 74
+registers of the bank and the bucket update whose next states differ, and
+an own SAT miter of the two netlists gave the case: the threshold equal to
+the bank less length, with a strict class. The anchors had been chosen by
+their values on the patterns, which never held that case together with a
+strict class. We therefore changed the method for the lending decision:
+
+* The bank and bucket registers (``u_bank.bank_value*`` and
+  ``u_policer.u_update.result_*``, 118 registers) are held out of the
+  simulated patch.
+* The base's lending decision is found by its function (the net whose
+  value is the signed compare of ``p2_threshold_value`` and ``p2_bank`` on
+  every pattern; its fan-in holds exactly those 48 registers) and all its
+  loads move to the revision's select, which takes the base's decision as
+  one input, so the base's comparator stays as it is.
+* The select (``eco/lend_select.v``) compares the threshold with the bank
+  less length as a five-level prefix tree. ABC maps it for delay at ss and
+  sizes it (105 cells, 1.9 ns alone). A first mapping as a ripple compare
+  (71 cells, 4.5 ns) missed setup by 3.18 ns on the tree database.
+
+::
+
+   eco: 7466 register, macro and port inputs, 4 of them changed
+   eco: 118 registers held out for a patch by hand
+   eco: 4 targets fixed at their pins, 14 revision cells copied, 9 made
+   eco: 44 cells added, 0 dead cells removed
+   eco: lending decision on 7 nets, 1 of them computed apart
+   eco: lending select of 105 cells, 0 cells of the base's decision removed
+   eco: 7630 register, macro and port inputs checked, 0 differ from the revision
+
+The remaining 44 cells are the six new flops (``lend_strict[3:0]`` and the
+two stages of the synchronizer that samples ``cfg_rst_n`` on ``clk``), their
+write and clear logic, and the four read-data bits of LEND_CTRL.
+
+Placement, clock, scan and timing
+---------------------------------
+
+Each new cell starts at the mean of the placed pins on its nets and is
+legalised with every base cell locked and one free site on either side.
+The new flops hang on the nearest leaf of the clk tree that passes no clock
+gate and join the chain of the nearest scan flop on clk. The new cells are
+then sized against placement parasitics with every other cell held by
+``dont_touch`` (``repair_timing -sequence sizeup``): on the tree database
+this took the worst path, from ``p2_threshold_value[14]`` through the base's
+comparator and the select's output to ``u_bank.bank_value[20]``, from
+-0.210 to +0.026 ns by upsizing the select's output gate.
+
+Sign-off's logic checks on the tree database with the patch (the
+revision's variant of ``signoff/orontes_tm.toml``, ``--only``):
+
+=========  ===================================  ==========================
+check      first version (anchors, 112 cells)   lending select (149 cells)
+=========  ===================================  ==========================
+equiv      FAIL, 74 registers differ            PASS (ripple and prefix)
+rtl        FAIL, the same 74 registers          PASS (ripple select)
+gatesim    --                                   PASS (ripple select)
+structure  FAIL, 7 loops through cloned         PASS
+           buffers (fixed: a new buffer keeps
+           its input)
+frozen     PASS (6 clock sinks excepted)        PASS
+crossings  PASS                                 PASS
+placement  PASS                                 PASS
+=========  ===================================  ==========================
+
+On run 21's routed database
+---------------------------
+
+``make eco`` in a clean clone of commit 22bc371, with the base's build
+copied from run 21, 8 threads. The patch and placement came out as on the
+tree database (153 cells added, none moved, worst slack +0.11 ns on
+placement parasitics after sizing, 2,355 fill cells taken out around the
+new cells). The script then took the wires off the 267 nets whose pins had
+changed and off 1,240 nets on the cells beside the new ones. The
+incremental detailed route started from 8,886 violations and fell slowly:
+
+::
+
+   Number of violations after iterations 0 to 7: 8,886, 4,019, 3,516, 2,595, 1,889, 1,405, 1,119, 965
+
+A variant that kept the neighbours' wires (4 threads) started from 3,065
+violations in its first iteration and was stopped to free the cores. The
+route did not end before work stopped, so the revision has no final
+database, GDS, sign-off run or views yet. The violations' places were not
+read.
+
+What failed or was not checked
+------------------------------
+
+* The simulated patch is checked only by simulation: it passed 31,744
+  patterns while wrong, and only sign-off's equivalence check showed it.
+  The held-out registers rest on the select, which sign-off's equivalence
+  check proves.
+* The lending select's net is found by its values on the patterns, and the
+  check that its fan-in holds only the two buses is not in the script.
+* rtl and gatesim ran on the ripple version of the select, not on the
+  prefix version that the script now places.
+* The incremental route on the routed database did not end (above).
+* The scan shift simulation of the revision's chains was not run.

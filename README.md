@@ -11,13 +11,13 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed block of run 20 (RTL of commit de89976, flow of commit b518732):
-the four policer macros west of centre around the 366 um policer channel,
-the six shaper macros east of it, the ingress band on the west edge and the
-release logic on the east edge, with the clock trunk up the middle channel.
-Macros, cell outlines and signal wiring are drawn at this scale; the dotted
-background is the tap cells. Drawn by `scripts/layout_picture.py
---routing`.
+The routed base of run 21 (`make signoff` from a clean checkout of commit
+1bcad6c, RTL of commit de89976): the four policer macros west of centre
+around the 366 um policer channel, the six shaper macros east of it, the
+ingress band on the west edge and the release logic on the east edge,
+with the clock trunk up the middle channel. Macros, cell outlines and
+signal wiring are drawn at this scale; the dotted background is the tap
+cells. Drawn by `scripts/layout_picture.py --routing`.
 
 ## Targets and results
 
@@ -26,68 +26,79 @@ run. Timing is sign-off's, in both modes with scan flops, clock gates, 5%
 OCV, the locked uncertainties and the kit's extraction (maximum RC at ss,
 minimum at ff), unless the row says otherwise. The SRAMs have only a
 typical view, so every timing, power and IR figure that involves them is an
-estimate. Run 20's sign-off ran from a clean clone of commit 20110ff on the
-run's final database; the run itself went stage by stage (its record names
-the commit of each stage), not as one `make signoff`.
+estimate. The base's figures come from run 21, which built the block from
+a clean checkout of commit 1bcad6c with `make signoff` and was signed off
+again after commit d9aa51f (last row).
+The lending revision's figures come from its ECO on run 21's clock tree
+database (commit 22bc371), since its ECO on the routed database did not
+finish routing (see Status).
 
-| target | specification | measured | run |
+| target | specification | base, run 21 | lending revision |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.145 ns at ss (estimate) | r20 |
-| hold | not negative at ss and ff | met; worst +0.075 ns at ff | r20 |
-| clock tree | SRAM clock pins on the register tree, root at the south mouth, port skew and clock-pin slew within sign-off's limits | designed trunk and taps; all 20 SRAM pins on the register tree; port skew and clock-pin slew pass at every corner; clk insertion 3.140 to 3.552 ns at ss (skew 0.412 ns, 12 ps over the clocking section's budget of 0.40 ns, so `scripts/clock_tree_report.tcl` fails there) and 1.211 to 1.403 ns at ff (0.192 ns), with the flow's extraction | r20 |
-| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4 (44,781 at 8); 55,096 routed, with 5,847 antenna diodes and 808 SRAM pin buffers | r05, r20 |
-| outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | r20 |
-| utilization | 48% on the routed block | 48.18%, 437,771 um2 of standard cells (cells, taps and macros over the core, `scripts/utilization.py`) | r20 |
-| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | bench, r20's sign-off |
-| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | bench, r20's sign-off |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | r20's sign-off |
-| coverage | 90% of lines and branches | passed in CI and in sign-off | r20 |
-| full scan | eight chains on clk, one on cfg_clk | 8 x 663 or 664 flops and 85 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | r20 |
-| global route | no overflow | none | r20 |
-| detailed route | no violations | none, after 9 iterations and two bounded antenna rounds | r20 |
-| antenna | clean | clean in sign-off | r20 |
-| electrical | 0.75 ns slew, Liberty capacitance and fanout | capacitance and fanout clean; 448 pins over the slew limit at ss and 4 at tt, on three long output nets and eleven long nets with many diodes | r20 |
-| static IR drop | 3% per rail | 0.05% (VDD) and 0.05% (VSS), fed at the block's met5 pins (estimate) | r20 |
-| power | -- | 147.5 mW at tt on the bench's workload, about 94.5 mW of it in the SRAMs (estimate) | r20 |
-| DRC, LVS | clean | clean (SRAMs as black boxes) | r20 |
-| complete sign-off run | verdict in both modes | SIGNOFF FAIL with run 18's pending list: 25 checks passed (DRC, LVS, IR drop, equivalence, gate simulation, crossings, mutants and coverage among them); antenna, slack and clocks failed only because their pending rows had nothing left under them, electrical on slew. Those four checks run again with the list cleared: antenna, slack and clocks PASS, electrical OPEN (slew) | r20, commit 20110ff |
+| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | +0.03 to +0.11 ns at ss on placement parasitics after the ECO's sizing (estimate); not signed off |
+| hold | not negative at ss and ff | met; worst +0.081 ns at ff | not signed off |
+| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew and clock-pin slew pass at every corner; clk insertion 3.155 to 3.596 ns at ss (skew 0.441 ns, over the budget of 0.40 ns, so `scripts/clock_tree_report.tcl` fails) and 1.216 to 1.409 ns at ff (0.193 ns), with the flow's extraction | six new flops on existing leaves; the tree otherwise frozen |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 153 cells added by the ECO, none moved |
+| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (run 21's routed database, before its incremental route) |
+| outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | unchanged |
+| utilization | 48% on the routed block | 48.34%, 448,221 um2 of standard cells (`scripts/utilization.py`) | -- |
+| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
+| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | -- |
+| coverage | 90% of lines and branches | passed in CI and in sign-off | -- |
+| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv passes against the revision's synthesized netlist; rtl and gate simulation passed on an earlier version of the select (`runs/e01_lending_eco.rst`) |
+| full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
+| global route | no overflow | none | -- |
+| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds | the ECO's incremental route did not end (see Status) |
+| antenna | clean | clean in sign-off | -- |
+| electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | -- |
+| static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | -- |
+| power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | -- |
+| DRC, LVS | clean | clean (SRAMs as black boxes) | -- |
+| complete sign-off run | SIGNOFF PASS in both modes | SIGNOFF FAIL from `make signoff` on commit 1bcad6c: 28 checks passed; electrical failed only because the pending row for slew had nothing left under it. With that row removed (commit d9aa51f), `make signoff-base` on run 21's build, no stage rebuilt: SIGNOFF PASS, 29 checks passed; `scripts/signoff.sh` 4 passed, 1 failed (the clock tree report at ss), so the base is not signed off | not run |
 
-The sign-off figures of the last complete run are in `runs/signoff.csv`
-(written by `signoff run --record`). Flat timing across a hierarchy does
-not apply: the block is one flat level.
+The sign-off figures of run 21 are in `runs/signoff.csv` (written by
+`signoff run --record`). Flat timing across a hierarchy does not apply:
+the block is one flat level.
 
 ## Status
 
+Release 1.0 is not made: neither revision is signed off, so
+`signoff run --release` was not run. Release 1.0 is to come from the
+commit named in the first row above.
+
 Closed: the specification (doc/), the reference model, the full RTL of
-every unit with all ten macros, the bench's ten runs, the mutant and
-coverage checks (both in CI), both modes' constraints, and the flow to GDS:
-the outline held at the specification's die area, scan flops swapped and
-nine chains stitched, a buffer at every SRAM pin, a designed clock tree
-with the SRAM clock pins on the register tree and a skew and insertion
-budget that the clock tree report enforces, global routing without
-overflow, antenna repair and a repair of slew, capacitance and timing after
-it, detailed routing without violations or antenna misses, and a complete
-sign-off run in both modes. The RTL is frozen (specification, section RTL
-freeze). `make ci` passes. The lending revision's RTL change, its
-specification, model option, bench runs and sign-off variant are in place
-(`eco/`, `make eco-rtl`, `make eco-synth`).
+every unit with all ten macros, the bench's runs, the mutant and coverage
+checks (both in CI), both modes' constraints, and the flow to GDS from a
+clean checkout (`make signoff`): the outline held at the specification's
+die area, scan flops swapped and nine chains stitched, a buffer at every
+SRAM pin, a designed clock tree with the SRAM clock pins on the register
+tree, global routing without overflow, antenna repair, repair of slew,
+capacitance and timing after the diodes with nets over 800 um split,
+detailed routing without violations or antenna misses, and every sign-off
+check of the base. The RTL is frozen (specification, section RTL freeze).
+`make ci` passes. The lending revision's RTL change, specification, model
+option, bench runs and sign-off variant are in place, and its physical
+ECO passes sign-off's equivalence, structure, crossings, frozen and
+placement checks on the tree database. `scripts/views.sh` wrote the base's
+hand-off views from run 21's database; `make views` for both revisions
+waits for the revision's GDS.
 
 Open, and the design is not signed off (each item in `signoff/pending`):
 
-* 448 pins miss the 0.75 ns slew limit at ss on run 20: three `drop_desc`
-  output nets of about 1.9 mm from their buffers to the east pins, and
-  eleven single-sink nets of 1,000 to 1,300 um carrying 11 to 66 antenna
-  diodes each, all of which the global routes' estimate passed. The flow
-  now also splits nets longer than 800 um before detailed routing
-  (`flow/pre_drt.tcl`); that change has not yet reached a sign-off run.
-* `make signoff` has not been run from a clean checkout in one piece: runs
-  18 to 20 ran their stages one at a time from the committed scripts.
+* The clock tree report fails at ss: clk skew 0.441 ns on run 21 (0.412 ns
+  on run 20, the best) against the clocking section's budget of 0.40 ns.
+  The earliest sink is desc_mem1's clk1 pin, 0.234 ns ahead of the
+  registers' mean, which routing moved by 0.4 ns after the tree's
+  balancing. Sign-off's own port skew and clock-pin slew pass.
+* The lending revision is not built to GDS. The ECO's incremental
+  detailed route on run 21's database started from 8,886 violations after
+  its new cells' nets and 1,240 neighbouring nets lost their wires, and
+  was at 965 after iteration 7 when work stopped; a variant that
+  kept the neighbours' wires started from 3,065. Its sign-off, its views
+  and `make signoff` for both revisions are still to run.
 * The timing repair round on the routed database (`make timing_repair`)
-  improved hold, slew and antennas on run 18 but not setup, port skew or
-  capacitance, and stays out of the path to GDS
-  (`runs/r18_timing_repair_round.rst`).
-* The lending revision's physical change (a script on the base's routed
-  database) and its sign-off are not done yet.
+  stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
   smallest legal ingress depth. The difference comes from the 512 calendar
   bitmap flops and their decode, the two refill multipliers, enable
@@ -105,6 +116,9 @@ Open, and the design is not signed off (each item in `signoff/pending`):
 * Metal density fill is not inserted (the flow's `USE_FILL` is off), and
   sign-off's DRC did not check density; the routed block gets filler cells
   only.
+* The handed-off SDC sources sign-off's own `sdc.tcl` for the port budgets'
+  mean clock arrival, so a chip flow cannot read it without that file
+  (`doc/integration.rst`).
 
 ## Using the repository
 
@@ -138,10 +152,9 @@ survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`. On commit
-b326a56 it passed in a clean clone in 29 minutes on this machine's 15
-cores, with a detailed route running beside it at 8 threads (the
-function checks took 7 minutes, the flow through global placement the
-rest); on an idle machine it took 21 to 25 minutes in earlier runs.
+dbf8c8a it passed in a clean clone in 22 minutes (1,340 s) on this
+machine's 15 cores, with a detailed route running beside it at 8 threads;
+on an idle machine it took 21 to 25 minutes in earlier runs.
 
 Other targets, each restarting from the database of the stage before and
 running again only when the content of its inputs changes: `make synth`,
