@@ -64,8 +64,10 @@ the block is one flat level.
 ## Status
 
 Release 1.0 is not made: neither revision is signed off, so
-`signoff run --release` was not run. Release 1.0 is to come from the
-commit named in the first row above.
+`signoff run --release` was not run. This README will name release 1.0
+and its commit once both revisions pass. The base's sign-off command
+passes (SIGNOFF PASS on run 21), and its only open item is the project's
+own clock tree budget.
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
