@@ -78,8 +78,8 @@ revision's variant of ``signoff/orontes_tm.toml``, ``--only``):
 check      first version (anchors, 112 cells)   lending select (149 cells)
 =========  ===================================  ==========================
 equiv      FAIL, 74 registers differ            PASS (ripple and prefix)
-rtl        FAIL, the same 74 registers          PASS (ripple select)
-gatesim    --                                   PASS (ripple select)
+rtl        FAIL, the same 74 registers          PASS (ripple and prefix)
+gatesim    --                                   PASS (ripple and prefix)
 structure  FAIL, 7 loops through cloned         PASS
            buffers (fixed: a new buffer keeps
            its input)
@@ -118,7 +118,7 @@ What failed or was not checked
   check proves.
 * The lending select's net is found by its values on the patterns, and the
   check that its fan-in holds only the two buses is not in the script.
-* rtl and gatesim ran on the ripple version of the select, not on the
-  prefix version that the script now places.
+* The checks above ran on the tree database before the sizing step, which
+  swaps masters of the select's gates only.
 * The incremental route on the routed database did not end (above).
 * The scan shift simulation of the revision's chains was not run.

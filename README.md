@@ -46,7 +46,7 @@ finish routing (see Status).
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | -- |
 | coverage | 90% of lines and branches | passed in CI and in sign-off | -- |
-| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv passes against the revision's synthesized netlist; rtl and gate simulation passed on an earlier version of the select (`runs/e01_lending_eco.rst`) |
+| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gate simulation (the bench with the lending cases, on the netlist) pass on the ECO's tree database before its sizing step (`runs/e01_lending_eco.rst`) |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
 | global route | no overflow | none | -- |
 | detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds | the ECO's incremental route did not end (see Status) |
@@ -81,7 +81,7 @@ detailed routing without violations or antenna misses, and every sign-off
 check of the base. The RTL is frozen (specification, section RTL freeze).
 `make ci` passes. The lending revision's RTL change, specification, model
 option, bench runs and sign-off variant are in place, and its physical
-ECO passes sign-off's equivalence, structure, crossings, frozen and
+ECO passes sign-off's equiv, rtl, gate simulation, structure, crossings, frozen and
 placement checks on the tree database. `scripts/views.sh` wrote the base's
 hand-off views from run 21's database; `make views` for both revisions
 waits for the revision's GDS.
