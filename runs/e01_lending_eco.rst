@@ -101,7 +101,7 @@ incremental detailed route started from 8,886 violations and fell slowly:
 
 ::
 
-   Number of violations after iterations 0 to 7: 8,886, 4,019, 3,516, 2,595, 1,889, 1,405, 1,119, 965
+   Number of violations after iterations 0 to 8: 8,886, 4,019, 3,516, 2,595, 1,889, 1,405, 1,119, 965, 951
 
 A variant that kept the neighbours' wires (4 threads) started from 3,065
 violations in its first iteration and was stopped to free the cores. The

@@ -96,7 +96,7 @@ Open, and the design is not signed off (each item in `signoff/pending`):
 * The lending revision is not built to GDS. The ECO's incremental
   detailed route on run 21's database started from 8,886 violations after
   its new cells' nets and 1,240 neighbouring nets lost their wires, and
-  was at 965 after iteration 7 when work stopped; a variant that
+  was at 951 after iteration 8 when work stopped; a variant that
   kept the neighbours' wires started from 3,065. Its sign-off, its views
   and `make signoff` for both revisions are still to run.
 * The timing repair round on the routed database (`make timing_repair`)
@@ -154,9 +154,10 @@ survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`. On commit
-dbf8c8a it passed in a clean clone in 22 minutes (1,340 s) on this
-machine's 15 cores, with a detailed route running beside it at 8 threads;
-on an idle machine it took 21 to 25 minutes in earlier runs.
+d9aa51f it passed in a clean clone in 26 minutes (1,571 s) on this
+machine's 15 cores, with two sign-off runs and an ECO route beside it; on
+commit dbf8c8a it took 22 minutes beside a detailed route, and on an idle
+machine 21 to 25 minutes in earlier runs.
 
 Other targets, each restarting from the database of the stage before and
 running again only when the content of its inputs changes: `make synth`,
