@@ -99,10 +99,32 @@ $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
 grt: $(RESULTS)/5_1_grt.odb
 
-# Detailed routing and filler cells
+# Detailed routing, kept as 5_2_route_drt.odb
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/pre_drt.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $@
+
+# Clock balance on the detailed route (scripts/clock_balance.tcl): the tree's
+# delay cells sized again against the kit's extraction, maximum RC for the
+# slow corner and minimum for the fast one, each extracted in a run of its
+# own; it writes 5_2_route.odb, which the flow's filler stage reads. The run
+# target pipes the log through tee, so the stage checks that the database
+# was written.
+RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+ROUTE_THREADS = $(or $(NUM_CORES),8)
+$(eval $(call stamp,clock_balance,$(RESULTS)/5_2_route_drt.odb $(SDC) scripts/clock_balance.tcl scripts/incremental_route.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(RESULTS)/5_route.odb: $(STAMPS)/clock_balance.sum
+	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_clock_balance_*.spef
+	for corner in max min; do \
+	  EXTRACT_ODB=$(RESULTS)/5_2_route_drt.odb EXTRACT_SPEF=$(RESULTS)/5_2_clock_balance_$$corner.spef \
+	  RCX_RULES=$(RCX_KIT).$$corner.calibre openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) \
+	    scripts/extract_spef.tcl > $(WORK)/5_2_clock_balance_extract_$$corner.log 2>&1 || exit 1; \
+	done
+	BALANCE_SPEF_SLOW=$(abspath $(RESULTS)/5_2_clock_balance_max.spef) BALANCE_SPEF_FAST=$(abspath $(RESULTS)/5_2_clock_balance_min.spef) \
+	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_balance.tcl) RUN_LOG_NAME_STEM=5_2_clock_balance
+	test -s $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 route: $(RESULTS)/5_route.odb
 
 # Timing repair round on the routed database (scripts/timing_repair.tcl):
@@ -114,8 +136,7 @@ route: $(RESULTS)/5_route.odb
 # and the finishing stage still reads the detailed route. The flow's run
 # target pipes the log through tee, so the stage checks that the database
 # was written.
-RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
-REPAIR_THREADS = $(or $(NUM_CORES),8)
+REPAIR_THREADS = $(ROUTE_THREADS)
 $(eval $(call stamp,timing_repair,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/timing_repair.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_4_timing_repair.odb: $(STAMPS)/timing_repair.sum
 	rm -f $@ $(RESULTS)/5_4_timing_repair.sdc $(RESULTS)/5_4_timing_repair_*.spef

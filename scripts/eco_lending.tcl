@@ -5,6 +5,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_base.odb 5_0_base.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] eco_patch.tcl]
+source [file join [file dirname [info script]] incremental_route.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
@@ -421,23 +422,20 @@ foreach inst $created {
   dict set start [$inst getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# Legal places: fill goes from around the new cells, the cells of the base
-# stay locked, and only the new cells move
-set fills {}
+# Legal places: every fill cell goes before the change, so that detailed
+# routing works on the block as the flow's own detailed route does (run 21's
+# incremental route with fill in place took 5 to 14 minutes an iteration),
+# and comes back after routing in its base place wherever no new cell took
+# it. The cells of the base stay locked, and only the new cells move.
+set fill_saved {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $fill_masters} { lappend fills $inst }
+  set master [$inst getMaster]
+  if {[$master getName] ni $fill_masters} continue
+  lassign [$inst getLocation] x y
+  lappend fill_saved [list [$inst getName] $master $x $y [$inst getOrient] [$inst getPlacementStatus]]
+  odb::dbInst_destroy $inst
 }
-set fill_bins [bin_cells $fills]
-set fill_removed 0
-foreach inst $created {
-  foreach other [cells_near $fill_bins [$inst getBBox] [expr {8 * $dbu}]] {
-    if {[info exists gone($other)]} continue
-    set gone($other) 1
-    odb::dbInst_destroy $other
-    incr fill_removed
-  }
-}
-puts "eco: $fill_removed fill cells taken out around the new cells"
+puts "eco: [llength $fill_saved] fill cells taken out until routing is done"
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -492,9 +490,11 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $added cells added, $moved moved, [llength $removed] removed"
 
-# Wires of every net whose pins changed or moved go, and so do those of the
-# nets on the cells beside a new cell, whose pin access it may block (the
-# clock and nets of more than 32 pins aside)
+# Wires of every net whose pins changed or moved go. The wires of the nets
+# on the cells beside a new cell stay: taking them too (1,240 nets on run
+# 21's database) started the router at 8,886 violations, against 3,065
+# without them. An old pin that a new cell leaves without access is taken
+# care of by the retry below.
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -504,78 +504,43 @@ foreach net [$block getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   incr changed
 }
-set standard_cells {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} { lappend standard_cells $inst }
-}
-set cell_bins [bin_cells $standard_cells]
-set cleared 0
-foreach inst $created {
-  foreach other [cells_near $cell_bins [$inst getBBox] [expr {5 * $dbu}]] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      if {[llength [$net getITerms]] > 32} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr cleared
+puts "eco: wires of $changed changed nets removed"
+
+# Incremental global and detailed route, antenna repair
+# (scripts/incremental_route.tcl), with the database before the detailed
+# route kept as 5_eco_grt.odb
+incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
+
+# The base's fill back in its places, except where a new cell stands, and
+# new fill in the gaps that remain
+set new_bins [bin_cells $created]
+set fill_restored 0
+set fill_dropped 0
+foreach item $fill_saved {
+  lassign $item name master x y orient status
+  set box [odb::Rect]
+  $box init $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
+  set clash 0
+  foreach other [cells_near $new_bins $box 0] {
+    set obox [$other getBBox]
+    if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] \
+        && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
+      set clash 1
+      break
     }
   }
-}
-puts "eco: wires of $changed changed nets and $cleared nets beside new cells removed"
-
-# Routing
-# The detailed router can stop on an old pin near the change that has lost
-# its access point (DRT-1231), on a net that must be routed again. The nets
-# on the cells around that pin then lose their wires too, and the route
-# runs again, up to three times.
-proc clear_around {inst reach} {
-  global cell_bins
-  set cleared 0
-  foreach other [cells_near $cell_bins [$inst getBBox] $reach] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      set wire [$net getWire]
-      if {$wire eq "NULL"} continue
-      odb::dbWire_destroy $wire
-      incr cleared
-    }
+  if {$clash} {
+    incr fill_dropped
+    continue
   }
-  return $cleared
+  set inst [odb::dbInst_create $block $master $name]
+  if {$inst eq "NULL"} { utl::error FLW 968 "eco: fill cell $name cannot be made again" }
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus $status
+  incr fill_restored
 }
-
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_eco_congestion.rpt
-set route_arguments [list -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-  lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-foreach attempt {1 2 3 4} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route {*}$route_arguments} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  set pins [regexp -all -inline {DRT-1231\] Pin (\S+)/\w+ does not have access point} $output]
-  if {$attempt == 4 || $pins eq {}} { utl::error FLW 962 "eco: detailed routing failed: $message" }
-  foreach {- name} $pins {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 963 "eco: no instance $name" }
-    puts "eco: pin access lost on $name, wires of [clear_around $inst [expr {5 * $dbu}]] nets around it removed"
-  }
-}
-# Rerouted nets can break the antenna rule again, so repair and route
-# again, as the flow's detailed routing stage does
-set rounds 0
-while {[check_antennas -report_file $::env(REPORTS_DIR)/5_eco_antennas.log] \
-    && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-  repair_antennas
-  detailed_route {*}$route_arguments
-  incr rounds
-}
-
-# Fill where the new cells left room
+puts "eco: $fill_restored fill cells back in their base places, $fill_dropped left out where new cells stand"
 filler_placement -prefix ECO_FILLER_ $fill_masters
 global_connect
 check_placement -verbose

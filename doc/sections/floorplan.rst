@@ -240,6 +240,21 @@ tree:
 Only then does the flow read the constraints again, so that port budgets
 count from the registers' mean clock arrival, and repair timing.
 
+Those arrivals are estimated on the placement. Routing and extraction move
+the branches apart again: on run 21 the tree's delay cells held the clk
+sinks within 0.2 ns at the tree stage, and after routing they spread over
+0.441 ns at ss (desc_mem1's clk1 feed 0.4 ns earlier than estimated, the
+calendar's tap early and the bank-rate gate's registers last). So after
+detailed routing ``scripts/clock_balance.tcl`` sizes the delay cells again
+against the kit's extraction of the routed database (maximum RC at ss,
+minimum at ff). A delay cell may take another clock buffer or delay cell
+that fits its footprint, at the same origin, so that no cell moves. Round
+by round the delay cells above the earliest and the latest sink are tried
+two steps slower and faster, and the choice that narrows the skew most is
+kept unless the worst setup or hold slack falls below the lesser of its
+value before and the flow's margin. It stops at 0.33 ns at ss, or when no
+choice helps, and routes the nets of the resized cells again.
+
 Sign-off holds every register on a port path to 0.5 ns from the mean
 arrival of those registers, at every corner. We hold the skew of each
 clock, over all its registers and SRAM pins, to 0.40 ns at both corners.

@@ -1,0 +1,232 @@
+# Clock balance on the detailed route (make route, ahead of fill)
+#
+# The tree's delay cells (flow/post_cts.tcl) are chosen from arrivals that
+# are estimated on the placement. Routing and extraction then move the
+# branches apart: on run 21 the clk sinks spread from 3.155 to 3.596 ns at
+# ss (0.441 ns, against the clocking section's 0.40 ns), where the tree had
+# balanced them to within 0.2 ns; desc_mem1's clk1 feed arrived 0.4 ns
+# earlier than the tree had estimated, the calendar's tap (clk_tap_shaper_0_1)
+# 0.15 ns before the mean, and the bank-rate clock gate's registers last.
+#
+# Here the delay cells are sized again against the kit's extraction of the
+# routed database (maximum RC at ss, minimum at ff, written by
+# scripts/extract_spef.tcl in runs of their own). Each delay cell may take
+# another clock buffer or delay cell that fits its footprint (same height,
+# no wider), at the same origin, so that no cell moves. Round by round, the
+# delay cells above the earliest and the latest clk sink are each tried two
+# steps slower and faster; the choice that narrows the skew most is kept if
+# neither the worst setup slack nor the worst hold slack falls below the
+# lesser of its value before and its margin. Rounds end at the target skew
+# or when no choice narrows it. The nets of the resized cells lose their
+# wires and are routed again (scripts/incremental_route.tcl).
+#
+# Environment: BALANCE_SPEF_SLOW, BALANCE_SPEF_FAST (the parasitics of
+# 5_2_route_drt.odb). Writes 5_2_route.odb and REPORTS_DIR/5_2_clock_balance.txt.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
+source [file join [file dirname [info script]] incremental_route.tcl]
+
+set ::clock_tree_built 1
+read_sdc $::env(ORONTES_SDC)
+set_propagated_clock [all_clocks]
+foreach corner $::env(CORNERS) {
+  set spef $::env(BALANCE_SPEF_[string toupper $corner])
+  if {![file exists $spef]} { utl::error FLW 970 "clock_balance: no parasitics at $spef" }
+  read_spef -corner $corner $spef
+}
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+# Skew to reach at ss, below the clocking section's budget of 0.40 ns by what
+# the flow's own extraction (6_final.spef) and sign-off's have differed on
+# run 21 (0.011 ns), with room to spare
+set target_skew 0.33
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(HOLD_SLACK_MARGIN)
+set max_rounds 40
+# Clock buffers and delay cells in order of their delay at ss, fastest first
+set ladder {
+  sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2
+  sky130_fd_sc_hd__clkbuf_1
+  sky130_fd_sc_hd__clkdlybuf4s15_1
+  sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s18_1
+  sky130_fd_sc_hd__clkdlybuf4s25_2
+  sky130_fd_sc_hd__clkdlybuf4s25_1
+  sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+
+set report [open $::env(REPORTS_DIR)/5_2_clock_balance.txt w]
+proc say {text} {
+  global report
+  puts "clock_balance: $text"
+  puts $report $text
+  flush $report
+}
+
+set sinks [all_registers -clock clk -clock_pins]
+if {[llength $sinks] < 5000} { utl::error FLW 971 "clock_balance: only [llength $sinks] clk sinks" }
+
+# Arrival spread of the clk sinks at ss, and the worst slacks of both corners
+proc measure {{with_slack 1}} {
+  global sinks
+  set least 1e9
+  set greatest -1e9
+  foreach pin $sinks {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || $arrival > 1e10} {
+      utl::error FLW 972 "clock_balance: no arrival at [get_full_name $pin]"
+    }
+    if {$arrival < $least} { set least $arrival; set early $pin }
+    if {$arrival > $greatest} { set greatest $arrival; set late $pin }
+  }
+  set result [dict create least $least greatest $greatest skew [expr {$greatest - $least}] \
+    early $early late $late]
+  if {$with_slack} {
+    dict set result setup [sta::worst_slack -max]
+    dict set result hold [sta::worst_slack -min]
+  }
+  return $result
+}
+
+proc describe {m} {
+  set text [format "skew %.3f ns (%.3f to %.3f, earliest %s, latest %s)" [dict get $m skew] \
+    [dict get $m least] [dict get $m greatest] [get_full_name [dict get $m early]] \
+    [get_full_name [dict get $m late]]]
+  if {[dict exists $m setup]} {
+    append text [format ", worst setup %.3f ns, worst hold %.3f ns" [dict get $m setup] [dict get $m hold]]
+  }
+  return $text
+}
+
+# Delay cells (clk_delay_*) on the clock path of a sink, from the sink up
+proc delay_cells_above {pin} {
+  set found {}
+  set iterm [sta::sta_to_db_pin $pin]
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} break
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver $other }
+    }
+    if {$driver eq ""} break
+    set inst [$driver getInst]
+    if {[string match clk_delay_* [$inst getName]]} { lappend found $inst }
+    set iterm [$inst findITerm A]
+    if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
+    if {$iterm eq "NULL"} break
+  }
+  return $found
+}
+
+# The footprint each delay cell started with bounds the masters it may take
+set footprint [dict create]
+foreach inst [$block getInsts] {
+  if {![string match clk_delay_* [$inst getName]]} continue
+  set master [$inst getMaster]
+  if {[$master getName] ni $ladder} {
+    utl::error FLW 973 "clock_balance: [$inst getName] is a [$master getName], not on the ladder"
+  }
+  dict set footprint [$inst getName] [list [$master getWidth] [$master getHeight]]
+}
+say "[dict size $footprint] delay cells, [llength $sinks] clk sinks"
+
+proc choices {inst} {
+  global ladder footprint db
+  lassign [dict get $footprint [$inst getName]] width height
+  set here [lsearch $ladder [[$inst getMaster] getName]]
+  set found {}
+  foreach step {-2 -1 1 2} {
+    set index [expr {$here + $step}]
+    if {$index < 0 || $index >= [llength $ladder]} continue
+    set master [$db findMaster [lindex $ladder $index]]
+    if {[$master getWidth] <= $width && [$master getHeight] == $height} { lappend found $master }
+  }
+  return $found
+}
+
+set start [measure]
+say "routed: [describe $start]"
+set current $start
+set original [dict create]
+for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_skew} {incr round} {
+  # Every choice above the two extreme sinks, ranked by the skew it gives
+  set trials {}
+  foreach inst [lsort -unique [concat [delay_cells_above [dict get $current early]] \
+      [delay_cells_above [dict get $current late]]]] {
+    set was [$inst getMaster]
+    foreach master [choices $inst] {
+      $inst swapMaster $master
+      set m [measure 0]
+      if {[dict get $m skew] < [dict get $current skew] - 0.001} {
+        lappend trials [list [dict get $m skew] $inst $master]
+      }
+      $inst swapMaster $was
+    }
+  }
+  set kept 0
+  foreach trial [lsort -real -index 0 $trials] {
+    lassign $trial - inst master
+    set was [$inst getMaster]
+    $inst swapMaster $master
+    set m [measure]
+    if {[dict get $m setup] >= min([dict get $current setup], $setup_margin)
+        && [dict get $m hold] >= min([dict get $current hold], $hold_margin)} {
+      if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$was getName] }
+      say [format "round %d: %s %s -> %s: %s" $round [$inst getName] [$was getName] \
+        [$master getName] [describe $m]]
+      set current $m
+      set kept 1
+      break
+    }
+    say [format "round %d: %s %s -> %s refused, worst setup %.3f ns, worst hold %.3f ns" \
+      $round [$inst getName] [$was getName] [$master getName] [dict get $m setup] [dict get $m hold]]
+    $inst swapMaster $was
+  }
+  if {!$kept} {
+    say "round $round: no choice narrows the skew within the slack margins"
+    break
+  }
+}
+
+# The resized cells, with their nets routed again
+set resized {}
+dict for {name was} $original {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $was} { lappend resized $inst }
+}
+say "[llength $resized] delay cells resized: [describe $current]"
+if {[llength $resized]} {
+  # The new masters' pins differ from the old ones', so the global router
+  # starts from the old masters, and their nets lose their wires
+  set final [dict create]
+  foreach inst $resized {
+    dict set final [$inst getName] [$inst getMaster]
+    $inst swapMaster [$db findMaster [dict get $original [$inst getName]]]
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  global_route -start_incremental
+  set rerouted 0
+  foreach inst $resized {
+    $inst swapMaster [dict get $final [$inst getName]]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      }
+    }
+  }
+  say "wires of $rerouted nets removed"
+  incremental_route::finish 5_2_clock_balance
+}
+check_placement -verbose
+close $report
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
