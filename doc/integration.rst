@@ -91,7 +91,7 @@ channel. The SRAM clock pins hang on the same tree as the registers.
 tree of its own. The Liberty models include each tree's insertion delay and
 take a source latency of 0. The chip therefore times its paths against its
 own clock at the pins and adds its own source latency. The insertion delays
-of run 21 are given under `Sign-off figures`_.
+of run 22 are given under `Sign-off figures`_.
 
 =======  =========  =====================  ===================================
 port     mode       period                 relation
@@ -324,23 +324,24 @@ plain clocks.
 Sign-off figures
 ----------------
 
-The figures below are the base's, from run 21, which built the block with
-``make signoff`` from a clean checkout of commit 1bcad6c (RTL of commit
-de89976). Timing is sign-off's, with the kit's extraction (maximum RC at
+The figures below are the base's, from run 22: run 21's detailed route
+(``make signoff`` from a clean checkout of commit 1bcad6c, RTL of commit
+de89976) with the clock balance stage of commit 3c9dbd4, then fill,
+finish and sign-off. Timing is sign-off's, with the kit's extraction (maximum RC at
 ss, minimum RC at ff) and 5% OCV. Clock insertion is from
 ``scripts/clock_tree_report.tcl`` with the flow's extraction.
 
 =====================================  =================================================
-figure                                 base, run 21
+figure                                 base, run 22
 =====================================  =================================================
 setup, worst, ss, both modes           +0.107 ns (estimate)
-hold, worst, ff                        +0.081 ns (estimate)
-clk insertion delay, ss                3.155 to 3.596 ns, skew 0.441 ns
-clk insertion delay, ff                1.216 to 1.409 ns, skew 0.193 ns
-port skew, clock-pin slew              pass at every corner
+hold, worst, ff                        +0.082 ns (estimate)
+clk insertion delay, ss                3.214 to 3.560 ns, skew 0.346 ns
+clk insertion delay, ff                1.248 to 1.409 ns, skew 0.161 ns
+port skew, clock-pin slew              pass at every corner (0.149 ns, 100 ps)
 standard cells                         55,623, with 5,924 antenna diodes and 808
                                        SRAM pin buffers
-standard-cell area, utilization        448,221 um2, 48.34%
+standard-cell area, utilization        448,215 um2, 48.33%
 die area                               6,813,913 um2
 antenna nets                           0
 slew, capacitance, fanout              clean at every corner
@@ -352,9 +353,8 @@ DRC, LVS                               clean (SRAMs as black boxes in LVS)
 scan shift, all nine chains            pass on the final netlist (5,393 flops)
 =====================================  =================================================
 
-The base is not signed off. The clk skew at ss is 41 ps over the budget of
-0.40 ns in the specification's clocking section, and that item stands in
-``signoff/pending``. Sign-off's own port skew and clock-pin slew checks
-pass, so the port budgets above hold as stated.
+The base is signed off on run 22: SIGNOFF PASS, and the project's scan
+shift, clock tree and utilization scripts pass. The clk skew is within the
+clocking section's budget of 0.40 ns at both corners.
 
 The revision's figures are given in the README's targets table.

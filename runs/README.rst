@@ -17,7 +17,7 @@ clocks, and run 14's DRC figure is the detailed router's count after the
 with the kit's maximum-RC extraction, hold at ff (met at ss), and the
 router's DRC count. Run 19's row is read from its global routes after the
 antenna repair with the stock tree, its area after detailed placement
-(pl). Run 20's and run 21's first rows are the flow's final report with its
+(pl). Run 20's, run 21's and run 22's first rows are the flow's final report with its
 own extraction, their second sign-off's as for run 18. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
@@ -43,6 +43,8 @@ r20    detailed route        -0.01     -0.01     --       0           0    437,7
 r20    sign-off (GDS)        +0.145    0.0       +0.075   0           0    437,771, 48.18%       55,096  RTL de89976, flow b518732
 r21    detailed route        -0.03     -0.15     --       0           0    448,221, 48.34%       55,623  RTL de89976, flow 1bcad6c
 r21    sign-off (GDS)        +0.107    0.0       +0.081   0           0    448,221, 48.34%       55,623  RTL de89976, flow 1bcad6c
+r22    detailed route        -0.03     -0.16     --       0           0    448,215, 48.33%       55,623  RTL de89976, flow 3c9dbd4 on r21's route
+r22    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow 3c9dbd4 on r21's route
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -91,6 +93,9 @@ Records:
   over 800 um split before detailed routing, which cleared the slew
   misses, three detailed routing passes, and a clock tree report 41 ps over
   its budget at ss.
+* ``r22_clock_balance.rst``: the clock balance stage on run 21's detailed
+  route, which took the clk skew at ss to 0.346 ns, and the base's
+  SIGNOFF PASS with every project script passing.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

@@ -11,8 +11,9 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed base of run 21 (`make signoff` from a clean checkout of commit
-1bcad6c, RTL of commit de89976): the four policer macros west of centre
+The routed base of run 22 (run 21's detailed route, from a clean checkout
+of commit 1bcad6c, with the clock balance of commit 3c9dbd4; RTL of commit
+de89976): the four policer macros west of centre
 around the 366 um policer channel, the six shaper macros east of it, the
 ingress band on the west edge and the release logic on the east edge,
 with the clock trunk up the middle channel. Macros, cell outlines and
@@ -26,22 +27,24 @@ run. Timing is sign-off's, in both modes with scan flops, clock gates, 5%
 OCV, the locked uncertainties and the kit's extraction (maximum RC at ss,
 minimum at ff), unless the row says otherwise. The SRAMs have only a
 typical view, so every timing, power and IR figure that involves them is an
-estimate. The base's figures come from run 21, which built the block from
-a clean checkout of commit 1bcad6c with `make signoff` and was signed off
-again after commit d9aa51f (last row).
+estimate. The base's figures come from run 22: `make signoff-base` in a
+clean clone of commit 3c9dbd4, whose stages up to detailed routing were
+run 21's (`make signoff` from a clean checkout of commit 1bcad6c), reused
+by their stamps, and whose clock balance stage, fill, finish and sign-off
+ran there (`runs/r22_clock_balance.rst`).
 The lending revision's figures come from its ECO on run 21's clock tree
 database (commit 22bc371), since its ECO on the routed database did not
 finish routing (see Status).
 
-| target | specification | base, run 21 | lending revision |
+| target | specification | base, run 22 | lending revision |
 |---|---|---|---|
 | core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | +0.03 to +0.11 ns at ss on placement parasitics after the ECO's sizing (estimate); not signed off |
-| hold | not negative at ss and ff | met; worst +0.081 ns at ff | not signed off |
-| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew and clock-pin slew pass at every corner; clk insertion 3.155 to 3.596 ns at ss (skew 0.441 ns, over the budget of 0.40 ns, so `scripts/clock_tree_report.tcl` fails) and 1.216 to 1.409 ns at ff (0.193 ns), with the flow's extraction | six new flops on existing leaves; the tree otherwise frozen |
+| hold | not negative at ss and ff | met; worst +0.082 ns at ff | not signed off |
+| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew (0.149 ns) and clock-pin slew (100 ps) pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction, after the clock balance on the detailed route (run 21: 0.441 ns at ss) | six new flops on existing leaves; the tree otherwise frozen |
 | standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 153 cells added by the ECO, none moved |
 | ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (run 21's routed database, before its incremental route) |
 | outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | unchanged |
-| utilization | 48% on the routed block | 48.34%, 448,221 um2 of standard cells (`scripts/utilization.py`) | -- |
+| utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | -- |
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | -- |
@@ -49,25 +52,25 @@ finish routing (see Status).
 | equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gate simulation (the bench with the lending cases, on the netlist) pass on the ECO's tree database before its sizing step (`runs/e01_lending_eco.rst`) |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
 | global route | no overflow | none | -- |
-| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds | the ECO's incremental route did not end (see Status) |
+| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds (run 21), and after the clock balance's incremental route (2 iterations) | the ECO's incremental route did not end (see Status) |
 | antenna | clean | clean in sign-off | -- |
 | electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | -- |
 | static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | -- |
 | power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | -- |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | -- |
-| complete sign-off run | SIGNOFF PASS in both modes | SIGNOFF FAIL from `make signoff` on commit 1bcad6c: 28 checks passed; electrical failed only because the pending row for slew had nothing left under it. With that row removed (commit d9aa51f), `make signoff-base` on run 21's build, no stage rebuilt: SIGNOFF PASS, 29 checks passed; `scripts/signoff.sh` 4 passed, 1 failed (the clock tree report at ss), so the base is not signed off | not run |
+| complete sign-off run | SIGNOFF PASS in both modes | `make signoff-base` on commit 3c9dbd4: SIGNOFF PASS, 28 checks passed (lock passed alone afterwards); `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. Not yet from an empty build: the stages up to detailed routing are run 21's | not run |
 
-The sign-off figures of run 21 are in `runs/signoff.csv` (written by
+The sign-off figures of run 22 are in `runs/signoff.csv` (written by
 `signoff run --record`). Flat timing across a hierarchy does not apply:
 the block is one flat level.
 
 ## Status
 
-Release 1.0 is not made: neither revision is signed off, so
+Release 1.0 is not made: the lending revision is not signed off, so
 `signoff run --release` was not run. This README will name release 1.0
-and its commit once both revisions pass. The base's sign-off command
-passes (SIGNOFF PASS on run 21), and its only open item is the project's
-own clock tree budget.
+and its commit once both revisions pass. The base is signed off on run 22
+(SIGNOFF PASS, and every project script of `scripts/signoff.sh` passes),
+from run 21's detailed route with the clock balance stage.
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
@@ -86,13 +89,11 @@ placement checks on the tree database. `scripts/views.sh` wrote the base's
 hand-off views from run 21's database; `make views` for both revisions
 waits for the revision's GDS.
 
-Open, and the design is not signed off (each item in `signoff/pending`):
+Open (the base passes, so `signoff/pending` has no row; the lending revision is not signed off):
 
-* The clock tree report fails at ss: clk skew 0.441 ns on run 21 (0.412 ns
-  on run 20, the best) against the clocking section's budget of 0.40 ns.
-  The earliest sink is desc_mem1's clk1 pin, 0.234 ns ahead of the
-  registers' mean, which routing moved by 0.4 ns after the tree's
-  balancing. Sign-off's own port skew and clock-pin slew pass.
+* `make signoff` has not run from an empty build on a commit with the
+  clock balance stage; run 22 reused run 21's stages up to detailed
+  routing.
 * The lending revision is not built to GDS. The ECO's incremental
   detailed route on run 21's database started from 8,886 violations after
   its new cells' nets and 1,240 neighbouring nets lost their wires, and
@@ -162,7 +163,9 @@ machine 21 to 25 minutes in earlier runs.
 Other targets, each restarting from the database of the stage before and
 running again only when the content of its inputs changes: `make synth`,
 `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`,
-`make route` (detailed routing and filler cells), `make timing_repair`
+`make route` (detailed routing, the clock balance that sizes the tree's
+delay cells again against the kit's extraction and routes their nets
+again, and filler cells), `make timing_repair`
 (a repair round on the routed database against the kit's extraction at
 both corners, with incremental routing, written beside the route and not
 used by the later stages), `make finish` (final database, netlist, SPEF
@@ -170,7 +173,8 @@ and GDS), `make eco-rtl` and `make eco-synth` (the lending revision's RTL,
 patched from `eco/lending_rule.patch` into a copy, and its synthesis),
 `make eco` (the lending revision's physical ECO on the base's routed
 database, then fill, final database and GDS in `build/eco/layout`),
-`make signoff` (`make signoff-base`, then `make signoff-eco`: each builds
+`make signoff` (`make signoff-base` and `make signoff-eco` side by side,
+under make -j2, with 7 cores for each sign-off run: each builds
 its revision to GDS, runs `signoff run --record` in both modes and the
 project's scripts: scan shift through every chain of the final netlist,
 the clock tree's skew and insertion at both corners, utilization and the
