@@ -5,7 +5,8 @@ WORK := build/flow
 RESULTS := $(WORK)/results/sky130hd/orontes_tm/base
 REPORTS := $(WORK)/reports/sky130hd/orontes_tm/base
 STAMPS := $(WORK)/stamps
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+# The flow's own make runs its steps one at a time (-j1), also under make -j
+ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -156,13 +157,14 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sum
 finish: $(RESULTS)/6_final.gds
 
 # Sign-off from a clean checkout: both revisions to GDS, the command in both
-# modes and the project's own scripts on each final database. The base is
-# signed off before the revision is built, and the target fails if either
-# revision does.
+# modes and the project's own scripts on each final database. The two
+# revisions go side by side (make -j2): the revision's ECO starts once the
+# base's route is done, while the base finishes and is signed off, and each
+# sign-off run takes 7 cores unless SIGNOFF_JOBS says otherwise. The target
+# fails if either revision does.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
+	SIGNOFF_JOBS=$${SIGNOFF_JOBS:-7} $(MAKE) --no-print-directory -j2 signoff-base signoff-eco || status=1; \
 	echo "base: $$(tail -n 1 build/signoff_scripts/signoff.log 2>/dev/null)"; \
 	echo "lending revision: $$(tail -n 1 $(ECO_SIGNOFF_LOGS)/signoff.log 2>/dev/null)"; \
 	exit $$status
@@ -170,7 +172,8 @@ signoff:
 signoff-base: $(RESULTS)/6_final.gds
 	bash scripts/signoff.sh
 
-signoff-eco: $(ECO_LAYOUT)/6_final.gds
+# The revision's [frozen] table starts from the base's final database
+signoff-eco: $(ECO_LAYOUT)/6_final.gds $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@failed=0; \
 	signoff run signoff/orontes_tm.toml -D variant=eco --record -j "$${SIGNOFF_JOBS:-12}" \
@@ -212,7 +215,7 @@ eco-rtl:
 
 eco-synth: eco-rtl
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+	$(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
 	  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) \
 	  VERILOG_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_HOME)/design.json"))["files"]))')" \
 	  clean_synth synth
@@ -237,7 +240,7 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
 # 5_route.odb. The flow's finishing stages then run in the same folder and
 # write 6_final.odb, .gds, .v, .spef and .sdc. The run target pipes the log
 # through tee, so the stage checks that the database was written.
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_LAYOUT) \
   LOG_DIR=$(ECO_LAYOUT)/logs REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects
 
