@@ -437,6 +437,79 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $fill_saved] fill cells taken out until routing is done"
 
+# Room for the new cells' wiring
+# The centres of the new gates fall among the bucket update's registers and
+# the register core, beside desc_mem1, where the base's cells fill 60 to 79%
+# of the area. Placed there, the new cells' incremental detailed route on
+# run 22's database went from 4,682 violations to 837 in eleven iterations,
+# most of them met1 and met2 shorts within 150 um of the new cells; moved
+# as below, from 3,159 to 83 in four. Each new gate
+# therefore moves to the nearest square of 20 um, within 200 um of its
+# centre, whose cells (new ones included) fill less than half of it, and
+# that lies 10 um or more from every macro. The new flops stay beside their
+# clock leaves.
+set square [expr {20 * $dbu}]
+set core [$block getCoreArea]
+set used [dict create]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "NONE" || $inst in $created} continue
+  lassign [$inst getLocation] x y
+  dict incr used "[expr {$x / $square}] [expr {$y / $square}]" \
+    [expr {[$master getWidth] * [$master getHeight]}]
+}
+proc room_at {bx by} {
+  global square core macro_boxes dbu
+  set x0 [expr {$bx * $square}]
+  set y0 [expr {$by * $square}]
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x0 + $square > [$core xMax] || $y0 + $square > [$core yMax]} {
+    return 0
+  }
+  set keep [expr {10 * $dbu}]
+  foreach box $macro_boxes {
+    if {$x0 + $square > [$box xMin] - $keep && $x0 < [$box xMax] + $keep
+        && $y0 + $square > [$box yMin] - $keep && $y0 < [$box yMax] + $keep} {
+      return 0
+    }
+  }
+  return 1
+}
+set reach 10
+set moved_for_room 0
+foreach inst $gates {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight]}]
+  lassign [$inst getLocation] x y
+  set cx [expr {$x / $square}]
+  set cy [expr {$y / $square}]
+  set best ""
+  for {set dx -$reach} {$dx <= $reach} {incr dx} {
+    for {set dy -$reach} {$dy <= $reach} {incr dy} {
+      set distance [expr {$dx * $dx + $dy * $dy}]
+      if {$distance > $reach * $reach} continue
+      if {$best ne "" && $distance >= [lindex $best 0]} continue
+      set key "[expr {$cx + $dx}] [expr {$cy + $dy}]"
+      set fill [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+      if {$fill + $area >= $square * $square / 2} continue
+      if {![room_at [expr {$cx + $dx}] [expr {$cy + $dy}]]} continue
+      set best [list $distance $key]
+    }
+  }
+  if {$best eq ""} { utl::error FLW 969 "eco: no room within 200 um of [$inst getName]" }
+  lassign [lindex $best 1] bx by
+  dict incr used "$bx $by" $area
+  if {"$bx $by" ne "$cx $cy"} {
+    $inst setLocation [expr {$bx * $square + $square / 4}] [expr {$by * $square + $square / 4}]
+    incr moved_for_room
+  }
+}
+puts "eco: $moved_for_room of [llength $gates] new gates moved to squares less than half filled"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_cells} continue
