@@ -7,6 +7,19 @@ source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] eco_patch.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
 
+# The incremental global route keeps the overflow that the new nets leave
+# (GRT-0115), and the antenna repair's own global route then marked the
+# guides congested, which stopped the next detailed route (DRT-0352) on
+# run 22's database. Every antenna repair here allows that congestion, as
+# the flow's repair before detailed routing does (flow/pre_drt.tcl).
+if {[info commands orontes_stock_repair_antennas] eq ""} {
+  rename repair_antennas orontes_stock_repair_antennas
+  proc repair_antennas {args} {
+    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+    uplevel 1 [list orontes_stock_repair_antennas {*}$args]
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
 set_propagated_clock [all_clocks]
