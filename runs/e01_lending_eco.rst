@@ -109,6 +109,50 @@ route did not end before work stopped, so the revision has no final
 database, GDS, sign-off run or views yet. The violations' places were not
 read.
 
+On run 22's routed database
+---------------------------
+
+Run 21's trials showed two things. Every detailed-route iteration took 5 to
+14 minutes with the base's 439,824 fill cells in the database, where the
+flow's own route, made before fill, takes 2 to 5; and clearing the
+neighbours' wires only raised the count the router started from. Commit
+3c9dbd4 therefore takes all fill out before the new cells are placed and
+puts the base's fill back in its places after routing (new fill only in the
+gaps that the new cells leave), keeps the neighbours' wires, and routes
+through ``scripts/incremental_route.tcl``, which it shares with the clock
+balance. With 8 threads on run 22's base (run 21's route with the clock
+balance; its ``5_route.odb`` is byte for byte that of the build that
+``make signoff-base`` signed off), the detailed route was much quicker per iteration but still
+slow to converge:
+
+::
+
+   Number of violations after iterations 0 to 10: 4,682, 2,518, 2,407, 2,139, 1,808, 1,693, 1,392, 1,154, 967, 953, 837
+
+The router's report after the second iteration (read from a separate run
+of the first two iterations on the database before detailed routing,
+4 threads) put the violations where the new cells stand: 2,518 in all,
+1,284 of them met1 shorts and 490 met2 shorts, nearly all between x =
+1,450 and 1,800 um and y = 1,100 and 1,400 um, 117 of them against
+desc_mem1's obstruction. There the base's cells fill 60 to 79% of the
+area. Commit 673d63a moves each new gate to the nearest 20 um square, within
+200 um of its centre, that cells fill less than half, 10 um or more from
+every macro (108 of the 147 gates moved; the six flops stay by their clock
+leaves). The worst setup slack after the sizing step stayed at +0.13 ns
+on placement parasitics. With 6 threads:
+
+::
+
+   Number of violations after iterations 0 to 8: 3,159, 953, 868, 256, 83, 69, 60, 60, 0
+
+The antenna check then found 22 nets, the repair put in 64 diodes, and the
+next detailed route stopped at once: ``[ERROR DRT-0352] Input route guides
+are congested``. The incremental global route ends with overflow
+(GRT-0115) and is allowed to, but the repair's own global route was not,
+and marked the guides congested. Commit ed91701 lets every antenna repair
+of the ECO allow that congestion, as the flow's repair before detailed
+routing already does.
+
 What failed or was not checked
 ------------------------------
 
@@ -122,3 +166,15 @@ What failed or was not checked
   swaps masters of the select's gates only.
 * The incremental route on the routed database did not end (above).
 * The scan shift simulation of the revision's chains was not run.
+
+At commit ed91701 the ECO ran again on the same base (6 threads): 153 cells
+added, none moved, worst setup slack +0.13 ns after sizing; the first
+detailed route went to zero in nine iterations, the antenna check found 22
+nets and the repair put in 64 diodes, and the detailed route after it read
+
+::
+
+   Number of violations after iterations 0 to 8: 1,706, 550, 496, 202, 79, 64, 64, 1, 1
+
+when the machine it ran on was shut down; the run did not finish, and no
+ECO database, GDS or sign-off verdict came from it.

@@ -110,6 +110,21 @@ Timing, power and IR drop rest on the SRAMs' typical view and are
 estimates. ``runs/signoff.csv`` holds this run's figures. The pending
 list's clock tree row is removed, since nothing under it fails.
 
+Release bars
+------------
+
+After the pending list's last row was removed (commit 4d1ca30), ``signoff
+run signoff/orontes_tm.toml --release -j 6`` ran in the same clone, then at
+commit ed91701, on the same build (no stage rebuilt; the later commits
+change the sign-off target's order, the lending revision's scripts and
+docs only), in 56 minutes:
+
+::
+
+   SIGNOFF PASS orontes_tm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lock and record checks took part this time.
+
 What this run is not
 --------------------
 

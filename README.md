@@ -70,7 +70,8 @@ Release 1.0 is not made: the lending revision is not signed off, so
 `signoff run --release` was not run. This README will name release 1.0
 and its commit once both revisions pass. The base is signed off on run 22
 (SIGNOFF PASS, and every project script of `scripts/signoff.sh` passes),
-from run 21's detailed route with the clock balance stage.
+from run 21's detailed route with the clock balance stage, and passes the
+release bars too (`signoff run --release`: SIGNOFF PASS, 30 checks).
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
@@ -155,9 +156,9 @@ survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`. On commit
-d9aa51f it passed in a clean clone in 26 minutes (1,571 s) on this
-machine's 15 cores, with two sign-off runs and an ECO route beside it; on
-commit dbf8c8a it took 22 minutes beside a detailed route, and on an idle
+673d63a it passed in a clean clone in about 24 minutes on this machine's
+15 cores, beside two ECO routes; on commit d9aa51f it took 26 minutes
+(1,571 s) beside two sign-off runs and an ECO route, and on an idle
 machine 21 to 25 minutes in earlier runs.
 
 Other targets, each restarting from the database of the stage before and
