@@ -5,7 +5,10 @@ WORK := build/flow
 RESULTS := $(WORK)/results/sky130hd/orontes_tm/base
 REPORTS := $(WORK)/reports/sky130hd/orontes_tm/base
 STAMPS := $(WORK)/stamps
-# The flow's own make runs its steps one at a time (-j1), also under make -j
+# The flow's own make runs its steps one at a time (-j1), also under make -j.
+# Each SDC that a stage writes beside its database has a rule of its own that
+# names the database, so that under make -j a stamp that reads it waits for
+# that stage.
 ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(WORK)
 
@@ -66,6 +69,7 @@ global_place: $(RESULTS)/3_3_place_gp.odb
 $(eval $(call stamp,place,$(RESULTS)/3_3_place_gp.odb $(RESULTS)/2_floorplan.sdc flow/config.mk))
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+$(RESULTS)/3_place.sdc: $(RESULTS)/3_place.odb ;
 place: $(RESULTS)/3_place.odb
 
 # CI: sign-off's function checks and the four-state reset simulation beside
@@ -126,6 +130,7 @@ $(RESULTS)/5_route.odb: $(STAMPS)/clock_balance.sum
 	  $(ORFS) run RUN_SCRIPT=$(abspath scripts/clock_balance.tcl) RUN_LOG_NAME_STEM=5_2_clock_balance
 	test -s $(RESULTS)/5_2_route.odb
 	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_route.sdc: $(RESULTS)/5_route.odb ;
 route: $(RESULTS)/5_route.odb
 
 # Timing repair round on the routed database (scripts/timing_repair.tcl):
