@@ -6,6 +6,7 @@ load_design 5_0_base.odb 5_0_base.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] eco_patch.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
+source [file join [file dirname [info script]] eco_ripup.tcl]
 
 # The incremental global route keeps the overflow that the new nets leave
 # (GRT-0115), and the antenna repair's own global route then marked the
@@ -513,7 +514,7 @@ foreach inst $gates {
       set best [list $distance $key]
     }
   }
-  if {$best eq ""} { utl::error FLW 969 "eco: no room within 200 um of [$inst getName]" }
+  if {$best eq ""} { utl::error FLW 978 "eco: no room within 200 um of [$inst getName]" }
   lassign [lindex $best 1] bx by
   dict incr used "$bx $by" $area
   if {"$bx $by" ne "$cx $cy"} {
@@ -594,8 +595,10 @@ puts "eco: wires of $changed changed nets removed"
 
 # Incremental global and detailed route, antenna repair
 # (scripts/incremental_route.tcl), with the database before the detailed
-# route kept as 5_eco_grt.odb
+# route kept as 5_eco_grt.odb; then rip-up and reroute of what violations
+# remain (scripts/eco_ripup.tcl), which fails the stage if any are left
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
+eco_ripup::clean 5_eco
 
 # The base's fill back in its places, except where a new cell stands, and
 # new fill in the gaps that remain

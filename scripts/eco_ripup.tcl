@@ -1,0 +1,128 @@
+# Rip-up and reroute for the lending revision's physical ECO
+# (scripts/eco_lending.tcl), after incremental_route::finish.
+#
+# The detailed router can end an incremental route with a few violations
+# that its own iterations do not remove (on run 22's database the route
+# after the antenna repair stood at one violation for iterations 7 and 8).
+# Each round here reads the router's report of the last detailed route,
+# takes the wires of every net that a violation names and of every net on
+# the cells within 2 um of a violation (clock and supply nets aside), and
+# routes again on the guides the global route left; rerouted nets that
+# break the antenna rule get the flow's repair and one more route. Up to
+# two rounds; the stage fails if violations remain after them.
+
+namespace eval eco_ripup {}
+
+# The router's report (detailed_route -output_drc): one entry for each
+# violation, a "violation type:" line, a "srcs:" line and a "bbox" line.
+# Returns a list of {x1 y1 x2 y2 layer sources} in microns. A missing
+# report or a line of another form stops the stage.
+proc eco_ripup::violations {path} {
+  if {![file exists $path]} { utl::error FLW 974 "eco: the router's report $path is missing" }
+  set channel [open $path]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  set result {}
+  set entries 0
+  set sources ""
+  foreach line $lines {
+    if {[string trim $line] eq ""} continue
+    if {[regexp {^\s*violation type:} $line]} {
+      incr entries
+      set sources ""
+    } elseif {[regexp {^\s*srcs:(.*)$} $line - sources]} {
+      set sources [string trim $sources]
+    } elseif {[regexp {^\s*congestion information:} $line]} {
+      continue
+    } elseif {[regexp {^\s*bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+        $line - x1 y1 x2 y2 layer]} {
+      lappend result [list $x1 $y1 $x2 $y2 $layer $sources]
+    } else {
+      utl::error FLW 975 "eco: unparsed line in $path: $line"
+    }
+  }
+  if {[llength $result] != $entries} {
+    utl::error FLW 975 "eco: $path has $entries violations but [llength $result] boxes"
+  }
+  return $result
+}
+
+proc eco_ripup::clear_net {net} {
+  if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} { return 0 }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  odb::dbWire_destroy $wire
+  return 1
+}
+
+# Wires of the nets that the violations name and of the nets on the cells
+# within reach (microns) of each violation; returns the count of nets cleared
+proc eco_ripup::clear {violations reach} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set cleared 0
+  set boxes {}
+  foreach violation $violations {
+    lassign $violation x1 y1 x2 y2 layer sources
+    foreach source $sources {
+      if {[regexp {^net:(.+)$} $source - name]} {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { utl::error FLW 977 "eco: the router's report names net $name, which the block lacks" }
+        incr cleared [clear_net $net]
+      }
+    }
+    lappend boxes [list [expr {round(($x1 - $reach) * $dbu)}] [expr {round(($y1 - $reach) * $dbu)}] \
+      [expr {round(($x2 + $reach) * $dbu)}] [expr {round(($y2 + $reach) * $dbu)}]]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach near $boxes {
+      lassign $near bx1 by1 bx2 by2
+      if {[$box xMax] < $bx1 || [$box xMin] > $bx2 || [$box yMax] < $by1 || [$box yMin] > $by2} continue
+      foreach iterm [$inst getITerms] {
+        incr cleared [clear_net [$iterm getNet]]
+      }
+      break
+    }
+  }
+  return $cleared
+}
+
+proc eco_ripup::route {label round} {
+  set path $::env(REPORTS_DIR)/${label}_drc.rpt
+  set route_arguments [list -output_drc $path -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  file delete $path
+  detailed_route {*}$route_arguments
+  set rounds 0
+  while {[check_antennas -report_file $::env(REPORTS_DIR)/${label}_ripup${round}_antennas.log] && $rounds < 1} {
+    repair_antennas
+    file delete $path
+    detailed_route {*}$route_arguments
+    incr rounds
+  }
+}
+
+proc eco_ripup::clean {label} {
+  set path $::env(REPORTS_DIR)/${label}_drc.rpt
+  foreach round {1 2} {
+    set violations [violations $path]
+    if {$violations eq {}} {
+      puts "$label: no routing violations left"
+      return
+    }
+    set cleared [clear $violations 2.0]
+    puts "$label: rip-up round $round, [llength $violations] violations, wires of $cleared nets removed"
+    if {$cleared == 0} { break }
+    route $label $round
+  }
+  set violations [violations $path]
+  if {$violations ne {}} {
+    orfs_write_db $::env(RESULTS_DIR)/5_eco_unclean.odb
+    utl::error FLW 976 "$label: [llength $violations] routing violations remain after rip-up (5_eco_unclean.odb)"
+  }
+  puts "$label: no routing violations left"
+}
