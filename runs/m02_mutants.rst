@@ -8,8 +8,8 @@ that the first record did not list, 3 and 27. We answered each one either
 with a directed bench case written from the specification or with a proof on
 the unit that holds it. Two of the eight are now caught by the bench, three
 are proved equivalent, one is proved to differ from the design only through
-undefined SRAM read data, one is proved equivalent under a stated rule of
-its inputs, and one stays open.
+undefined SRAM read data, and two are proved equivalent under stated rules
+of their inputs.
 
 =====  =======  =====  ==========================================  ====================================
 no.    draw     m01    mutant                                      outcome
@@ -22,7 +22,11 @@ no.    draw     m01    mutant                                      outcome
 13     all      yes    ``u_release.req_valid`` never reset         proved equivalent on its unit
 27     all      no     T0 difference carry into bit 18 stuck at 1  caught by ``time_wrap``
 96     control  yes    ``u_calendar.far_inflight`` never reset     proved equivalent on its unit
-99     control  yes    ``free_count + 1`` with bit 9 stuck at 0    open: argument only
+99     control  yes    ``free_count + 1`` with bit 9 stuck at 0    proved equivalent on its unit while
+                                                                   a release is requested only with
+                                                                   more descriptors queued than
+                                                                   releases in flight, a rule not
+                                                                   proved
 100    control  yes    ``p1_word`` also loaded at the even edge    proved equal to the design whenever
                                                                    bit 93 of the undefined read data
                                                                    is 0
@@ -75,8 +79,8 @@ Why no bench case catches the rest
 We found no run that the interface allows in which one of the remaining six
 changes a port value under sign-off's simulation. Four of them are settled
 by proofs on their units (13, 96 and 108 equivalent, 100 different only on
-undefined data), and for 0 and 99 we have the arguments below, so the bench
-stays at ten runs.
+undefined data), and 0 and 99 by proofs under rules of the release
+requests that the arguments below give, so the bench stays at ten runs.
 
 Mutants 96 and 108 act only while the core is in reset and during the
 table clear that follows it, where the ports are quiet and the policer
@@ -101,7 +105,9 @@ that is when a release frees an entry while all 512 are free. That needs a
 release of a flow whose queue is empty, which the calendar never schedules.
 A register write cannot make one either, since the queue table's writes
 change only the limit code and tables 3 and 4 are read only. Every run ends
-with a free count of 512, which the bench checks.
+with a free count of 512, which the bench checks. The proof below covers
+the queue manager's part of this argument, and the calendar's part stays
+an argument.
 
 Mutant 0 needs one flow released twice within three slots, and the
 interface allows once in seven.
@@ -155,10 +161,14 @@ queue_g1r_limit_bit (0)           ``tm_queue_manager`` and its three         ABC
                                   macros, release requests loaded at odd
                                   edges and never naming a flow released
                                   in the three slots before
+queue_free_count_bit9 (99)        as 0, and a release requested only         k-induction,   PASS, 9 s
+                                  while more descriptors are queued than     depth 2
+                                  there are releases in flight
 ================================  =========================================  =============  =========================
 
-The whole list passed (``FORMAL PASS``) in about seven minutes, and the
-times are each proof's own, from ``sby``. As a check that the new proof
+The first five passed together (``FORMAL PASS``) in about seven minutes,
+and the proof for 99 was added later and run alone. The times are each
+proof's own, from ``sby``. As a check that the new proof
 top can fail, a change of the clear's write data from 0 to 1 in
 ``tm_calendar`` and in ``tm_policer``, with the invariants of 96 and 108,
 failed with a counterexample at step 3. The release unit with ``req_valid``
@@ -216,6 +226,32 @@ whatever is later computed from that T0. We did not run one. The two refill mult
 this proof as functions. Without the cut, ``scorr`` and ``pdr`` did not
 finish in 900 s, and with it k-induction at depth 2 takes under a minute.
 
+Mutant 99. The mutant gives 1 instead of 513 when a release frees an entry
+while all 512 are free. On the unit with free inputs this is reached at
+once: without the invariant file, a bounded run of 16 steps finds a release
+requested straight after reset, and ``free_count`` reads 513 against 1 at
+step 7. The proof therefore assumes the calendar's side of the argument in
+a counting form. A release is requested only while the queues hold more
+descriptors than there are releases in flight (the two requests in ``rel``
+and ``rb`` that have not yet freed their entries). This follows from the
+calendar releasing only flows with a queued descriptor, at most once in
+seven slots, since the flows in flight are then distinct and each holds an
+entry. The invariant file counts the descriptors held from the queue
+manager's own accepts (``e2_accept``) and releases (``rb_valid``) and
+asserts that this count plus ``free_count`` is 512 and is never below the
+releases in flight. A release then always finds ``free_count`` at 511 or
+less, so the stuck bit is never 1 where it is used.
+
+We stated the rule as a count because a rule per flow needs each queue's
+count, which lives in ``queue_mem``, and the sum of 512 of them. The rule
+is assumed on the requests and not proved. As a check that the proof can
+fail, the same invariants with bit 0 of the adder's input stuck at 0
+instead ended with ``queue_free_count_bit0: UNKNOWN`` and ``FORMAL FAIL``
+(induction failed), and a bounded run of 16 steps on it found a
+counterexample at step 13, one accept and one release after reset, with
+``free_count`` at 512 in the design and 511 in the mutant. The assumption
+constrains ``release_valid`` only, so that trace passes it.
+
 Mutant 0's proof is unchanged and passes under the new proof top. Its rule
 comes from the shaper's release pipeline and calendar, which we did not
 prove.
@@ -254,14 +290,14 @@ Commands
 Not settled
 -----------
 
-Mutant 99 rests on an invariant of the whole shaper, that no entry is freed
-while all 512 are free, and mutant 0 on the release rule above. Both involve
-the queue and calendar contents held in SRAM, which a unit proof with free
-read data cannot see, and we did not attempt a proof with the macros
-modelled as memories. Mutant 100's proof holds only for read data with bit
-93 at 0, so it shows that the mutant differs only on undefined data, and
-not that it is equivalent. The list has no proof for 99, so its passing
-says nothing about 99, and the proof for 0 holds only under its rule.
+The proofs for 0 and 99 hold only under their rules of the release
+requests, which come from the calendar. Both rules depend on the queue and
+calendar contents held in SRAM, which a unit proof with free read data
+cannot see, and we did not attempt a proof with the macros modelled as
+memories. Mutant 100's proof holds only for read data with bit 93 at 0, so
+it shows that the mutant differs only on undefined data, and not that it
+is equivalent. The whole list was not run again after the proof for 99 was
+added.
 
 The bench's ten runs take 24.2 s to 26.8 s of the 40 s budget. The lending
 revision's design file is derived from this one, and its three lending runs,

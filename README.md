@@ -47,7 +47,7 @@ finish routing (see Status).
 | utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | -- |
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, one holds under the release-spacing rule and one is open (`runs/m02_mutants.rst`) | -- |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, and two are proved equivalent only under rules of the release requests (`runs/m02_mutants.rst`) | -- |
 | coverage | 90% of lines and branches | passed in CI and in sign-off | -- |
 | equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gate simulation (the bench with the lending cases, on the netlist) pass on the ECO's tree database before its sizing step (`runs/e01_lending_eco.rst`) |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
@@ -113,10 +113,12 @@ Open (the base passes, so `signoff/pending` has no row; the lending revision is 
   interface states this limit.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
   calendar cannot keep up with a full load; the reset value is 2.
-* Mutant 99 survives on an argument only, mutant 0 is proved only under
-  the rule that a flow is never released twice within three slots, and
-  mutant 100 differs from the design only on undefined SRAM read data
-  (`runs/m02_mutants.rst`).
+* Mutants 0 and 99 are proved equivalent only under rules of the release
+  requests, which the calendar's behaviour gives but which were not proved:
+  a flow is never released twice within three slots, and a release is
+  requested only while more descriptors are queued than there are releases
+  in flight. Mutant 100 differs from the design only on undefined SRAM read
+  data (`runs/m02_mutants.rst`).
 * Metal density fill is not inserted (the flow's `USE_FILL` is off), and
   sign-off's DRC did not check density; the routed block gets filler cells
   only.
