@@ -600,37 +600,22 @@ puts "eco: wires of $changed changed nets removed"
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
 eco_ripup::clean 5_eco
 
-# The base's fill back in its places, except where a new cell stands, and
-# new fill in the gaps that remain
-set new_bins [bin_cells $created]
-set fill_restored 0
-set fill_dropped 0
-foreach item $fill_saved {
-  lassign $item name master x y orient status
-  set box [odb::Rect]
-  $box init $x $y [expr {$x + [$master getWidth]}] [expr {$y + [$master getHeight]}]
-  set clash 0
-  foreach other [cells_near $new_bins $box 0] {
-    set obox [$other getBBox]
-    if {[$obox xMin] < [$box xMax] && [$obox xMax] > [$box xMin] \
-        && [$obox yMin] < [$box yMax] && [$obox yMax] > [$box yMin]} {
-      set clash 1
-      break
-    }
-  }
-  if {$clash} {
-    incr fill_dropped
-    continue
-  }
-  set inst [odb::dbInst_create $block $master $name]
-  if {$inst eq "NULL"} { utl::error FLW 968 "eco: fill cell $name cannot be made again" }
-  $inst setOrient $orient
-  $inst setLocation $x $y
-  $inst setPlacementStatus $status
-  incr fill_restored
+# Fill again. In run 23 the base's fill put back in its places broke the new
+# cells' padding (27 cells), and the filler then filled those gaps a second
+# time. The padding only kept the old neighbours' pins reachable while
+# routing, so it goes first. With the tie cells' padding the filler
+# reproduces the base's fill by name and place wherever the gaps are the same.
+foreach inst $created {
+  dpl::set_padding_inst $inst 0 0
 }
-puts "eco: $fill_restored fill cells back in their base places, $fill_dropped left out where new cells stand"
-filler_placement -prefix ECO_FILLER_ $fill_masters
+filler_placement $fill_masters
+set fill_same 0
+foreach item $fill_saved {
+  lassign $item name master x y
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] eq [$master getName] && [$inst getLocation] eq [list $x $y]} { incr fill_same }
+}
+puts "eco: $fill_same of [llength $fill_saved] fill cells of the base again in their places"
 global_connect
 check_placement -verbose
 
