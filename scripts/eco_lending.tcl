@@ -399,38 +399,6 @@ if {[eco::verify $plan] != 0} {
   utl::error FLW 966 "eco: the block differs from the revision after its clock and scan edits"
 }
 
-# Cells by place, in squares of 20 um
-set bin [expr {20 * $dbu}]
-proc cells_near {bins box reach} {
-  global bin
-  set found {}
-  for {set bx [expr {([$box xMin] - $reach) / $bin}]} {$bx <= ([$box xMax] + $reach) / $bin} {incr bx} {
-    for {set by [expr {([$box yMin] - $reach) / $bin}]} {$by <= ([$box yMax] + $reach) / $bin} {incr by} {
-      if {[dict exists $bins $bx,$by]} { lappend found {*}[dict get $bins $bx,$by] }
-    }
-  }
-  set result {}
-  foreach inst $found {
-    set other [$inst getBBox]
-    if {[$other xMax] < [$box xMin] - $reach || [$other xMin] > [$box xMax] + $reach} continue
-    if {[$other yMax] < [$box yMin] - $reach || [$other yMin] > [$box yMax] + $reach} continue
-    lappend result $inst
-  }
-  return [lsort -unique $result]
-}
-
-proc bin_cells {insts} {
-  global bin
-  set bins {}
-  foreach inst $insts {
-    set box [$inst getBBox]
-    for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-      dict lappend bins $bx,[expr {[$box yMin] / $bin}] $inst
-    }
-  }
-  return $bins
-}
-
 foreach inst $created {
   lassign [$inst getLocation] x y
   dict set start [$inst getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -439,8 +407,8 @@ foreach inst $created {
 # Legal places: every fill cell goes before the change, so that detailed
 # routing works on the block as the flow's own detailed route does (run 21's
 # incremental route with fill in place took 5 to 14 minutes an iteration),
-# and comes back after routing in its base place wherever no new cell took
-# it. The cells of the base stay locked, and only the new cells move.
+# and the filler puts it back after routing. The cells of the base stay
+# locked, and only the new cells move.
 set fill_saved {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
