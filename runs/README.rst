@@ -17,8 +17,9 @@ clocks, and run 14's DRC figure is the detailed router's count after the
 with the kit's maximum-RC extraction, hold at ff (met at ss), and the
 router's DRC count. Run 19's row is read from its global routes after the
 antenna repair with the stock tree, its area after detailed placement
-(pl). Run 20's, run 21's and run 22's first rows are the flow's final report with its
-own extraction, their second sign-off's as for run 18. Runs 11 and
+(pl). Run 20's to run 23's first rows are the flow's final report with its
+own extraction, their second sign-off's as for run 18. Run 23's ECO row gives the ECO's own slack after sizing on placement
+parasitics (pl) and the router's count at the end of its last route. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -45,6 +46,9 @@ r21    detailed route        -0.03     -0.15     --       0           0    448,2
 r21    sign-off (GDS)        +0.107    0.0       +0.081   0           0    448,221, 48.34%       55,623  RTL de89976, flow 1bcad6c
 r22    detailed route        -0.03     -0.16     --       0           0    448,215, 48.33%       55,623  RTL de89976, flow 3c9dbd4 on r21's route
 r22    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow 3c9dbd4 on r21's route
+r23    detailed route        -0.03     -0.16     --       0           0    448,215, 48.33%       55,623  RTL de89976, flow fec8205
+r23    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow fec8205
+r23    ECO route, lending    +0.13 pl  --        --       --          0    153 cells added       --      patch of eco/, flow fec8205
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -96,11 +100,14 @@ Records:
 * ``r22_clock_balance.rst``: the clock balance stage on run 21's detailed
   route, which took the clk skew at ss to 0.346 ns, and the base's
   SIGNOFF PASS with every project script passing.
+* ``r23_release_run.rst``: ``make signoff`` from an empty build of both
+  revisions: the base signed off with every figure as in run 22, and the
+  lending revision's ECO routed clean and then stopped at its fill.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.
 * ``m01_mutants.rst``: sign-off's mutant check before and after the bench's
   new cases, and the six survivors.
 * ``m02_mutants.rst``: the survivors of the later draws, two caught by new
-  bench runs, four proved equivalent or set apart by proofs in
-  ``tests/formal``, one open.
+  bench runs, and the other six settled by proofs in ``tests/formal``,
+  two of them under stated rules of their inputs.

@@ -153,20 +153,6 @@ and marked the guides congested. Commit ed91701 lets every antenna repair
 of the ECO allow that congestion, as the flow's repair before detailed
 routing already does.
 
-What failed or was not checked
-------------------------------
-
-* The simulated patch is checked only by simulation: it passed 31,744
-  patterns while wrong, and only sign-off's equivalence check showed it.
-  The held-out registers rest on the select, which sign-off's equivalence
-  check proves.
-* The lending select's net is found by its values on the patterns, and the
-  check that its fan-in holds only the two buses is not in the script.
-* The checks above ran on the tree database before the sizing step, which
-  swaps masters of the select's gates only.
-* The incremental route on the routed database did not end (above).
-* The scan shift simulation of the revision's chains was not run.
-
 At commit ed91701 the ECO ran again on the same base (6 threads): 153 cells
 added, none moved, worst setup slack +0.13 ns after sizing; the first
 detailed route went to zero in nine iterations, the antenna check found 22
@@ -178,3 +164,43 @@ nets and the repair put in 64 diodes, and the detailed route after it read
 
 when the machine it ran on was shut down; the run did not finish, and no
 ECO database, GDS or sign-off verdict came from it.
+
+In run 23
+---------
+
+``make signoff`` from an empty build (``runs/r23_release_run.rst``) ran
+the ECO at commit fec8205 on a base whose figures equal run 22's, at 10
+threads. It repeated the run above to the count (153 cells added, none
+moved, the first route clean after nine iterations, 22 antenna nets and 64
+diodes, a second route at one violation from its 7th iteration on), and
+then went further: the second route ended clean after its 11th iteration,
+the antenna repair put in 5 more diodes, and the third route ended clean
+after its 7th, with no antenna violation left. The rip-up pass found
+nothing to do.
+
+The stage then failed at its fill, which had never run before. The base's
+fill put back in its places stood in the padding of 27 new cells, and the
+filler, which does not count fill already placed, filled every gap a
+second time (``Overlap check failed (439601)``, ``DPL-0033``). The ECO now
+takes the new cells' padding off after routing and runs the filler alone.
+On the base's routed database that gives back every one of its 439,824
+fill cells by name, master and place. It has not run in the ECO.
+
+What failed or was not checked
+------------------------------
+
+* The simulated patch is checked only by simulation: it passed 31,744
+  patterns while wrong, and only sign-off's equivalence check showed it.
+  The held-out registers rest on the select, which sign-off's equivalence
+  check proves.
+* The lending select's net is found by its values on the patterns, and the
+  check that its fan-in holds only the two buses is not in the script.
+* The checks above ran on the tree database before the sizing step, which
+  swaps masters of the select's gates only.
+* The ECO's routes ended clean in run 23, but its fill step failed, so
+  the revision has no GDS, sign-off verdict or views.
+* The scan shift simulation of the revision's chains was not run.
+* New gates may be placed up to 200 um from where their nets' pins put
+  them, which lengthens their wires; the sizing step's slack (+0.13 ns on
+  placement parasitics) is the only timing figure on that placement.
+* Both revisions' Liberty views carry the same library name.

@@ -11,9 +11,8 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed base of run 22 (run 21's detailed route, from a clean checkout
-of commit 1bcad6c, with the clock balance of commit 3c9dbd4; RTL of commit
-de89976): the four policer macros west of centre
+The routed base of run 23 (`make signoff` from an empty build of commit
+fec8205; RTL of commit de89976): the four policer macros west of centre
 around the 366 um policer channel, the six shaper macros east of it, the
 ingress band on the west edge and the release logic on the east edge,
 with the clock trunk up the middle channel. Macros, cell outlines and
@@ -27,22 +26,20 @@ run. Timing is sign-off's, in both modes with scan flops, clock gates, 5%
 OCV, the locked uncertainties and the kit's extraction (maximum RC at ss,
 minimum at ff), unless the row says otherwise. The SRAMs have only a
 typical view, so every timing, power and IR figure that involves them is an
-estimate. The base's figures come from run 22: `make signoff-base` in a
-clean clone of commit 3c9dbd4, whose stages up to detailed routing were
-run 21's (`make signoff` from a clean checkout of commit 1bcad6c), reused
-by their stamps, and whose clock balance stage, fill, finish and sign-off
-ran there (`runs/r22_clock_balance.rst`).
-The lending revision's figures come from its ECO on run 21's clock tree
-database (commit 22bc371), since its ECO on the routed database did not
-finish routing (see Status).
+estimate. The base's figures come from run 23: `make signoff` from an
+empty build of a clean clone of commit fec8205, every stage from synthesis
+to sign-off (`runs/r23_release_run.rst`). Its figures equal run 22's, the
+earlier sign-off of the base. The lending revision's figures come from its
+ECO in the same run, whose detailed route did not finish (see Status), and
+from its ECO on run 21's clock tree database (commit 22bc371).
 
-| target | specification | base, run 22 | lending revision |
+| target | specification | base, run 23 | lending revision |
 |---|---|---|---|
 | core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | +0.03 to +0.11 ns at ss on placement parasitics after the ECO's sizing (estimate); not signed off |
 | hold | not negative at ss and ff | met; worst +0.082 ns at ff | not signed off |
 | clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew (0.149 ns) and clock-pin slew (100 ps) pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction, after the clock balance on the detailed route (run 21: 0.441 ns at ss) | six new flops on existing leaves; the tree otherwise frozen |
-| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 153 cells added by the ECO, none moved |
-| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (run 21's routed database, before its incremental route) |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 153 cells added by the ECO, none moved (run 23) |
+| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (run 23, before its incremental route) |
 | outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | unchanged |
 | utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | -- |
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
@@ -52,55 +49,60 @@ finish routing (see Status).
 | equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gate simulation (the bench with the lending cases, on the netlist) pass on the ECO's tree database before its sizing step (`runs/e01_lending_eco.rst`) |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
 | global route | no overflow | none | -- |
-| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds (run 21), and after the clock balance's incremental route (2 iterations) | the ECO's incremental route did not end (see Status) |
+| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds, and after the clock balance's incremental route (2 iterations) | clean in run 23 after three incremental routes (9, 12 and 9 iterations) around two antenna repairs (64 and 5 diodes), with no antenna violation left; the stage then failed at its fill (see Status) |
 | antenna | clean | clean in sign-off | -- |
 | electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | -- |
 | static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | -- |
 | power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | -- |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | -- |
-| complete sign-off run | SIGNOFF PASS in both modes | `make signoff-base` on commit 3c9dbd4: SIGNOFF PASS, 28 checks passed (lock passed alone afterwards); `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. Not yet from an empty build: the stages up to detailed routing are run 21's | not run |
+| complete sign-off run | SIGNOFF PASS in both modes | `make signoff` from an empty build of commit fec8205: SIGNOFF PASS, 28 checks passed; `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. `signoff run --release` on the same build: SIGNOFF PASS, 30 checks passed (lock and record included) | not run: no GDS |
 
-The sign-off figures of run 22 are in `runs/signoff.csv` (written by
-`signoff run --record`). Flat timing across a hierarchy does not apply:
+The sign-off figures of run 23 are in `runs/signoff.csv` (written by
+`signoff run --record`, and equal to run 22's). Flat timing across a hierarchy does not apply:
 the block is one flat level.
 
 ## Status
 
-Release 1.0 is not made: the lending revision is not signed off, so
-`signoff run --release` was not run. This README will name release 1.0
-and its commit once both revisions pass. The base is signed off on run 22
-(SIGNOFF PASS, and every project script of `scripts/signoff.sh` passes),
-from run 21's detailed route with the clock balance stage, and passes the
-release bars too (`signoff run --release`: SIGNOFF PASS, 30 checks).
+Release 1.0 is not made: the lending revision is not signed off. This
+README will name release 1.0 and its commit once both revisions pass. The
+base is signed off on run 23, one `make signoff` from an empty build of
+commit fec8205 (SIGNOFF PASS, and every project script of
+`scripts/signoff.sh` passes). It passes the release bars too
+(`signoff run --release` on run 23's build: SIGNOFF PASS, 30 checks).
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
-checks (both in CI), both modes' constraints, and the flow to GDS from a
-clean checkout (`make signoff`): the outline held at the specification's
-die area, scan flops swapped and nine chains stitched, a buffer at every
-SRAM pin, a designed clock tree with the SRAM clock pins on the register
-tree, global routing without overflow, antenna repair, repair of slew,
-capacitance and timing after the diodes with nets over 800 um split,
-detailed routing without violations or antenna misses, and every sign-off
-check of the base. The RTL is frozen (specification, section RTL freeze).
-`make ci` passes. The lending revision's RTL change, specification, model
-option, bench runs and sign-off variant are in place, and its physical
-ECO passes sign-off's equiv, rtl, gate simulation, structure, crossings, frozen and
-placement checks on the tree database. `scripts/views.sh` wrote the base's
-hand-off views from run 21's database; `make views` for both revisions
+checks (both in CI), both modes' constraints, and the base's flow to GDS
+and sign-off from a clean checkout (`make signoff`): the outline held at
+the specification's die area, scan flops swapped and nine chains
+stitched, a buffer at every SRAM pin, a designed clock tree with the SRAM
+clock pins on the register tree and its delay cells balanced again on the
+detailed route, global routing without overflow, antenna repair, repair
+of slew, capacitance and timing after the diodes with nets over 800 um
+split, detailed routing without violations or antenna misses, and every
+sign-off check of the base. The RTL is frozen (specification, section RTL
+freeze). `make ci` passes. The lending revision's RTL change,
+specification, model option, bench runs and sign-off variant are in
+place, and its physical ECO passes sign-off's equiv, rtl, gate simulation,
+structure, crossings, frozen and placement checks on the tree database.
+`scripts/views.sh` wrote the base's hand-off views from run 23's final
+database (`views: PASS`); `make views`, which writes both revisions',
 waits for the revision's GDS.
 
-Open (the base passes, so `signoff/pending` has no row; the lending revision is not signed off):
+Open (the base passes, so `signoff/pending` has no row; the lending
+revision is not signed off):
 
-* `make signoff` has not run from an empty build on a commit with the
-  clock balance stage; run 22 reused run 21's stages up to detailed
-  routing.
-* The lending revision is not built to GDS. The ECO's incremental
-  detailed route on run 21's database started from 8,886 violations after
-  its new cells' nets and 1,240 neighbouring nets lost their wires, and
-  was at 951 after iteration 8 when work stopped; a variant that
-  kept the neighbours' wires started from 3,065. Its sign-off, its views
-  and `make signoff` for both revisions are still to run.
+* The lending revision is not built to GDS. In run 23 its ECO added 153
+  cells and moved none, and its incremental routes ended clean with no
+  antenna violation, but the stage then failed in its own placement check
+  (DPL-0033) and wrote no database. Putting the base's fill back in its
+  places broke the padding of 27 new cells, and the filler then filled
+  every gap a second time, since it does not count fill already placed.
+  The ECO now takes the new cells' padding off once routing is done and
+  runs the filler alone, which on the base's database gives back all
+  439,824 fill cells by name and place. That change has not run in the
+  ECO. The revision's route (about 1 h 45 min), sign-off, scan shift,
+  views and `make views` are still to run.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
@@ -158,8 +160,9 @@ survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`. On commit
-673d63a it passed in a clean clone in about 24 minutes on this machine's
-15 cores, beside two ECO routes; on commit d9aa51f it took 26 minutes
+689ea8d it passed in a clean clone in 24 minutes (1,414 s) on this
+machine's 15 cores, beside a detailed route at 10 threads; on commit
+673d63a in about 24 minutes beside two ECO routes; on commit d9aa51f it took 26 minutes
 (1,571 s) beside two sign-off runs and an ECO route, and on an idle
 machine 21 to 25 minutes in earlier runs.
 
@@ -187,4 +190,6 @@ at ss_100C_1v60 and ff_n40C_1v95, each written by an OpenROAD run of its
 own, netlist, SPEF at maximum and minimum RC, both modes' SDC and the
 register map generated from the interface document) and `make scan-sim`.
 The flow runs on 8 threads (`NUM_CORES` in `flow/config.mk`); its results
-repeat exactly only at a fixed count.
+repeat exactly only at a fixed count. Run 23 ran
+`NUM_CORES=10 SIGNOFF_JOBS=5 make signoff`, and every figure up to the
+clock balance came out as in runs 21 and 22 at 8 threads.
