@@ -30,8 +30,9 @@ estimate. The base's figures come from run 23: `make signoff` from an
 empty build of a clean clone of commit fec8205, every stage from synthesis
 to sign-off (`runs/r23_release_run.rst`). Its figures equal run 22's, the
 earlier sign-off of the base. The lending revision's figures come from its
-ECO in the same run, whose detailed route did not finish (see Status), and
-from its ECO on run 21's clock tree database (commit 22bc371).
+ECO in the same run, whose routes ended clean but whose fill step failed
+(see Status), and from its ECO on run 21's clock tree database (commit
+22bc371).
 
 | target | specification | base, run 23 | lending revision |
 |---|---|---|---|
