@@ -316,10 +316,22 @@ register map                ``orontes_tm_registers.csv``, ``orontes_tm_tables.cs
 note on the views           ``orontes_tm_views.txt``
 ==========================  ======================================================
 
-The SDC files take their port references from the sign-off command's SDC
-procedures (``at_mean_arrival`` in ``/opt/signoff/sdc.tcl``). A chip flow
-that reads them needs those procedures or replaces the references with the
-plain clocks.
+The SDC files under ``constraints/`` set each port budget against the clock
+arrival of the register nearest the tree's mean, which the sign-off
+command's SDC procedures find on the routed database. The handed-off SDC
+files name that register's clock pin instead (``-reference_pin``), so a chip
+flow reads them without those procedures. ``scripts/views_sdc.tcl`` chooses
+the register on each revision's final database with the slow corner
+(maximum RC) and the fast corner (minimum RC) loaded together, and its log
+(``logs/sdc_func.log`` in the views folder) gives the register's arrival and
+the mean of all registers at each corner. Sign-off times each corner in a
+run of its own and may choose a different register at each one, so its port
+budgets can differ from the handed-off SDC's by that register's distance
+from the mean.
+
+The Liberty library names carry the revision (``orontes_tm_base_ss_100C_1v60``,
+``orontes_tm_lending_ss_100C_1v60`` and so on); the cell is ``orontes_tm`` in
+both.
 
 Sign-off figures
 ----------------

@@ -51,13 +51,6 @@ mkdir -p "$out/logs"
 python3 "$root/scripts/register_map.py" "$revision" "$out" > "$out/logs/register_map.log" 2>&1 \
   || { cat "$out/logs/register_map.log" >&2; fail "the register map failed"; }
 
-# The views' SDC leaves out the ports' driving cells: write_timing_model
-# would count them into every arc, and the top applies its own drivers.
-grep -v '^ *set_driving_cell' "$root/constraints/func.sdc" > "$out/logs/views.sdc"
-if grep -q set_driving_cell "$out/logs/views.sdc" || ! grep -q create_clock "$out/logs/views.sdc"; then
-  fail "the views' SDC was not made as intended"
-fi
-
 # Parasitics at maximum and minimum RC
 for rc in max min; do
   EXTRACT_ODB=$results/6_final.odb EXTRACT_SPEF=$out/${design}_$rc.spef RCX_RULES=$rules.$rc.calibre \
@@ -65,6 +58,24 @@ for rc in max min; do
     || { tail -n 20 "$out/logs/extract_$rc.log" >&2; fail "the $rc RC extraction failed"; }
   [ -s "$out/${design}_$rc.spef" ] || fail "the $rc RC extraction wrote no SPEF"
 done
+
+# The SDC of each mode, with the register that sets the port budgets named
+for mode in func shift; do
+  VIEWS_ODB=$results/6_final.odb VIEWS_LIB_DIR=$lib_dir VIEWS_MAX_SPEF=$out/${design}_max.spef \
+  VIEWS_MIN_SPEF=$out/${design}_min.spef VIEWS_SDC_IN=$root/constraints/$mode.sdc VIEWS_SDC_OUT=$out/${design}_$mode.sdc \
+    openroad -no_init -no_splash -exit -threads 4 "$root/scripts/views_sdc.tcl" > "$out/logs/sdc_$mode.log" 2>&1 \
+    || { tail -n 20 "$out/logs/sdc_$mode.log" >&2; fail "the $mode SDC run failed"; }
+  grep '^views_sdc: .* reference ' "$out/logs/sdc_$mode.log" || fail "the $mode SDC run named no reference pin"
+  ! grep -E 'at_mean_arrival|sdc\.tcl' "$out/${design}_$mode.sdc" | grep -v '^ *#' || fail "the $mode SDC still uses the clock arrival procedures"
+done
+
+# The Liberty runs read the functional SDC without the ports' driving cells:
+# write_timing_model would count them into every arc, and the top applies
+# its own drivers.
+grep -v '^ *set_driving_cell' "$out/${design}_func.sdc" > "$out/logs/views.sdc"
+if grep -q set_driving_cell "$out/logs/views.sdc" || ! grep -q create_clock "$out/logs/views.sdc"; then
+  fail "the views' SDC was not made as intended"
+fi
 
 # Timing models, slow with maximum RC and fast with minimum, and the LEF
 for corner in slow fast; do
@@ -75,7 +86,7 @@ for corner in slow fast; do
     lef=0
   fi
   VIEWS_ODB=$results/6_final.odb VIEWS_SPEF=$out/${design}_$rc.spef VIEWS_SDC=$out/logs/views.sdc \
-  VIEWS_CORNER=$corner VIEWS_LIB_DIR=$lib_dir VIEWS_OUT=$out VIEWS_LEF=$lef \
+  VIEWS_CORNER=$corner VIEWS_LIB_DIR=$lib_dir VIEWS_OUT=$out VIEWS_LEF=$lef VIEWS_REVISION=$revision \
     openroad -no_init -no_splash -exit -threads 4 "$root/scripts/views.tcl" > "$out/logs/views_$corner.log" 2>&1 \
     || { tail -n 20 "$out/logs/views_$corner.log" >&2; fail "the $corner run failed"; }
 done
@@ -86,13 +97,13 @@ SPEF: ${design}_max.spef (maximum RC, used for the ss_100C_1v60 Liberty) and ${d
 (minimum RC, used for the ff_n40C_1v95 Liberty), extracted by OpenRCX with the kit's rules.
 Both Liberty views take the SRAMs' timing from the kit's typical SRAM view, so their arcs
 through the SRAMs are estimates.
+SDC: ${design}_func.sdc and ${design}_shift.sdc, the modes' constraints with the port budgets
+set against the clock pin of the register nearest the tree's mean arrival on this database.
 Register map: ${design}_registers.csv and ${design}_tables.csv, with word addresses in ${design}_registers.h.
 NOTE
 
 cp "$results/6_final.gds" "$out/$design.gds"
 cp "$results/6_final.v" "$out/$design.v"
-cp "$root/constraints/func.sdc" "$out/${design}_func.sdc"
-cp "$root/constraints/shift.sdc" "$out/${design}_shift.sdc"
 for file in $design.gds $design.lef ${design}_ss_100C_1v60.lib ${design}_ff_n40C_1v95.lib $design.v \
   ${design}_max.spef ${design}_min.spef ${design}_func.sdc ${design}_shift.sdc \
   ${design}_registers.csv ${design}_tables.csv ${design}_registers.h ${design}_views.txt; do

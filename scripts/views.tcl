@@ -2,7 +2,8 @@
 #
 # Environment: VIEWS_ODB, VIEWS_SPEF (maximum RC for slow, minimum for fast),
 # VIEWS_SDC (the functional SDC without its driving cells), VIEWS_CORNER (slow
-# or fast), VIEWS_LIB_DIR (run-time SRAM Liberty), VIEWS_OUT (folder). Only
+# or fast), VIEWS_LIB_DIR (run-time SRAM Liberty), VIEWS_OUT (folder),
+# VIEWS_REVISION (base or lending, which names the Liberty library). Only
 # that corner's Liberty is loaded: with several corners in one OpenROAD run
 # the fast view takes the slow corner's clock-to-output delays.
 
@@ -10,7 +11,7 @@ proc fail {message} {
   puts "views: FAIL: $message"
   exit 1
 }
-foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC VIEWS_CORNER VIEWS_LIB_DIR VIEWS_OUT} {
+foreach name {VIEWS_ODB VIEWS_SPEF VIEWS_SDC VIEWS_CORNER VIEWS_LIB_DIR VIEWS_OUT VIEWS_REVISION} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
 }
 set corner $::env(VIEWS_CORNER)
@@ -35,7 +36,9 @@ set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$corner_name $::env(VIEWS_OUT)/${design}_$corner_name.lib
+# The library name carries the revision, so that a flow that reads both
+# revisions' models tells them apart; the cell is $design in both.
+write_timing_model -library_name ${design}_$::env(VIEWS_REVISION)_$corner_name $::env(VIEWS_OUT)/${design}_$corner_name.lib
 puts "views: wrote $::env(VIEWS_OUT)/${design}_$corner_name.lib"
 if {[info exists ::env(VIEWS_LEF)] && $::env(VIEWS_LEF) eq "1"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEWS_OUT)/$design.lef

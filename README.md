@@ -125,9 +125,6 @@ revision is not signed off):
 * Metal density fill is not inserted (the flow's `USE_FILL` is off), and
   sign-off's DRC did not check density; the routed block gets filler cells
   only.
-* The handed-off SDC sources sign-off's own `sdc.tcl` for the port budgets'
-  mean clock arrival, so a chip flow cannot read it without that file
-  (`doc/integration.rst`).
 
 ## Using the repository
 
