@@ -258,6 +258,11 @@ condition at the boundary is the 30 ns minimum pulse on ``cfg_rst_n`` given
 under `Resets`_. With every LEND_CTRL bit clear the revision behaves as the
 base.
 
+The revision is not signed off. Its database of run 24 fails sign-off on
+setup and slew through nets of new cells that the ECO's router took round
+a macro (``runs/r24_lending_run.rst``), so its views in
+``build/views/lending`` are not for hand-off.
+
 Rebuilding
 ----------
 

@@ -19,7 +19,8 @@ router's DRC count. Run 19's row is read from its global routes after the
 antenna repair with the stock tree, its area after detailed placement
 (pl). Run 20's to run 23's first rows are the flow's final report with its
 own extraction, their second sign-off's as for run 18. Run 23's ECO row gives the ECO's own slack after sizing on placement
-parasitics (pl) and the router's count at the end of its last route. Runs 11 and
+parasitics (pl) and the router's count at the end of its last route; run 24's row is
+sign-off's on the lending revision's GDS (it fails). Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -49,6 +50,7 @@ r22    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,2
 r23    detailed route        -0.03     -0.16     --       0           0    448,215, 48.33%       55,623  RTL de89976, flow fec8205
 r23    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow fec8205
 r23    ECO route, lending    +0.13 pl  --        --       --          0    153 cells added       --      patch of eco/, flow fec8205
+r24    sign-off, lending     -12.731   --        +0.084   --          0    449,476, 48.35%       55,845  patch of eco/, flow da4b550
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -103,6 +105,10 @@ Records:
 * ``r23_release_run.rst``: ``make signoff`` from an empty build of both
   revisions: the base signed off with every figure as in run 22, and the
   lending revision's ECO routed clean and then stopped at its fill.
+* ``r24_lending_run.rst``: ``make signoff`` on run 23's build with the
+  ECO's fill fix: the base signed off again, the lending revision reached
+  GDS and failed sign-off on slack and slew from four detoured nets, and
+  the changes tried at its global route.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

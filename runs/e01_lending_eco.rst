@@ -186,6 +186,25 @@ takes the new cells' padding off after routing and runs the filler alone.
 On the base's routed database that gives back every one of its 439,824
 fill cells by name, master and place. It has not run in the ECO.
 
+In run 24
+---------
+
+``make signoff`` on run 23's build at commit da4b550
+(``runs/r24_lending_run.rst``) ran the ECO again with the fill fix. Its
+routes repeated run 23's to the count and ended clean, the filler alone
+gave back 439,318 of the base's 439,824 fill cells in their places and the
+placement check passed, and the revision reached GDS. Sign-off failed on
+slack (-12.731 ns at ss) and electrical (372 slew pins, 36 capacitance
+pins at ss): four nets of new cells in the middle channel, 190 to 270 um
+across, were routed 2.6 to 2.9 mm round a macro, because their global
+route guides already went that way. DRC, LVS, antenna, equivalence, gate
+simulation, frozen and 22 other checks passed, and the revision's nine
+scan chains shift. The ECO now sets the flow's global routing layer
+adjustments to zero, pulls connected new gates together, and stops before
+its detailed route if the guides of a net of a new cell run more than
+three times its span and 200 um; at the global route these leave 3 such
+nets of 14.
+
 What failed or was not checked
 ------------------------------
 
@@ -197,10 +216,11 @@ What failed or was not checked
   check that its fan-in holds only the two buses is not in the script.
 * The checks above ran on the tree database before the sizing step, which
   swaps masters of the select's gates only.
-* The ECO's routes ended clean in run 23, but its fill step failed, so
-  the revision has no GDS, sign-off verdict or views.
-* The scan shift simulation of the revision's chains was not run.
+* In run 24 the revision reached GDS and failed sign-off on slack and
+  electrical (detoured nets of new cells); three detours remain at the
+  global route with the script's present changes, which no full run has
+  tried.
+* The sizing step works on placement parasitics and did not see the
+  detours; nothing in the script times the routed nets before sign-off.
 * New gates may be placed up to 200 um from where their nets' pins put
-  them, which lengthens their wires; the sizing step's slack (+0.13 ns on
-  placement parasitics) is the only timing figure on that placement.
-* Both revisions' Liberty views carry the same library name.
+  them, which lengthens their wires.

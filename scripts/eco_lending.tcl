@@ -21,6 +21,86 @@ if {[info commands orontes_stock_repair_antennas] eq ""} {
   }
 }
 
+# Detours of the incremental global route. In run 24 the guides of eight
+# nets of new cells ran 2.6 to 3.4 mm for 190 to 340 um of span, round a
+# macro, and the routed nets failed sign-off's slack and slew after two
+# hours of detailed routing. The length of a net's guides is the area of
+# the gcells they cover over the gcell's width; a net of new cells whose
+# guides exceed three times its span and 200 um stops the stage before the
+# first detailed route.
+proc eco_guide_length {net gcell} {
+  set covered {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    for {set x [expr {[$box xMin] / $gcell}]} {$x <= ([$box xMax] - 1) / $gcell} {incr x} {
+      for {set y [expr {[$box yMin] / $gcell}]} {$y <= ([$box yMax] - 1) / $gcell} {incr y} {
+        dict set covered "$x $y" 1
+      }
+    }
+  }
+  return [expr {[dict size $covered] * $gcell}]
+}
+proc eco_check_detours {new_cells} {
+  set block [ord::get_db_block]
+  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL"} { utl::error FLW 979 "eco: the block has no gcell grid after the global route" }
+  set xs [$grid getGridX]
+  if {[llength $xs] < 3} { utl::error FLW 979 "eco: the gcell grid has [llength $xs] columns" }
+  set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
+  set nets {}
+  foreach name $new_cells {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 980 "eco: no instance $name" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $net 1
+    }
+  }
+  set detours {}
+  set checked 0
+  foreach net [dict keys $nets] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} continue
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set length [eco_guide_length $net $gcell]
+    if {$length == 0} { utl::error FLW 981 "eco: net [$net getName] of a new cell has no guides" }
+    incr checked
+    if {$length > 3 * $span + 200 * $dbu} {
+      lappend detours [format "%s %.0f um of guides for %.0f um of span" [$net getName] \
+        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+    }
+  }
+  puts "eco: guides of $checked nets of new cells read, [llength $detours] detours"
+  foreach line $detours { puts "eco:   detour: $line" }
+  if {[llength $detours]} {
+    utl::error FLW 982 "eco: the global route detours [llength $detours] nets of new cells"
+  }
+}
+# The check runs once, before the first detailed route
+if {[info commands orontes_stock_detailed_route] eq ""} {
+  rename detailed_route orontes_stock_detailed_route
+  proc detailed_route {args} {
+    if {![info exists ::eco_detours_checked]} {
+      set ::eco_detours_checked 1
+      eco_check_detours $::new_cells
+    }
+    uplevel 1 [list orontes_stock_detailed_route {*}$args]
+  }
+}
+
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
 set_propagated_clock [all_clocks]
@@ -52,6 +132,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# The flow's layer adjustments (flow/pre_grt.tcl) keep tracks free for the
+# detailed router's pin access when the block is routed from nothing. In
+# the ECO the base's wires are already in place, and the incremental
+# global route counted those reserved tracks as taken: with them it sent
+# 14 nets of new cells round a macro on run 24's database, and with none
+# (and the connected gates pulled together, below) 3. They go to zero here.
+foreach layer {met1 met2 met3 met4} {
+  set_global_routing_layer_adjustment $layer 0
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -start_incremental
@@ -189,29 +278,37 @@ proc pin_centre {iterm} {
   set box [[$iterm getInst] getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+# The centre of the pins on an instance's nets (clock, supply and nets of
+# more than 24 pins aside, and the flops' reset, scan and clock pins), or
+# {} if there are none; new cells not yet in placed are left out
+proc pins_centre {inst new_cells placed} {
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
+    if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCD SCE CLK}} continue
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {$other_inst eq $inst} continue
+      if {[$other_inst getName] in $new_cells && ![dict exists $placed $other_inst]} continue
+      lassign [pin_centre $other] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} { return {} }
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
 proc place_at_centres {created new_cells rounds} {
   upvar placed placed
   foreach round [lrepeat $rounds 1] {
     foreach inst $created {
-      set sum_x 0
-      set sum_y 0
-      set count 0
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [llength [$net getITerms]] > 24} continue
-        if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCD SCE CLK}} continue
-        foreach other [$net getITerms] {
-          set other_inst [$other getInst]
-          if {$other_inst eq $inst} continue
-          if {[$other_inst getName] in $new_cells && ![dict exists $placed $other_inst]} continue
-          lassign [pin_centre $other] x y
-          incr sum_x $x
-          incr sum_y $y
-          incr count
-        }
-      }
-      if {$count == 0} continue
-      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      set centre [pins_centre $inst $new_cells $placed]
+      if {$centre eq {}} continue
+      $inst setLocation {*}$centre
       $inst setPlacementStatus PLACED
       dict set placed $inst 1
     }
@@ -491,6 +588,82 @@ foreach inst $gates {
   }
 }
 puts "eco: $moved_for_room of [llength $gates] new gates moved to squares less than half filled"
+
+# Connected gates together again
+# The squares above are chosen gate by gate, each nearest its own centre, so
+# two gates on one net could land on opposite sides of the full squares. In
+# run 24 the nets between such gates were 200 to 250 um long and ran north
+# and south through the middle channel beside desc_mem1, whose tracks the
+# base has taken, and the incremental global route sent four of them round
+# a macro (2.6 to 2.9 mm of wire for 190 to 270 um of span, 480 fF on a
+# nor2_1), which failed sign-off's slack and slew. Each gate therefore moves
+# again, four times over, to the square with room nearest the centre of the
+# pins on its nets, the other new gates where they now are.
+proc new_net_span {gates} {
+  set nets {}
+  foreach inst $gates {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      dict set nets $net 1
+    }
+  }
+  set total 0
+  foreach net [dict keys $nets] {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [pin_centre $iterm] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set total [expr {$total + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+      + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  }
+  return [list [dict size $nets] $total]
+}
+lassign [new_net_span $gates] span_nets span_before
+foreach pass {1 2 3 4} {
+  set changed 0
+  foreach inst $gates {
+    set centre [pins_centre $inst {} {}]
+    if {$centre eq {}} continue
+    lassign $centre tx ty
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    lassign [$inst getLocation] x y
+    set here "[expr {$x / $square}] [expr {$y / $square}]"
+    dict incr used $here [expr {-$area}]
+    set tcx [expr {$tx / $square}]
+    set tcy [expr {$ty / $square}]
+    set best ""
+    for {set dx -$reach} {$dx <= $reach} {incr dx} {
+      for {set dy -$reach} {$dy <= $reach} {incr dy} {
+        set bx [expr {$tcx + $dx}]
+        set by [expr {$tcy + $dy}]
+        set distance [expr {hypot(($bx + 0.5) * $square - $tx, ($by + 0.5) * $square - $ty)}]
+        if {$best ne "" && $distance >= [lindex $best 0]} continue
+        set key "$bx $by"
+        set fill [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
+        if {$key ne $here && $fill + $area >= $square * $square / 2} continue
+        if {![room_at $bx $by]} continue
+        set best [list $distance $key]
+      }
+    }
+    if {$best eq "" || [lindex $best 1] eq $here} {
+      dict incr used $here $area
+      continue
+    }
+    lassign [lindex $best 1] bx by
+    dict incr used "$bx $by" $area
+    $inst setLocation [expr {$bx * $square + $square / 4}] [expr {$by * $square + $square / 4}]
+    incr changed
+  }
+  puts "eco: pass $pass of the connected gates, $changed gates moved to another square"
+}
+lassign [new_net_span $gates] span_nets span_after
+puts [format "eco: %d nets of new gates span %.0f um, %.0f um before these passes" \
+  $span_nets [expr {double($span_after) / $dbu}] [expr {double($span_before) / $dbu}]]
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -29,47 +29,49 @@ typical view, so every timing, power and IR figure that involves them is an
 estimate. The base's figures come from run 23: `make signoff` from an
 empty build of a clean clone of commit fec8205, every stage from synthesis
 to sign-off (`runs/r23_release_run.rst`). Its figures equal run 22's, the
-earlier sign-off of the base. The lending revision's figures come from its
-ECO in the same run, whose routes ended clean but whose fill step failed
-(see Status), and from its ECO on run 21's clock tree database (commit
-22bc371).
+earlier sign-off of the base, and run 24 signed the same database off
+again. The lending revision's figures come from run 24: `make signoff` on
+run 23's build at commit da4b550, which ran the revision's ECO, finish and
+sign-off (`runs/r24_lending_run.rst`). The revision fails sign-off.
 
-| target | specification | base, run 23 | lending revision |
+| target | specification | base, run 23 | lending revision, run 24 |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | +0.03 to +0.11 ns at ss on placement parasitics after the ECO's sizing (estimate); not signed off |
-| hold | not negative at ss and ff | met; worst +0.082 ns at ff | not signed off |
-| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew (0.149 ns) and clock-pin slew (100 ps) pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction, after the clock balance on the detailed route (run 21: 0.441 ns at ss) | six new flops on existing leaves; the tree otherwise frozen |
-| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 153 cells added by the ECO, none moved (run 23) |
-| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (run 23, before its incremental route) |
+| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | **missed**: -12.731 ns at ss, 81 endpoints, through four nets of new cells routed 2.6 to 2.9 mm round a macro; -0.904 ns at tt (estimate) |
+| hold | not negative at ss and ff | met; worst +0.082 ns at ff | met; +0.084 ns |
+| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew (0.149 ns) and clock-pin slew (100 ps) pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction, after the clock balance on the detailed route (run 21: 0.441 ns at ss) | six new flops on existing leaves, the tree otherwise frozen (sign-off's frozen check passes); clk skew 0.367 ns at ss, 0.161 ns at ff |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 55,845 routed: 153 cells added by the ECO, none moved, 69 more diodes |
+| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (sign-off's count) |
 | outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | unchanged |
-| utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | -- |
+| utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | 48.35%, 449,476 um2 |
 | accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
 | released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
-| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, and two are proved equivalent only under rules of the release requests (`runs/m02_mutants.rst`) | -- |
-| coverage | 90% of lines and branches | passed in CI and in sign-off | -- |
-| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gate simulation (the bench with the lending cases, on the netlist) pass on the ECO's tree database before its sizing step (`runs/e01_lending_eco.rst`) |
-| full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | the six new flops join existing chains; not simulated |
-| global route | no overflow | none | -- |
-| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds, and after the clock balance's incremental route (2 iterations) | clean in run 23 after three incremental routes (9, 12 and 9 iterations) around two antenna repairs (64 and 5 diodes), with no antenna violation left; the stage then failed at its fill (see Status) |
-| antenna | clean | clean in sign-off | -- |
-| electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | -- |
-| static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | -- |
-| power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | -- |
-| DRC, LVS | clean | clean (SRAMs as black boxes) | -- |
-| complete sign-off run | SIGNOFF PASS in both modes | `make signoff` from an empty build of commit fec8205: SIGNOFF PASS, 28 checks passed; `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. `signoff run --release` on the same build: SIGNOFF PASS, 30 checks passed (lock and record included) | not run: no GDS |
+| mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, and two are proved equivalent only under rules of the release requests (`runs/m02_mutants.rst`) | passes in sign-off |
+| coverage | 90% of lines and branches | passed in CI and in sign-off | passes in sign-off |
+| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gatesim (the bench with the lending cases, on the netlist) pass in sign-off on the revision's final netlist |
+| full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | 9 chains, 5,399 flops, all shift correctly on the revision's final netlist |
+| global route | no overflow | none | the incremental route ends with overflow, which it is allowed; its guides took 14 nets of new cells round macros |
+| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds, and after the clock balance's incremental route (2 iterations) | none, after three incremental routes (9, 12 and 8 iterations) around two antenna repairs (64 and 5 diodes); 2,826,810 um of wire, 52 mm more than the base |
+| antenna | clean | clean in sign-off | clean in sign-off |
+| electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | **missed**: 372 slew and 36 capacitance pins at ss, on the same detoured nets |
+| static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | passes (estimate) |
+| power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | 148.4 mW (estimate) |
+| DRC, LVS | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) |
+| complete sign-off run | SIGNOFF PASS in both modes | `make signoff` from an empty build of commit fec8205: SIGNOFF PASS, 28 checks passed; `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. `signoff run --release` on the same build: SIGNOFF PASS, 30 checks passed (lock and record included); run 24 signed it off again: SIGNOFF PASS, 29 checks, `scripts/signoff.sh` 5 passed | `make signoff`, run 24: SIGNOFF FAIL, 28 checks passed; failed: slack, electrical |
 
 The sign-off figures of run 23 are in `runs/signoff.csv` (written by
-`signoff run --record`, and equal to run 22's). Flat timing across a hierarchy does not apply:
+`signoff run --record`, and equal to run 22's), with the lending
+revision's of run 24 beside them. Flat timing across a hierarchy does not apply:
 the block is one flat level.
 
 ## Status
 
-Release 1.0 is not made: the lending revision is not signed off. This
+Release 1.0 is not made: the lending revision fails sign-off. This
 README will name release 1.0 and its commit once both revisions pass. The
 base is signed off on run 23, one `make signoff` from an empty build of
 commit fec8205 (SIGNOFF PASS, and every project script of
-`scripts/signoff.sh` passes). It passes the release bars too
-(`signoff run --release` on run 23's build: SIGNOFF PASS, 30 checks).
+`scripts/signoff.sh` passes), and again in run 24 on the same build. It
+passes the release bars too (`signoff run --release` on run 23's build:
+SIGNOFF PASS, 30 checks).
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
@@ -84,26 +86,27 @@ split, detailed routing without violations or antenna misses, and every
 sign-off check of the base. The RTL is frozen (specification, section RTL
 freeze). `make ci` passes. The lending revision's RTL change,
 specification, model option, bench runs and sign-off variant are in
-place, and its physical ECO passes sign-off's equiv, rtl, gate simulation,
-structure, crossings, frozen and placement checks on the tree database.
-`scripts/views.sh` wrote the base's hand-off views from run 23's final
-database (`views: PASS`); `make views`, which writes both revisions',
-waits for the revision's GDS.
+place, and in run 24 the revision was built to GDS by `make signoff` and
+passed 28 of sign-off's checks, DRC, LVS, antenna, frozen, equiv and
+gatesim among them, and its scan shift; it fails slack and electrical
+(below). `make views` wrote both revisions' views in run 24 (`views:
+PASS` for each); the lending revision's come from a database that fails
+sign-off.
 
 Open (the base passes, so `signoff/pending` has no row; the lending
 revision is not signed off):
 
-* The lending revision is not built to GDS. In run 23 its ECO added 153
-  cells and moved none, and its incremental routes ended clean with no
-  antenna violation, but the stage then failed in its own placement check
-  (DPL-0033) and wrote no database. Putting the base's fill back in its
-  places broke the padding of 27 new cells, and the filler then filled
-  every gap a second time, since it does not count fill already placed.
-  The ECO now takes the new cells' padding off once routing is done and
-  runs the filler alone, which on the base's database gives back all
-  439,824 fill cells by name and place. That change has not run in the
-  ECO. The revision's route (about 1 h 45 min), sign-off, scan shift,
-  views and `make views` are still to run.
+* The lending revision fails sign-off (run 24): setup -12.731 ns at ss
+  and 372 slew pins over 0.75 ns, on four nets of new cells in the middle
+  channel beside desc_mem1 that the router took 2.6 to 2.9 mm round a
+  macro for 190 to 270 um of span, since the incremental global route's
+  guides went that way. The ECO now sets the flow's layer adjustments to
+  zero for its incremental route and pulls connected new gates together,
+  which at the global route leaves 3 detoured nets of 14, and stops before
+  its detailed route while any net of a new cell detours. So `make
+  signoff` now stops the revision at that check; the last three detours
+  (two of them base nets that the lending select now also reads) are open,
+  and no full run has tried these changes (`runs/r24_lending_run.rst`).
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
