@@ -202,8 +202,8 @@ simulation, frozen and 22 other checks passed, and the revision's nine
 scan chains shift. The ECO now sets the flow's global routing layer
 adjustments to zero, pulls connected new gates together, and stops before
 its detailed route if the guides of a net of a new cell run more than
-three times its span and 200 um; at the global route these leave 3 such
-nets of 14.
+three times its span and 200 um and more than 300 um beyond its pins; at
+the global route these leave 1 such net of 12.
 
 What failed or was not checked
 ------------------------------
@@ -217,7 +217,7 @@ What failed or was not checked
 * The checks above ran on the tree database before the sizing step, which
   swaps masters of the select's gates only.
 * In run 24 the revision reached GDS and failed sign-off on slack and
-  electrical (detoured nets of new cells); three detours remain at the
+  electrical (detoured nets of new cells); one detour remains at the
   global route with the script's present changes, which no full run has
   tried.
 * The sizing step works on placement parasitics and did not see the

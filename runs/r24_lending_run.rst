@@ -112,14 +112,15 @@ Tried at the global route
 
 Each of these ran the ECO to its global route alone (about 15 minutes),
 with the detour check below counting the nets of new cells whose guides
-exceed three times their span and 200 um:
+exceed three times their span and 200 um and reach more than 300 um beyond
+their pins' box (a route round a macro, which are 400 to 680 um across):
 
 =======================================================  =======
 change                                                   detours
 =======================================================  =======
-none (run 24's own global route)                         14
-gates pulled again to the centre of their nets' pins     13
-as above, with the layer adjustments at zero             3
+none (run 24's own global route)                         12
+gates pulled again to the centre of their nets' pins     11
+as above, with the layer adjustments at zero             1
 =======================================================  =======
 
 The second row moves each new gate four more times to the square with room
@@ -130,16 +131,21 @@ which keep tracks free for pin access when a block is routed from nothing)
 to zero for the incremental route, where the base's wires already hold
 their tracks. With the adjustments at zero alone the guides of three nets
 still ran 3.4 to 3.6 mm (measured by the sum of their boxes, before the
-check was written). The script now does both. Three nets still detour:
-``net19354`` (1,421 um of guides for 229 um of span) and two bits of the
-base's ``p2_threshold_value``, which the lending select now reads too
-(2,677 um for 85 um, 973 um for 247 um). A full run of the ECO with these
-changes has not been made; with three detours left, the check below stops
-it before its detailed route.
+check was written). The script now does both. One net still detours: bit
+20 of the base's ``p2_threshold_value``, which the lending select now
+reads too (2,677 um of guides for 85 um of span, 696 um beyond its pins,
+round desc_mem1 from beside its north-west corner). Two more nets run
+long within reach of their pins: the new flops' scan enable net (1,421 um
+for 229 um, 176 um beyond) and bit 23 of ``p2_threshold_value`` (973 um
+for 247 um, 193 um beyond). A full run of the ECO with these changes has
+not been made; with one detour left, the check below stops it before its
+detailed route.
 
 The ECO now checks the guides after its global route and stops before the
 first detailed route when a net of a new cell detours
-(``FLW-0982``). On run 24's global route the check names 14 nets and fails.
+(``FLW-0982``). On run 24's global route the check names 12 nets and fails;
+with the length rule alone it also named the scan enable net, whose 40
+pins spread its guides without a detour.
 
 Views
 -----

@@ -21,17 +21,29 @@ if {[info commands orontes_stock_repair_antennas] eq ""} {
   }
 }
 
-# Detours of the incremental global route. In run 24 the guides of eight
-# nets of new cells ran 2.6 to 3.4 mm for 190 to 340 um of span, round a
+# Detours of the incremental global route. In run 24 the guides of twelve
+# nets of new cells ran 2.6 to 3.4 mm for 190 to 550 um of span, round a
 # macro, and the routed nets failed sign-off's slack and slew after two
 # hours of detailed routing. The length of a net's guides is the area of
-# the gcells they cover over the gcell's width; a net of new cells whose
-# guides exceed three times its span and 200 um stops the stage before the
-# first detailed route.
+# the gcells they cover over the gcell's width. A net of new cells whose
+# guides exceed three times its span and 200 um, and reach more than 300 um
+# beyond the box of its pins, stops the stage before the first detailed
+# route: a route round one of the macros, which are 400 to 680 um across,
+# goes that far out. (With the length alone, the scan enable net of the
+# new flops, 40 pins, was counted a detour; its guides reach 145 to 176 um
+# beyond its pins' box.)
 proc eco_guide_length {net gcell} {
   set covered {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
+    upvar guide_box guide_box
+    if {![info exists guide_box]} {
+      set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $guide_box x0 y0 x1 y1
+      set guide_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
     for {set x [expr {[$box xMin] / $gcell}]} {$x <= ([$box xMax] - 1) / $gcell} {incr x} {
       for {set y [expr {[$box yMin] / $gcell}]} {$y <= ([$box yMax] - 1) / $gcell} {incr y} {
         dict set covered "$x $y" 1
@@ -74,13 +86,20 @@ proc eco_check_detours {new_cells} {
       lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
     }
     if {[llength $xs] < 2} continue
-    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set pin_x0 [tcl::mathfunc::min {*}$xs]
+    set pin_x1 [tcl::mathfunc::max {*}$xs]
+    set pin_y0 [tcl::mathfunc::min {*}$ys]
+    set pin_y1 [tcl::mathfunc::max {*}$ys]
+    set span [expr {$pin_x1 - $pin_x0 + $pin_y1 - $pin_y0}]
+    unset -nocomplain guide_box
     set length [eco_guide_length $net $gcell]
     if {$length == 0} { utl::error FLW 981 "eco: net [$net getName] of a new cell has no guides" }
     incr checked
-    if {$length > 3 * $span + 200 * $dbu} {
-      lappend detours [format "%s %.0f um of guides for %.0f um of span" [$net getName] \
-        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}]]
+    lassign $guide_box x0 y0 x1 y1
+    set beyond [expr {max($pin_x0 - $x0, $x1 - $pin_x1, $pin_y0 - $y0, $y1 - $pin_y1)}]
+    if {$length > 3 * $span + 200 * $dbu && $beyond > 300 * $dbu} {
+      lappend detours [format "%s %.0f um of guides for %.0f um of span, %.0f um beyond its pins" [$net getName] \
+        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}] [expr {double($beyond) / $dbu}]]
     }
   }
   puts "eco: guides of $checked nets of new cells read, [llength $detours] detours"
@@ -134,10 +153,11 @@ foreach inst [$block getInsts] {
 
 # The flow's layer adjustments (flow/pre_grt.tcl) keep tracks free for the
 # detailed router's pin access when the block is routed from nothing. In
-# the ECO the base's wires are already in place, and the incremental
-# global route counted those reserved tracks as taken: with them it sent
-# 14 nets of new cells round a macro on run 24's database, and with none
-# (and the connected gates pulled together, below) 3. They go to zero here.
+# the ECO the base's wires are already in place, but the adjustments still
+# cut the capacity that the incremental global route sees: with them it
+# sent 12 nets of new cells round a macro on run 24's database, and with
+# none (and the connected gates pulled together, below) 1. They go to zero
+# here.
 foreach layer {met1 met2 met3 met4} {
   set_global_routing_layer_adjustment $layer 0
 }
@@ -598,7 +618,9 @@ puts "eco: $moved_for_room of [llength $gates] new gates moved to squares less t
 # a macro (2.6 to 2.9 mm of wire for 190 to 270 um of span, 480 fF on a
 # nor2_1), which failed sign-off's slack and slew. Each gate therefore moves
 # again, four times over, to the square with room nearest the centre of the
-# pins on its nets, the other new gates where they now are.
+# pins on its nets, the other new gates where they now are. (Alone, this
+# left 11 of the 12 detours at the global route; see the layer adjustments
+# above.)
 proc new_net_span {gates} {
   set nets {}
   foreach inst $gates {

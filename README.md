@@ -49,7 +49,7 @@ sign-off (`runs/r24_lending_run.rst`). The revision fails sign-off.
 | coverage | 90% of lines and branches | passed in CI and in sign-off | passes in sign-off |
 | equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gatesim (the bench with the lending cases, on the netlist) pass in sign-off on the revision's final netlist |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | 9 chains, 5,399 flops, all shift correctly on the revision's final netlist |
-| global route | no overflow | none | the incremental route ends with overflow, which it is allowed; its guides took 14 nets of new cells round macros |
+| global route | no overflow | none | the incremental route ends with overflow, which it is allowed; its guides took 12 nets of new cells round macros |
 | detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds, and after the clock balance's incremental route (2 iterations) | none, after three incremental routes (9, 12 and 8 iterations) around two antenna repairs (64 and 5 diodes); 2,826,810 um of wire, 52 mm more than the base |
 | antenna | clean | clean in sign-off | clean in sign-off |
 | electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | **missed**: 372 slew and 36 capacitance pins at ss, on the same detoured nets |
@@ -102,11 +102,12 @@ revision is not signed off):
   macro for 190 to 270 um of span, since the incremental global route's
   guides went that way. The ECO now sets the flow's layer adjustments to
   zero for its incremental route and pulls connected new gates together,
-  which at the global route leaves 3 detoured nets of 14, and stops before
+  which at the global route leaves 1 detoured net of 12, and stops before
   its detailed route while any net of a new cell detours. So `make
-  signoff` now stops the revision at that check; the last three detours
-  (two of them base nets that the lending select now also reads) are open,
-  and no full run has tried these changes (`runs/r24_lending_run.rst`).
+  signoff` now stops the revision at that check; the last detour (bit 20
+  of the base's `p2_threshold_value`, which the lending select now also
+  reads) is open, and no full run has tried these changes
+  (`runs/r24_lending_run.rst`).
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
