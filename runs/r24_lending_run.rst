@@ -121,6 +121,7 @@ change                                                   detours
 none (run 24's own global route)                         12
 gates pulled again to the centre of their nets' pins     11
 as above, with the layer adjustments at zero             1
+as above, and nets within 20 um of new cells rerouted    1
 =======================================================  =======
 
 The second row moves each new gate four more times to the square with room
@@ -140,6 +141,17 @@ for 229 um, 176 um beyond) and bit 23 of ``p2_threshold_value`` (973 um
 for 247 um, 193 um beyond). A full run of the ECO with these changes has
 not been made; with one detour left, the check below stops it before its
 detailed route.
+
+In the fourth row the wires of the 3,442 nets on cells within 20 um of a
+new cell were taken too, so the global route could place them all again (the script does not do
+this), and one lending-select net (``eco_lend_net_063``, 2,608 um
+of guides for 177 um of span) went round desc_mem1 instead. The global
+route's final congestion markers of the third row all lie in x = 1,600 to
+1,720 um, y = 1,187 to 1,283 um, at the policer channel's east mouth
+beside desc_mem1's north-west corner, where the base's registers of the
+bucket update stand and where the edges are full (capacity 0 or 1 left).
+The lending select reads those registers, so its nets start in that
+region whatever the placement of its gates.
 
 The ECO now checks the guides after its global route and stops before the
 first detailed route when a net of a new cell detours

@@ -107,7 +107,10 @@ revision is not signed off):
   signoff` now stops the revision at that check; the last detour (bit 20
   of the base's `p2_threshold_value`, which the lending select now also
   reads) is open, and no full run has tried these changes
-  (`runs/r24_lending_run.rst`).
+  (`runs/r24_lending_run.rst`). The global route's edges are full at the
+  policer channel's east mouth, where the registers that the lending
+  select reads stand, so rerouting the nets around the new cells did not
+  clear it either.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
