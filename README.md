@@ -165,8 +165,9 @@ survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
 placed database. It ends with a line `ci: N passed, N failed`. On commit
-36369db it passed in a clean clone in 17 minutes (1,040 s) on this
-machine's 15 cores with nothing else running; on commit 689ea8d in 24
+09453d1 it passed in a clean clone in 19 minutes (about 1,120 s) on this
+machine's 15 cores with nothing else running; on commit 36369db in 17
+minutes (1,040 s); on commit 689ea8d in 24
 minutes (1,414 s) beside a detailed route at 10 threads; on commit
 673d63a in about 24 minutes beside two ECO routes; on commit d9aa51f it took 26 minutes
 (1,571 s) beside two sign-off runs and an ECO route, and on an idle
