@@ -22,6 +22,7 @@ ECO_HOME := build/eco
 ECO_FLOW := $(ECO_HOME)/flow
 ECO_NETLIST := $(ECO_FLOW)/results/sky130hd/orontes_tm/base/1_2_yosys.v
 ECO_LAYOUT := $(ECO_HOME)/layout
+ECO_FINAL := $(ECO_HOME)/final
 ECO_STAMPS := $(ECO_HOME)/stamps
 ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
 
@@ -178,20 +179,20 @@ signoff-base: $(RESULTS)/6_final.gds
 	bash scripts/signoff.sh
 
 # The revision's [frozen] table starts from the base's final database
-signoff-eco: $(ECO_LAYOUT)/6_final.gds $(RESULTS)/6_final.gds
+signoff-eco: $(ECO_FINAL)/6_final.gds $(RESULTS)/6_final.gds
 	@mkdir -p $(ECO_SIGNOFF_LOGS)
 	@failed=0; \
 	signoff run signoff/orontes_tm.toml -D variant=eco --record -j "$${SIGNOFF_JOBS:-12}" \
 	  > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
-	bash scripts/scan_shift.sh $(ECO_LAYOUT)/6_final.odb > $(ECO_SIGNOFF_LOGS)/scan_shift.log 2>&1 || failed=$$((failed + 1)); \
+	bash scripts/scan_shift.sh $(ECO_FINAL)/6_final.odb > $(ECO_SIGNOFF_LOGS)/scan_shift.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 1 $(ECO_SIGNOFF_LOGS)/scan_shift.log; \
 	for corner in slow fast; do \
-	  CLOCK_ODB=$(ECO_LAYOUT)/6_final.odb CLOCK_SPEF=$(ECO_LAYOUT)/6_final.spef CLOCK_CORNER=$$corner \
+	  CLOCK_ODB=$(ECO_FINAL)/6_final.odb CLOCK_SPEF=$(ECO_FINAL)/6_final.spef CLOCK_CORNER=$$corner \
 	  CLOCK_LIB_DIR=$(ECO_FLOW)/lib openroad -no_init -no_splash -exit -threads 4 \
 	    scripts/clock_tree_report.tcl > $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log 2>&1 || failed=$$((failed + 1)); \
 	  grep -E '^(clock|  sram)' $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log | head -n 3; \
 	done; \
-	openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $(ECO_LAYOUT)/6_final.odb \
+	openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $(ECO_FINAL)/6_final.odb \
 	  > $(ECO_SIGNOFF_LOGS)/utilization.log 2>&1 || failed=$$((failed + 1)); \
 	grep '^utilization:' $(ECO_SIGNOFF_LOGS)/utilization.log; \
 	echo "lending revision: $$(tail -n 1 $(ECO_SIGNOFF_LOGS)/signoff.log) ($$failed of its checks and scripts failed)"; \
@@ -199,9 +200,9 @@ signoff-eco: $(ECO_LAYOUT)/6_final.gds $(RESULTS)/6_final.gds
 
 # Hand-off views of each revision: GDS, LEF abstract, Liberty per corner,
 # netlist, SPEF at maximum and minimum RC, SDC per mode, register map
-views: $(RESULTS)/6_final.gds $(ECO_LAYOUT)/6_final.gds
+views: $(RESULTS)/6_final.gds $(ECO_FINAL)/6_final.gds
 	bash scripts/views.sh build/views/base $(RESULTS) $(WORK)/lib base
-	bash scripts/views.sh build/views/lending $(ECO_LAYOUT) $(ECO_FLOW)/lib lending
+	bash scripts/views.sh build/views/lending $(ECO_FINAL) $(ECO_FLOW)/lib lending
 
 # Lending revision: a copy of rtl/ under build/eco with eco/lending_rule.patch
 # applied, which must apply exactly, and the revision's design file for
@@ -270,7 +271,30 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
 
-$(ECO_LAYOUT)/6_final.gds: $(ECO_LAYOUT)/5_route.odb
-	$(ECO_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+# Repair of the routed revision on its extraction (scripts/eco_repair.tcl),
+# in a folder of its own where the flow's finishing stages then run
+ECO_FINAL_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_FINAL) \
+  LOG_DIR=$(ECO_FINAL)/logs REPORTS_DIR=$(ECO_FINAL)/reports OBJECTS_DIR=$(ECO_FINAL)/objects
+$(eval $(call eco_stamp,eco_repair,$(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(SDC) scripts/eco_repair.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
+$(ECO_LAYOUT)/5_route.sdc: $(ECO_LAYOUT)/5_route.odb ;
+$(ECO_FINAL)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
+	rm -rf $(ECO_FINAL)
+	mkdir -p $(ECO_FINAL)/logs
+	cp $(ECO_LAYOUT)/5_route.odb $(ECO_FINAL)/5_5_eco.odb
+	cp $(ECO_LAYOUT)/5_route.sdc $(ECO_FINAL)/5_5_eco.sdc
+	sh flow/sram_views.sh $(ECO_FLOW)/lib
+	EXTRACT_ODB=$(ECO_FINAL)/5_5_eco.odb EXTRACT_SPEF=$(ECO_FINAL)/5_5_eco_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_slow.log 2>&1
+	EXTRACT_ODB=$(ECO_FINAL)/5_5_eco.odb EXTRACT_SPEF=$(ECO_FINAL)/5_5_eco_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_fast.log 2>&1
+	REPAIR_SPEF_SLOW=$(abspath $(ECO_FINAL)/5_5_eco_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_FINAL)/5_5_eco_fast.spef) \
+	  ECO_CELLS_REPORT=$(abspath $(ECO_LAYOUT)/reports/5_eco_cells.txt) \
+	  $(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair
+	test -s $@ && test -s $(ECO_FINAL)/5_route.sdc
 
-eco: $(ECO_LAYOUT)/6_final.gds
+$(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/5_route.odb
+	$(ECO_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+eco: $(ECO_FINAL)/6_final.gds

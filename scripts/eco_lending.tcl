@@ -190,8 +190,6 @@ if {[info commands orontes_stock_detailed_route] eq ""} {
     if {![info exists ::eco_detours_checked]} {
       set ::eco_detours_checked 1
       eco_settle_detours $::new_cells
-      estimate_parasitics -global_routing
-      eco_report_electrical "on the global route before the detailed route"
     }
     uplevel 1 [list orontes_stock_detailed_route {*}$args]
   }
@@ -800,80 +798,6 @@ foreach inst $locked {
 check_placement -verbose
 report_worst_slack -max
 
-# Repair on the global routes. In run 25 the sizing above, on placement
-# parasitics, left the routed revision with slews of up to 3.75 ns and a
-# setup miss of 3.05 ns in the flow's finish report, on the lending select
-# (lend_strict[1] through six new gates into the bucket update) and on new
-# gates driving 200 to 400 um: it sizes for setup only, and the placement
-# estimate does not see the routes. So the new nets are routed globally
-# here, timed on those routes (the flow's wire RC), and repaired: slew and
-# capacitance with 20% margin, then setup with a 0.3 ns margin for the gap
-# between the flow's wire RC and sign-off's extraction at maximum RC.
-# Every cell of the base is held, and so is every net without a pin on a
-# new cell: only the new cells are sized, and buffers go only on nets that
-# reach a new cell. The incremental global route then starts again, and
-# finish (below) routes what the repair changed.
-proc eco_report_electrical {when} {
-  puts "eco: $when: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance and\
-    [sta::max_fanout_violation_count] fanout violations"
-  report_worst_slack -max
-  report_tns
-}
-global_route -end_incremental -allow_congestion \
-  -congestion_report_file $::env(REPORTS_DIR)/5_eco_first_congestion.rpt
-estimate_parasitics -global_routing
-eco_report_electrical "on the first global route"
-global_route -start_incremental
-set new_names {}
-foreach name $new_cells { dict set new_names $name 1 }
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst isDoNotTouch] || [dict exists $new_names [$inst getName]]} continue
-  $inst setDoNotTouch 1
-  lappend held_cells $inst
-}
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set reaches 0
-  foreach iterm [$net getITerms] {
-    if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches 1; break }
-  }
-  if {$reaches} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
-puts "eco: [llength $held_cells] cells and [llength $held_nets] nets held for the repair"
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -skip_gate_cloning -skip_buffer_removal -skip_vt_swap -skip_crit_vt_swap
-foreach inst $held_cells { $inst setDoNotTouch 0 }
-foreach net $held_nets { $net setDoNotTouch 0 }
-# The repair's buffers join the new cells
-set repair_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $cells_before $name] || [dict exists $new_names $name]} continue
-  if {[[$inst getMaster] getName] in $fill_masters} continue
-  lappend created $inst
-  lappend new_cells $name
-  incr repair_cells
-}
-puts "eco: the repair on the global routes added $repair_cells cells"
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $new_cells} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-foreach inst $created {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
 # Cells added and moved, fill aside
 set added 0
 set moved 0
@@ -890,9 +814,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $added cells added, $moved moved, [llength $removed] removed"
-if {$added + $moved > 250} {
-  utl::error FLW 984 "eco: $added cells added and $moved moved, more than the 250 that the revision may change"
-}
 
 # Wires of every net whose pins changed or moved go. The wires of the nets
 # on the cells beside a new cell stay: taking them too (1,240 nets on run

@@ -37,72 +37,12 @@ est::set_parasitics_src placement
 # capacitance per micrometre is 1.25 times met1's.
 set_wire_rc -signal -layer met3 -corner slow
 
-# Worst of both corners, where sign-off reads each corner on its own
-proc report_round {label} {
-  puts "timing_repair: $label"
-  report_worst_slack -max -digits 3
-  report_tns -max -digits 3
-  report_worst_slack -min -digits 3
-  puts "timing_repair: [sta::max_slew_violation_count] slew and\
-    [sta::max_capacitance_violation_count] capacitance violations"
-}
-
-report_round "routed"
-
-# Each net's pins and each cell's place and master before a change
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
-
-proc take_snapshot {} {
-  set block [ord::get_db_block]
-  set nets [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    dict set nets [$net getName] [net_signature $net]
-  }
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  }
-  return [list $nets $cells]
-}
-
-proc cell_unchanged {cells inst} {
-  set name [$inst getName]
-  return [expr {[dict exists $cells $name]
-    && [dict get $cells $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]}]
-}
+set repair_label timing_repair
+source [file join [file dirname [info script]] repair_common.tcl]
 
 set block [ord::get_db_block]
 
-# SRAM outputs with antenna diodes
-# The SRAM views limit their outputs to a fanout of 4 and the resizer counts
-# the diodes as loads, so it split the diodes off behind a buffer of their
-# own, away from the gates that they protect. Sign-off does not count diodes
-# as fanout, so these nets are left as they are.
-set held 0
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      if {[string match *__diode_* [[[$load getInst] getMaster] getName]]} {
-        set_dont_touch [get_nets [$net getName]]
-        incr held
-        break
-      }
-    }
-  }
-}
-puts "timing_repair: $held SRAM output nets with diodes held"
+hold_sram_diode_nets
 
 remove_fillers
 set snapshot [take_snapshot]
@@ -119,92 +59,6 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing_helper -setup -setup_margin 0.05 -skip_buffer_removal
 repair_timing_helper -hold -skip_buffer_removal
 report_round "repaired, before routing"
-
-# Legalisation and wire removal after a change
-# Only new and resized cells move in legalisation. The wires of every net
-# whose pins changed or moved go, so that the detailed router connects them
-# again, and so do the wires of every net on a cell within 5 um of a new,
-# resized or moved cell, in the same or an adjacent row: on run 18 the
-# detailed router stopped on a reset pin next to a new buffer, on a net that
-# the repair had not touched (DRT-1231, no access point).
-proc legalise_and_clear {snapshot} {
-  lassign $snapshot nets cells
-  set block [ord::get_db_block]
-
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || ![cell_unchanged $cells $inst]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $nets $name] && [dict get $nets $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-
-  set bin 20000
-  set grid [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend grid "[$box yMin],[expr {[$box xMin] / $bin}]" $inst
-  }
-  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-  set reach 5000
-  set neighbour_nets [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [cell_unchanged $cells $inst]} continue
-    set box [$inst getBBox]
-    set x0 [expr {[$box xMin] - $reach}]
-    set x1 [expr {[$box xMax] + $reach}]
-    foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-      for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
-        if {![dict exists $grid "$y,$column"]} continue
-        foreach other [dict get $grid "$y,$column"] {
-          set other_box [$other getBBox]
-          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-            dict set neighbour_nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  set cleared 0
-  dict for {name net} $neighbour_nets {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    odb::dbWire_destroy $wire
-    incr cleared
-  }
-  puts "timing_repair: $changed nets new or changed, wires of $cleared more nets on neighbouring cells removed"
-}
-
-proc route_changed {stem} {
-  global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
-  set drt_args [list -output_drc $::env(REPORTS_DIR)/${stem}_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend drt_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
-  detailed_route {*}$drt_args
-}
 
 legalise_and_clear $snapshot
 route_changed 5_4_timing_repair
