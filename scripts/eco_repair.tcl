@@ -78,6 +78,7 @@ set eco_summary ""
 foreach line [split [read $channel] \n] {
   if {[regexp {^added (\S+) } $line -> name]} { dict set eco_added $name 1; continue }
   if {[regexp {^moved (\S+)$} $line -> name]} { dict set eco_moved $name 1; continue }
+  if {[regexp {^(clock|scan|removed) } $line]} continue
   if {[regexp {^summary added (\d+) moved (\d+) removed (\d+)$} $line -> a m r]} { set eco_summary [list $a $m $r]; continue }
   if {[string trim $line] eq ""} continue
   utl::error FLW 985 "eco_repair: unread line in $report_path: $line"

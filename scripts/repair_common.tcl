@@ -14,7 +14,6 @@ proc report_round {label} {
     [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-report_round "routed"
 
 # Each net's pins and each cell's place and master before a change
 proc net_signature {net} {

@@ -39,6 +39,7 @@ set_wire_rc -signal -layer met3 -corner slow
 
 set repair_label timing_repair
 source [file join [file dirname [info script]] repair_common.tcl]
+report_round "routed"
 
 set block [ord::get_db_block]
 
