@@ -46,8 +46,13 @@ foreach layer {met1 met2 met3 met4} {
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+# The functional mode's constraints, as sign-off times that mode: the
+# flow's own constraints (constraints/flow.sdc) let scan_en switch, and in
+# run 26 the repair then spent itself on 194 scan-enable endpoints at -0.32
+# ns that no mode of sign-off times so (the shift mode passes them with 9 ns
+# to spare on the base)
 set ::clock_tree_built 1
-read_sdc $::env(ORONTES_SDC)
+read_sdc constraints/func.sdc
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -109,7 +114,7 @@ remove_fillers
 set snapshot [take_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing_helper -setup -setup_margin 0.05 -skip_buffer_removal -skip_gate_cloning
+repair_timing_helper -setup -setup_margin 0.1 -skip_buffer_removal -skip_gate_cloning
 repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning
 foreach net $held_nets { $net setDoNotTouch 0 }
 report_round "repaired, before routing"
