@@ -114,8 +114,10 @@ remove_fillers
 set snapshot [take_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing_helper -setup -setup_margin 0.1 -skip_buffer_removal -skip_gate_cloning
-repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning
+# No pin swaps: a swap disconnects the pins of a held net (ODB-0372 on run
+# 27's first attempt)
+repair_timing_helper -setup -setup_margin 0.1 -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
 foreach net $held_nets { $net setDoNotTouch 0 }
 report_round "repaired, before routing"
 
