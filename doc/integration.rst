@@ -281,8 +281,10 @@ target                  result
                         and its design file
 ``make eco-synth``      the revision's synthesis in ``build/eco/flow``
 ``make eco``            the revision's physical ECO on the base's routed database
-                        (``scripts/eco_lending.tcl``, ``scripts/eco_patch.tcl``),
-                        then the finishing stages, in ``build/eco/layout``
+                        (``scripts/eco_lending.tcl``, ``scripts/eco_patch.tcl``)
+                        in ``build/eco/layout``, then the repair on the routed
+                        revision's extraction (``scripts/eco_repair.tcl``) and
+                        the finishing stages, in ``build/eco/final``
 ``make signoff-base``   the base to GDS, then the sign-off command in both modes
                         and the project's own scripts on its final database
 ``make signoff-eco``    the same for the lending revision

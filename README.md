@@ -185,7 +185,8 @@ used by the later stages), `make finish` (final database, netlist, SPEF
 and GDS), `make eco-rtl` and `make eco-synth` (the lending revision's RTL,
 patched from `eco/lending_rule.patch` into a copy, and its synthesis),
 `make eco` (the lending revision's physical ECO on the base's routed
-database, then fill, final database and GDS in `build/eco/layout`),
+database in `build/eco/layout`, then its repair on the routed revision's
+extraction, fill, final database and GDS in `build/eco/final`),
 `make signoff` (`make signoff-base` and `make signoff-eco` side by side,
 under make -j2, with 7 cores for each sign-off run: each builds
 its revision to GDS, runs `signoff run --record` in both modes and the
