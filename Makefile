@@ -276,7 +276,7 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 ECO_FINAL_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_FINAL) \
   LOG_DIR=$(ECO_FINAL)/logs REPORTS_DIR=$(ECO_FINAL)/reports OBJECTS_DIR=$(ECO_FINAL)/objects
-$(eval $(call eco_stamp,eco_repair,$(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(SDC) scripts/eco_repair.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call eco_stamp,eco_repair,$(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(SDC) scripts/eco_repair.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
 $(ECO_LAYOUT)/5_route.sdc: $(ECO_LAYOUT)/5_route.odb ;
 $(ECO_FINAL)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum

@@ -205,6 +205,41 @@ its detailed route if the guides of a net of a new cell run more than
 three times its span and 200 um and more than 300 um beyond its pins; at
 the global route these leave 1 such net of 12.
 
+In runs 25 to 27
+----------------
+
+Run 25 (``runs/r25_direct_guides.rst``) gave the one net that still
+detoured at the global route direct guides: on each routing layer one box
+over its pins' box and a gcell round it, the pin access guides kept. The
+check then found no detour, and the three detailed routes ended clean in
+59 minutes (run 24: 2 h 05 min). The flow's finish report on that revision
+still missed setup by 3.05 ns, with 248 slew pins: the new flop
+``lend_strict[1]`` and six gates of the lending select, spread over 260 by
+270 um at the policer channel's east mouth, drove their nets with the
+weakest cells, and the sizing step (setup only, placement parasitics) did
+not see it.
+
+The revision is therefore repaired on its routed database
+(``scripts/eco_repair.tcl``, commits 82bb7c7 to cbb4327): extraction with
+sign-off's rules in runs of their own, then slew, capacitance, setup and
+hold repair as the base's timing repair round does, with every clock net
+and every net without a pin on a cell of the ECO held, so that buffers go
+only on the new cells' nets; cells of the base may be resized on the
+failing paths. Pins are not swapped (a swap disconnects a held net's pins,
+ODB-0372). The cells that the repair adds or changes count with the ECO's
+against the 250 (FLW-0985). The changed nets and the nets on their
+neighbours are routed again, with the ECO's antenna repair and rip-up, and
+the filler runs again. Repair before the detailed route, on the global
+routes, was tried first and dropped: the global routes give the base's nets
+no parasitics (+1.21 ns where the extraction gives -3.57 ns), and
+``repair_design`` stopped on RSZ-3006 with the base's cells held.
+
+Run 26 (``runs/r26_repair_on_flow_constraints.rst``) repaired against the
+flow's constraints, which let ``scan_en`` switch, and its setup repair
+stopped on 194 scan enable endpoints that sign-off times only in the shift
+mode. Run 27 (``runs/r27_lending_release.rst``) repairs against the
+functional mode's constraints with a 0.1 ns margin.
+
 What failed or was not checked
 ------------------------------
 
@@ -217,10 +252,14 @@ What failed or was not checked
 * The checks above ran on the tree database before the sizing step, which
   swaps masters of the select's gates only.
 * In run 24 the revision reached GDS and failed sign-off on slack and
-  electrical (detoured nets of new cells); one detour remains at the
-  global route with the script's present changes, which no full run has
-  tried.
-* The sizing step works on placement parasitics and did not see the
-  detours; nothing in the script times the routed nets before sign-off.
+  electrical (detoured nets of new cells). A detoured net now gets direct
+  guides, a local overflow that the detailed router has to settle; only up
+  to five such nets are allowed.
+* The ECO's own sizing works on placement parasitics; the repair stage
+  after it times the routed revision on its extraction, but the nets it
+  changes are then estimated from placement, so its last figures before
+  sign-off are estimates.
+* The repair times the functional mode only; the shift mode is left to
+  sign-off.
 * New gates may be placed up to 200 um from where their nets' pins put
   them, which lengthens their wires.

@@ -27,6 +27,7 @@ load_design 5_5_eco.odb 5_5_eco.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] eco_ripup.tcl]
+source [file join [file dirname [info script]] eco_guides.tcl]
 set repair_label eco_repair
 source [file join [file dirname [info script]] repair_common.tcl]
 
@@ -125,14 +126,17 @@ report_round "repaired, before routing"
 lassign $snapshot - cells
 set added 0
 set changed 0
+set repaired {}
 set report [open $::env(REPORTS_DIR)/5_6_eco_repair_cells.txt w]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $cells $name]} {
     incr added
+    lappend repaired $name
     puts $report "added $name [[$inst getMaster] getName]"
   } elseif {![cell_unchanged $cells $inst]} {
     puts $report "changed $name [lindex [dict get $cells $name] 0] to [[$inst getMaster] getName]"
+    lappend repaired $name
     if {![dict exists $eco_added $name] && ![dict exists $eco_moved $name]} { incr changed }
   }
 }
@@ -144,6 +148,15 @@ if {$total > 250} {
 }
 
 legalise_and_clear $snapshot
+# The incremental global route of run 27's repair sent 7 nets of new and
+# resized cells round desc_mem1 or pol_mem1 (2.5 to 3.4 mm of guides for
+# 105 to 520 um of span), and the flow's finish report then read -5.30 ns
+# and slews of up to 5 ns on them. Before the first detailed route, the
+# nets of the ECO's cells and of the cells added or resized here are
+# checked as the ECO checks its own (scripts/eco_guides.tcl), and up to 10
+# detoured nets get direct guides.
+set ::new_cells [lsort -unique [concat [dict keys $eco_added] $repaired]]
+set ::eco_direct_limit 10
 incremental_route::finish 5_6_eco_repair
 eco_ripup::clean 5_6_eco_repair
 
