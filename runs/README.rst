@@ -20,7 +20,10 @@ antenna repair with the stock tree, its area after detailed placement
 (pl). Run 20's to run 23's first rows are the flow's final report with its
 own extraction, their second sign-off's as for run 18. Run 23's ECO row gives the ECO's own slack after sizing on placement
 parasitics (pl) and the router's count at the end of its last route; run 24's row is
-sign-off's on the lending revision's GDS (it fails). Runs 11 and
+sign-off's on the lending revision's GDS (it fails). Runs 25 and 27's
+lending rows are the flow's finish report (its constraints, with scan_en
+free, and its extraction); run 26's is the repair's own estimate before
+its route (pl), which was stopped. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -51,6 +54,9 @@ r23    detailed route        -0.03     -0.16     --       0           0    448,2
 r23    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow fec8205
 r23    ECO route, lending    +0.13 pl  --        --       --          0    153 cells added       --      patch of eco/, flow fec8205
 r24    sign-off, lending     -12.731   --        +0.084   --          0    449,476, 48.35%       55,845  patch of eco/, flow da4b550
+r25    finish, lending       -3.05     -170.25   --       --          0    153 cells added       --      patch of eco/, flow 117d57d
+r26    repair (pl), lending  -0.321    -15.685   +0.092   --          --   233 cells changed     --      patch of eco/, flow 401103b
+r27    finish, lending       -5.30     -340.66   --       --          0    233 cells changed     --      patch of eco/, flow cbb4327
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -109,6 +115,15 @@ Records:
   ECO's fill fix: the base signed off again, the lending revision reached
   GDS and failed sign-off on slack and slew from four detoured nets, and
   the changes tried at its global route.
+* ``r25_direct_guides.rst``: direct guides for the ECO's last detoured
+  net; the revision's routes clean in 59 minutes, and the flow's finish
+  report on its slews and the lending select's setup miss.
+* ``r26_repair_on_flow_constraints.rst``: the repair on the routed
+  revision's extraction, against the flow's constraints, which stopped on
+  scan enable endpoints.
+* ``r27_repair_on_functional_constraints.rst``: the repair against the
+  functional constraints, and the seven nets that its global route sent
+  round a macro.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

@@ -237,8 +237,12 @@ no parasitics (+1.21 ns where the extraction gives -3.57 ns), and
 Run 26 (``runs/r26_repair_on_flow_constraints.rst``) repaired against the
 flow's constraints, which let ``scan_en`` switch, and its setup repair
 stopped on 194 scan enable endpoints that sign-off times only in the shift
-mode. Run 27 (``runs/r27_lending_release.rst``) repairs against the
-functional mode's constraints with a 0.1 ns margin.
+mode. Run 27 (``runs/r27_repair_on_functional_constraints.rst``)
+repaired against the functional mode's constraints with a 0.1 ns margin
+(+0.106 ns on its estimate), but its own incremental global route sent 7
+nets of new and resized cells round a macro, and the flow's finish report
+read -5.30 ns. The repair now runs the ECO's detour check and gives up to
+10 nets direct guides (``scripts/eco_guides.tcl``, run 28).
 
 What failed or was not checked
 ------------------------------
