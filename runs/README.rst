@@ -124,6 +124,9 @@ Records:
 * ``r27_repair_on_functional_constraints.rst``: the repair against the
   functional constraints, and the seven nets that its global route sent
   round a macro.
+* ``r28_repair_with_direct_guides.rst``: the repair with the ECO's detour
+  check, nine nets on direct guides, and a detailed route stopped at 16
+  violations.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

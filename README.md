@@ -33,6 +33,10 @@ earlier sign-off of the base, and run 24 signed the same database off
 again. The lending revision's figures come from run 24: `make signoff` on
 run 23's build at commit da4b550, which ran the revision's ECO, finish and
 sign-off (`runs/r24_lending_run.rst`). The revision fails sign-off.
+Runs 25 to 27 changed the revision's flow (direct guides for detoured
+nets, and a repair stage on the routed revision's extraction) and did not
+reach a sign-off verdict of the revision; their figures are the flow's own
+and are in `runs/`; run 28 was stopped in its detailed route.
 
 | target | specification | base, run 23 | lending revision, run 24 |
 |---|---|---|---|
@@ -71,7 +75,8 @@ base is signed off on run 23, one `make signoff` from an empty build of
 commit fec8205 (SIGNOFF PASS, and every project script of
 `scripts/signoff.sh` passes), and again in run 24 on the same build. It
 passes the release bars too (`signoff run --release` on run 23's build:
-SIGNOFF PASS, 30 checks).
+SIGNOFF PASS, 30 checks; again in run 25 on the same database at commit
+117d57d: SIGNOFF PASS, 30 checks, record 17 of 17).
 
 Closed: the specification (doc/), the reference model, the full RTL of
 every unit with all ten macros, the bench's runs, the mutant and coverage
@@ -96,21 +101,23 @@ sign-off.
 Open (the base passes, so `signoff/pending` has no row; the lending
 revision is not signed off):
 
-* The lending revision fails sign-off (run 24): setup -12.731 ns at ss
-  and 372 slew pins over 0.75 ns, on four nets of new cells in the middle
-  channel beside desc_mem1 that the router took 2.6 to 2.9 mm round a
-  macro for 190 to 270 um of span, since the incremental global route's
-  guides went that way. The ECO now sets the flow's layer adjustments to
-  zero for its incremental route and pulls connected new gates together,
-  which at the global route leaves 1 detoured net of 12, and stops before
-  its detailed route while any net of a new cell detours. So `make
-  signoff` now stops the revision at that check; the last detour (bit 20
-  of the base's `p2_threshold_value`, which the lending select now also
-  reads) is open, and no full run has tried these changes
-  (`runs/r24_lending_run.rst`). The global route's edges are full at the
-  policer channel's east mouth, where the registers that the lending
-  select reads stand, so rerouting the nets around the new cells did not
-  clear it either.
+* The lending revision fails sign-off (run 24: setup -12.731 ns at ss and
+  372 slew pins, on nets of new cells that the incremental global route
+  sent round a macro). Since then: the ECO gives a net that still detours
+  direct guides (run 25: its routes clean in 59 minutes), and a repair stage
+  (`scripts/eco_repair.tcl`) times the routed revision on its extraction
+  with sign-off's rules and repairs slew, capacitance, setup and hold
+  against the functional constraints, holding every net that does not reach
+  an ECO cell, with the ECO's detour check on its own incremental route
+  (runs 26 to 28). In run 27 the repair's estimate read +0.106 ns, but its
+  route sent 7 nets round a macro and the flow's finish report read -5.30
+  ns; run 28 gave those nets direct guides, and its detailed route was
+  still at 16 violations after 32 iterations when it was stopped
+  (`runs/r28_repair_with_direct_guides.rst`).
+  The policer channel's east mouth, where the registers that the lending
+  select reads stand, has no routing capacity left at the global route,
+  and every change there (the ECO's cells, the repair's buffers) crowds it
+  further.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
