@@ -104,9 +104,9 @@ proc eco_check_detours {new_cells} {
   return $detour_nets
 }
 # Guides of a detoured net replaced: on each routing layer of the flow, one
-# box over the box of its pins' cells and one gcell round it, on gcell
-# lines and inside the die; the pin access guides (connected to a pin)
-# stay. No guide is marked congested.
+# box over the box of its pins' cells and ::eco_guide_margin gcells round it
+# (one if unset), on gcell lines and inside the die; the pin access guides
+# (connected to a pin) stay. No guide is marked congested.
 proc eco_direct_guides {net gcell} {
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
@@ -119,10 +119,11 @@ proc eco_direct_guides {net gcell} {
   set x1 [tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]]
   set y1 [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]
   set die [$block getDieArea]
-  set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
-  set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
-  set x1 [expr {min([$die xMax], (($x1 + $gcell - 1) / $gcell + 1) * $gcell)}]
-  set y1 [expr {min([$die yMax], (($y1 + $gcell - 1) / $gcell + 1) * $gcell)}]
+  set margin [expr {[info exists ::eco_guide_margin] ? $::eco_guide_margin : 1}]
+  set x0 [expr {max([$die xMin], ($x0 / $gcell - $margin) * $gcell)}]
+  set y0 [expr {max([$die yMin], ($y0 / $gcell - $margin) * $gcell)}]
+  set x1 [expr {min([$die xMax], (($x1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
+  set y1 [expr {min([$die yMax], (($y1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
   set bottom [$tech findLayer $::env(MIN_ROUTING_LAYER)]
   set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
   if {$bottom eq "NULL" || $top eq "NULL"} {

@@ -157,6 +157,14 @@ legalise_and_clear $snapshot
 # detoured nets get direct guides.
 set ::new_cells [lsort -unique [concat [dict keys $eco_added] $repaired]]
 set ::eco_direct_limit 10
+# In run 28 the direct guides held one gcell round the pins. One net's
+# pins stood on both sides of desc_mem1's top left corner, and its box left
+# the router only the corner itself: the first route ended with 5 shorts
+# on met1 and met2 there after 20 iterations. Three gcells (about 21 um)
+# give such a net room round the corner, and up to 30 iterations let the
+# routes of the channel's mouth settle.
+set ::eco_guide_margin 3
+set ::env(DETAILED_ROUTE_END_ITERATION) 30
 incremental_route::finish 5_6_eco_repair
 eco_ripup::clean 5_6_eco_repair
 
