@@ -242,10 +242,11 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
 # Physical ECO (scripts/eco_lending.tcl, scripts/eco_patch.tcl) on the base's
 # routed database, which is copied in as 5_0_base.odb: the functional patch,
 # the new flops on clock leaves and scan chains, placement of the new cells
-# alone, incremental routing and fill, written as the revision's
-# 5_route.odb. The flow's finishing stages then run in the same folder and
-# write 6_final.odb, .gds, .v, .spef and .sdc. The run target pipes the log
-# through tee, so the stage checks that the database was written.
+# alone, repair of their nets on placement parasitics, incremental routing
+# and fill, written as the revision's 5_route.odb. The flow's finishing
+# stages then run in the same folder and write 6_final.odb, .gds, .v, .spef
+# and .sdc. The run target pipes the log through tee, so the stage checks
+# that the database was written.
 ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
   DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_LAYOUT) \
   LOG_DIR=$(ECO_LAYOUT)/logs REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects
@@ -260,7 +261,7 @@ $(ECO_LEND_NETLIST): eco/lend_select.v eco/lend_select.tcl flow/config.mk
 	OUT=$@ yosys -q -l $(ECO_HOME)/lend_select.log -c eco/lend_select.tcl
 	! grep -q '^ *assign' $@
 
-$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)

@@ -127,6 +127,9 @@ Records:
 * ``r28_repair_with_direct_guides.rst``: the repair with the ECO's detour
   check, nine nets on direct guides, and a detailed route stopped at 16
   violations.
+* ``r30_repair_before_route.rst``: the base rebuilt to GDS on a new
+  machine, and the ECO's repair before its own route, tried on the base's
+  global route only (placement estimates).
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

@@ -1,9 +1,8 @@
-# Detour check and direct guides for the incremental global route of the
-# lending revision's repair (scripts/eco_repair.tcl). The procedures are
-# those of the ECO (scripts/eco_lending.tcl), which keeps its own copy so
-# that its stage, and the database that run 25 made with it, stay as they
-# are; the caller sets ::new_cells (names of the cells whose nets are
-# checked) and ::eco_direct_limit before its first detailed route.
+# Detour check and direct guides for the incremental global routes of the
+# lending revision: the ECO's (scripts/eco_lending.tcl) and the routed
+# repair's (scripts/eco_repair.tcl). The caller sets ::new_cells (names of
+# the cells whose nets are checked), ::eco_direct_limit and, if not one,
+# ::eco_guide_margin before its first detailed route.
 
 # Detours of the incremental global route. In run 24 the guides of twelve
 # nets of new cells ran 2.6 to 3.4 mm for 190 to 550 um of span, round a

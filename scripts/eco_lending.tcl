@@ -21,179 +21,14 @@ if {[info commands orontes_stock_repair_antennas] eq ""} {
   }
 }
 
-# Detours of the incremental global route. In run 24 the guides of twelve
-# nets of new cells ran 2.6 to 3.4 mm for 190 to 550 um of span, round a
-# macro, and the routed nets failed sign-off's slack and slew after two
-# hours of detailed routing. The length of a net's guides is the area of
-# the gcells they cover over the gcell's width. A net of new cells whose
-# guides exceed three times its span and 200 um, and reach more than 300 um
-# beyond the box of its pins, stops the stage before the first detailed
-# route: a route round one of the macros, which are 400 to 680 um across,
-# goes that far out. (With the length alone, the scan enable net of the
-# new flops, 40 pins, was counted a detour; its guides reach 145 to 176 um
-# beyond its pins' box.)
-#
-# A detoured net gets direct guides (eco_direct_guides) and the check runs
-# again; more than eco_direct_limit detours, or one left after the rewrite,
-# stops the stage. With the gates pulled together and the layer adjustments
-# at zero (below), one net was left on run 24's database: bit 20 of
-# p2_threshold_value, whose register stands by desc_mem1's north-west
-# corner, where the edges between it and the new inverter 57 um north of it
-# had no track left; its guides ran 2,677 um round desc_mem1. A one-net
-# overflow that the global router settles only by a 2.6 mm detour is left
-# to the detailed router, which resolves it by rip-up and reroute of the
-# nets there (its violations then count like any other).
-proc eco_guide_length {net gcell} {
-  set covered {}
-  foreach guide [$net getGuides] {
-    set box [$guide getBox]
-    upvar guide_box guide_box
-    if {![info exists guide_box]} {
-      set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $guide_box x0 y0 x1 y1
-      set guide_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
-    for {set x [expr {[$box xMin] / $gcell}]} {$x <= ([$box xMax] - 1) / $gcell} {incr x} {
-      for {set y [expr {[$box yMin] / $gcell}]} {$y <= ([$box yMax] - 1) / $gcell} {incr y} {
-        dict set covered "$x $y" 1
-      }
-    }
-  }
-  return [expr {[dict size $covered] * $gcell}]
-}
-proc eco_check_detours {new_cells} {
-  set block [ord::get_db_block]
-  set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
-  set grid [$block getGCellGrid]
-  if {$grid eq "NULL"} { utl::error FLW 979 "eco: the block has no gcell grid after the global route" }
-  set xs [$grid getGridX]
-  if {[llength $xs] < 3} { utl::error FLW 979 "eco: the gcell grid has [llength $xs] columns" }
-  set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
-  set nets {}
-  foreach name $new_cells {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 980 "eco: no instance $name" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets $net 1
-    }
-  }
-  set detours {}
-  set detour_nets {}
-  set checked 0
-  foreach net [dict keys $nets] {
-    set xs {}
-    set ys {}
-    foreach iterm [$net getITerms] {
-      set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    foreach bterm [$net getBTerms] {
-      set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    if {[llength $xs] < 2} continue
-    set pin_x0 [tcl::mathfunc::min {*}$xs]
-    set pin_x1 [tcl::mathfunc::max {*}$xs]
-    set pin_y0 [tcl::mathfunc::min {*}$ys]
-    set pin_y1 [tcl::mathfunc::max {*}$ys]
-    set span [expr {$pin_x1 - $pin_x0 + $pin_y1 - $pin_y0}]
-    unset -nocomplain guide_box
-    set length [eco_guide_length $net $gcell]
-    if {$length == 0} { utl::error FLW 981 "eco: net [$net getName] of a new cell has no guides" }
-    incr checked
-    lassign $guide_box x0 y0 x1 y1
-    set beyond [expr {max($pin_x0 - $x0, $x1 - $pin_x1, $pin_y0 - $y0, $y1 - $pin_y1)}]
-    if {$length > 3 * $span + 200 * $dbu && $beyond > 300 * $dbu} {
-      lappend detour_nets $net
-      lappend detours [format "%s %.0f um of guides for %.0f um of span, %.0f um beyond its pins" [$net getName] \
-        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}] [expr {double($beyond) / $dbu}]]
-    }
-  }
-  puts "eco: guides of $checked nets of new cells read, [llength $detours] detours"
-  foreach line $detours { puts "eco:   detour: $line" }
-  return $detour_nets
-}
-# Guides of a detoured net replaced: on each routing layer of the flow, one
-# box over the box of its pins' cells and one gcell round it, on gcell
-# lines and inside the die; the pin access guides (connected to a pin)
-# stay. No guide is marked congested.
-set eco_direct_limit 5
-proc eco_direct_guides {net gcell} {
-  set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
-  set boxes {}
-  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  if {[llength $boxes] < 2} { utl::error FLW 983 "eco: net [$net getName] has fewer than two pins" }
-  set x0 [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]
-  set y0 [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]
-  set x1 [tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]]
-  set y1 [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]
-  set die [$block getDieArea]
-  set x0 [expr {max([$die xMin], ($x0 / $gcell - 1) * $gcell)}]
-  set y0 [expr {max([$die yMin], ($y0 / $gcell - 1) * $gcell)}]
-  set x1 [expr {min([$die xMax], (($x1 + $gcell - 1) / $gcell + 1) * $gcell)}]
-  set y1 [expr {min([$die yMax], (($y1 + $gcell - 1) / $gcell + 1) * $gcell)}]
-  set bottom [$tech findLayer $::env(MIN_ROUTING_LAYER)]
-  set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
-  if {$bottom eq "NULL" || $top eq "NULL"} {
-    utl::error FLW 983 "eco: routing layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER) not in the technology"
-  }
-  set kept {}
-  foreach guide [$net getGuides] {
-    if {![$guide isConnectedToTerm]} continue
-    set box [$guide getBox]
-    lappend kept [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-  }
-  $net clearGuides
-  foreach item $kept {
-    lassign $item layer via gx0 gy0 gx1 gy1
-    set guide [odb::dbGuide_create $net $layer $via [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0]
-    $guide setIsConnectedToTerm 1
-  }
-  set layers 0
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING"} continue
-    if {[$layer getRoutingLevel] < [$bottom getRoutingLevel] || [$layer getRoutingLevel] > [$top getRoutingLevel]} continue
-    odb::dbGuide_create $net $layer $layer [odb::new_Rect $x0 $y0 $x1 $y1] 0
-    incr layers
-  }
-  set dbu [$tech getDbUnitsPerMicron]
-  puts [format "eco: direct guides for %s on %d layers, (%.1f %.1f) to (%.1f %.1f), %d pin guides kept" \
-    [$net getName] $layers [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
-    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $kept]]
-}
-proc eco_settle_detours {new_cells} {
-  set detours [eco_check_detours $new_cells]
-  if {[llength $detours] == 0} return
-  if {[llength $detours] > $::eco_direct_limit} {
-    utl::error FLW 982 "eco: the global route detours [llength $detours] nets of new cells (at most $::eco_direct_limit get direct guides)"
-  }
-  set xs [[[ord::get_db_block] getGCellGrid] getGridX]
-  set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
-  foreach net $detours { eco_direct_guides $net $gcell }
-  set left [eco_check_detours $new_cells]
-  if {[llength $left]} {
-    utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced"
-  }
-}
-# The check runs once, before the first detailed route
-if {[info commands orontes_stock_detailed_route] eq ""} {
-  rename detailed_route orontes_stock_detailed_route
-  proc detailed_route {args} {
-    if {![info exists ::eco_detours_checked]} {
-      set ::eco_detours_checked 1
-      eco_settle_detours $::new_cells
-    }
-    uplevel 1 [list orontes_stock_detailed_route {*}$args]
-  }
-}
+# Detour check and direct guides (scripts/eco_guides.tcl), run once before
+# the first detailed route on the nets of ::new_cells. Up to 10 detoured
+# nets get direct guides, each holding three gcells round its pins' box, as
+# in the routed repair (scripts/eco_repair.tcl): the repair below adds
+# buffers on the new cells' nets, and their route crosses the same mouth.
+source [file join [file dirname [info script]] eco_guides.tcl]
+set ::eco_direct_limit 10
+set ::eco_guide_margin 3
 
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
@@ -204,15 +39,9 @@ set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
 set report [open $::env(REPORTS_DIR)/5_eco_cells.txt w]
 
 # Each net's pins, and each cell's master and place, before the change
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
-      [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
-  return [lsort $pins]
-}
+# (net_signature, with the repair's procedures, from scripts/repair_common.tcl)
+set ::repair_label eco
+source [file join [file dirname [info script]] repair_common.tcl]
 
 set nets_before [dict create]
 foreach net [$block getNets] {
@@ -776,27 +605,128 @@ foreach inst $created {
 }
 detailed_placement
 
-# Sizing of the new cells alone, with every other cell held by dont_touch:
-# the lending select ends in the bucket update's critical path
+# Repair before routing
+# The ECO's routes used to follow a sizing of the new cells alone for setup
+# on placement parasitics, with no repair of slew or capacitance. In run 25
+# the routed revision's finish report then read -3.05 ns and 248 slew pins:
+# lend_strict[1] and the lending select's gates drive nets of 100 to 500 um
+# with cells of the smallest size. A second repair on the routed revision
+# (scripts/eco_repair.tcl, runs 27 and 28: 47 buffers, 83 cells resized)
+# then had to route 291 nets again round the policer channel's east mouth,
+# which took longer than the ECO. The repair is therefore made here, before
+# the ECO's one route: slew, capacitance, setup with 0.1 ns of margin and
+# hold, against the functional mode's constraints, as sign-off times that
+# mode, on placement parasitics (the slow corner as met3, as in the routed
+# repair).
+#
+# Placement parasitics, not the base's extraction: OpenROAD here takes a
+# read SPEF as the whole of a corner's parasitics, so a net that is not in
+# it (every net that the ECO or the repair makes) times with no wire at
+# all, and the resizer's own estimates of the nets it changes are not used
+# (tried on run 30's global route: the wire capacitance of lend_strict[3]
+# and of the lending select's nets read 0 after read_spef, and after
+# est::estimate_parasitic_net on each). The base's nets are therefore
+# estimated from placement too, and they may show misses that their routes
+# do not have. So that the repair does not work on those, every clock net
+# and every net without a pin on a new cell is held, so buffers go only on
+# the new cells' nets, and in the setup repair every cell of the base is
+# held except those that drive a net with a pin on a new cell (the
+# registers that the lending select reads, above all).
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_wire_rc -signal -layer met3 -corner slow
 estimate_parasitics -placement
+report_round "patched and placed, before the repair (placement parasitics)"
+
+hold_sram_diode_nets
 set new_names {}
 foreach inst $created { dict set new_names [$inst getName] 1 }
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set reaches 0
+  if {[$net getSigType] ne "CLOCK"} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches 1; break }
+    }
+  }
+  if {$reaches} continue
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+# repair_design stops on RSZ-3006 (a buffer that it cannot put before the
+# loads of a net) where the loads' cells are held, as in run 30's first
+# try of this repair, so the cells are held only for the setup repair
 set held_cells {}
 foreach inst [$block getInsts] {
-  if {[$inst isBlock] || [$inst isDoNotTouch] || [dict exists $new_names [$inst getName]]} continue
-  $inst setDoNotTouch 1
+  if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch] || [dict exists $new_names [$inst getName]]} continue
+  set drives 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} { set drives 1; break }
+  }
+  if {$drives} continue
   lappend held_cells $inst
 }
-repair_timing -setup -setup_margin 0.1 -sequence sizeup
-foreach inst $held_cells {
-  $inst setDoNotTouch 0
+puts "eco: [dict size $new_names] new cells; [llength $held_nets] clock nets and nets without a pin on them held; [llength $held_cells] cells of the base drive none of the others"
+# The base's cells are placed, not locked, while the repair works, as in
+# the routed repair
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+set repair_snapshot [take_snapshot]
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+# No pin swaps: a swap disconnects the pins of a held net (ODB-0372 in the
+# routed repair of run 27)
+# Setup by sizing alone, with those cells held, as the ECO's sizing did
+# before
+foreach inst $held_cells { $inst setDoNotTouch 1 }
+repair_timing -setup -setup_margin 0.1 -sequence sizeup
+foreach inst $held_cells { $inst setDoNotTouch 0 }
+repair_timing_helper -hold -skip_buffer_removal -skip_gate_cloning -skip_pin_swap
+foreach net $held_nets { $net setDoNotTouch 0 }
+report_round "repaired, before routing (placement parasitics)"
+
+# Cells of the base that the repair resized may move in legalisation; the
+# others are locked again
+lassign $repair_snapshot - repair_cells
+set resized 0
+set relocked {}
+foreach inst $locked {
+  if {[cell_unchanged $repair_cells $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend relocked $inst
+  } else {
+    incr resized
+  }
+}
+set locked $relocked
+puts "eco: the repair resized $resized cells of the base"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-report_worst_slack -max
+
+# The new cells, from here on, are those that the ECO and its repair added
+# and those that the repair resized: the detour check and the cells' report
+# take them all
+set created {}
+set repaired 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $fill_masters} continue
+  set name [$inst getName]
+  if {![dict exists $cells_before $name]} {
+    lappend created $inst
+  } elseif {[lindex [dict get $cells_before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend created $inst
+    incr repaired
+  }
+}
+set new_cells [lmap inst $created {$inst getName}]
 
 # Cells added and moved, fill aside
 set added 0
@@ -807,13 +737,17 @@ foreach inst [$block getInsts] {
   if {![dict exists $cells_before $name]} {
     incr added
     lassign [$inst getLocation] x y
-    puts $report "added $name [[$inst getMaster] getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] from [dict get $start $name]"
+    set from [expr {[dict exists $start $name] ? [dict get $start $name] : "the repair"}]
+    puts $report "added $name [[$inst getMaster] getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] from $from"
   } elseif {[lindex [dict get $cells_before $name] 1] ne [$inst getLocation]} {
     incr moved
     puts $report "moved $name"
   }
 }
-puts "eco: $added cells added, $moved moved, [llength $removed] removed"
+puts "eco: $added cells added, $moved moved, [llength $removed] removed; $repaired cells of the base resized"
+if {$added + $moved > 250} {
+  utl::error FLW 986 "eco: $added cells added and $moved moved, more than the 250 that the revision may change"
+}
 
 # Wires of every net whose pins changed or moved go. The wires of the nets
 # on the cells beside a new cell stay: taking them too (1,240 nets on run

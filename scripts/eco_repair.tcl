@@ -66,9 +66,13 @@ foreach corner {slow fast} {
   }
   read_spef -corner $corner $spef
 }
-# Nets that the repair makes or changes are estimated from placement, the
-# slow corner as met3 (see scripts/timing_repair.tcl); the others keep
-# their extraction
+# Nets that the repair makes or changes were meant to be estimated from
+# placement, the slow corner as met3 (see scripts/timing_repair.tcl), the
+# others keeping their extraction. On run 30's global route OpenROAD took a
+# read SPEF as the whole of a corner's parasitics: a net not in it timed with
+# no wire, and estimates of single nets were not used. A buffer that this
+# repair adds therefore drives a net that it times with no wire, and its
+# figures after the repair are optimistic on such nets.
 est::set_parasitics_src placement
 set_wire_rc -signal -layer met3 -corner slow
 
@@ -147,26 +151,33 @@ if {$total > 250} {
   utl::error FLW 985 "eco_repair: $total cells added or changed, more than the 250 that the revision may change"
 }
 
-legalise_and_clear $snapshot
-# The incremental global route of run 27's repair sent 7 nets of new and
-# resized cells round desc_mem1 or pol_mem1 (2.5 to 3.4 mm of guides for
-# 105 to 520 um of span), and the flow's finish report then read -5.30 ns
-# and slews of up to 5 ns on them. Before the first detailed route, the
-# nets of the ECO's cells and of the cells added or resized here are
-# checked as the ECO checks its own (scripts/eco_guides.tcl), and up to 10
-# detoured nets get direct guides.
-set ::new_cells [lsort -unique [concat [dict keys $eco_added] $repaired]]
-set ::eco_direct_limit 10
-# In run 28 the direct guides held one gcell round the pins. One net's
-# pins stood on both sides of desc_mem1's top left corner, and its box left
-# the router only the corner itself: the first route ended with 5 shorts
-# on met1 and met2 there after 20 iterations. Three gcells (about 21 um)
-# give such a net room round the corner, and up to 30 iterations let the
-# routes of the channel's mouth settle.
-set ::eco_guide_margin 3
-set ::env(DETAILED_ROUTE_END_ITERATION) 30
-incremental_route::finish 5_6_eco_repair
-eco_ripup::clean 5_6_eco_repair
+# The ECO repairs before its own route (scripts/eco_lending.tcl), so this
+# repair on the routed revision's extraction may find nothing to change; it
+# then routes nothing, and the fill goes back as it was
+if {[llength $repaired] == 0} {
+  puts "eco_repair: nothing to repair on the routed revision's extraction, no route"
+} else {
+  legalise_and_clear $snapshot
+  # The incremental global route of run 27's repair sent 7 nets of new and
+  # resized cells round desc_mem1 or pol_mem1 (2.5 to 3.4 mm of guides for
+  # 105 to 520 um of span), and the flow's finish report then read -5.30 ns
+  # and slews of up to 5 ns on them. Before the first detailed route, the
+  # nets of the ECO's cells and of the cells added or resized here are
+  # checked as the ECO checks its own (scripts/eco_guides.tcl), and up to 10
+  # detoured nets get direct guides.
+  set ::new_cells [lsort -unique [concat [dict keys $eco_added] $repaired]]
+  set ::eco_direct_limit 10
+  # In run 28 the direct guides held one gcell round the pins. One net's
+  # pins stood on both sides of desc_mem1's top left corner, and its box left
+  # the router only the corner itself: the first route ended with 5 shorts
+  # on met1 and met2 there after 20 iterations. Three gcells (about 21 um)
+  # give such a net room round the corner, and up to 30 iterations let the
+  # routes of the channel's mouth settle.
+  set ::eco_guide_margin 3
+  set ::env(DETAILED_ROUTE_END_ITERATION) 30
+  incremental_route::finish 5_6_eco_repair
+  eco_ripup::clean 5_6_eco_repair
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

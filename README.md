@@ -36,7 +36,10 @@ sign-off (`runs/r24_lending_run.rst`). The revision fails sign-off.
 Runs 25 to 27 changed the revision's flow (direct guides for detoured
 nets, and a repair stage on the routed revision's extraction) and did not
 reach a sign-off verdict of the revision; their figures are the flow's own
-and are in `runs/`; run 28 was stopped in its detailed route.
+and are in `runs/`; run 28 was stopped in its detailed route. Run 30
+moved the revision's repair before the ECO's own route; it was tried on
+the base's global route only (`runs/r30_repair_before_route.rst`), and the
+revision has not been routed with it.
 
 | target | specification | base, run 23 | lending revision, run 24 |
 |---|---|---|---|
