@@ -22,7 +22,10 @@ ECO_HOME := build/eco
 ECO_FLOW := $(ECO_HOME)/flow
 ECO_NETLIST := $(ECO_FLOW)/results/sky130hd/orontes_tm/base/1_2_yosys.v
 ECO_LAYOUT := $(ECO_HOME)/layout
-ECO_FINAL := $(ECO_HOME)/final
+# The routed repair's folder, and the closure round's, which holds the
+# revision's final database, netlist, parasitics and GDS
+ECO_REPAIRED := $(ECO_HOME)/final
+ECO_FINAL := $(ECO_HOME)/closure
 ECO_STAMPS := $(ECO_HOME)/stamps
 ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
 
@@ -273,26 +276,52 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
 
 # Repair of the routed revision on its extraction (scripts/eco_repair.tcl),
-# in a folder of its own where the flow's finishing stages then run
-ECO_FINAL_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_FINAL) \
-  LOG_DIR=$(ECO_FINAL)/logs REPORTS_DIR=$(ECO_FINAL)/reports OBJECTS_DIR=$(ECO_FINAL)/objects
+# in a folder of its own
+ECO_REPAIRED_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_REPAIRED) \
+  LOG_DIR=$(ECO_REPAIRED)/logs REPORTS_DIR=$(ECO_REPAIRED)/reports OBJECTS_DIR=$(ECO_REPAIRED)/objects
 $(eval $(call eco_stamp,eco_repair,$(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(SDC) scripts/eco_repair.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
 $(ECO_LAYOUT)/5_route.sdc: $(ECO_LAYOUT)/5_route.odb ;
-$(ECO_FINAL)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
+$(ECO_REPAIRED)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
+	rm -rf $(ECO_REPAIRED)
+	mkdir -p $(ECO_REPAIRED)/logs
+	cp $(ECO_LAYOUT)/5_route.odb $(ECO_REPAIRED)/5_5_eco.odb
+	cp $(ECO_LAYOUT)/5_route.sdc $(ECO_REPAIRED)/5_5_eco.sdc
+	sh flow/sram_views.sh $(ECO_FLOW)/lib
+	EXTRACT_ODB=$(ECO_REPAIRED)/5_5_eco.odb EXTRACT_SPEF=$(ECO_REPAIRED)/5_5_eco_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_REPAIRED)/logs/extract_slow.log 2>&1
+	EXTRACT_ODB=$(ECO_REPAIRED)/5_5_eco.odb EXTRACT_SPEF=$(ECO_REPAIRED)/5_5_eco_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_REPAIRED)/logs/extract_fast.log 2>&1
+	REPAIR_SPEF_SLOW=$(abspath $(ECO_REPAIRED)/5_5_eco_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_REPAIRED)/5_5_eco_fast.spef) \
+	  ECO_CELLS_REPORT=$(abspath $(ECO_LAYOUT)/reports/5_eco_cells.txt) \
+	  $(ECO_REPAIRED_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair
+	test -s $@ && test -s $(ECO_REPAIRED)/5_route.sdc
+$(ECO_REPAIRED)/5_route.sdc: $(ECO_REPAIRED)/5_route.odb ;
+$(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt: $(ECO_REPAIRED)/5_route.odb ;
+
+# Closure round on the repaired revision's extraction (scripts/eco_closure.tcl):
+# slew and capacitance on the nets over a limit, setup by sizing alone, and
+# the route of what changed, in a folder of its own where the flow's
+# finishing stages then run
+ECO_FINAL_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_FINAL) \
+  LOG_DIR=$(ECO_FINAL)/logs REPORTS_DIR=$(ECO_FINAL)/reports OBJECTS_DIR=$(ECO_FINAL)/objects
+$(eval $(call eco_stamp,eco_closure,$(ECO_REPAIRED)/5_route.odb $(ECO_REPAIRED)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt $(SDC) scripts/eco_closure.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(ECO_FINAL)/5_route.odb: $(ECO_STAMPS)/eco_closure.sum
 	rm -rf $(ECO_FINAL)
 	mkdir -p $(ECO_FINAL)/logs
-	cp $(ECO_LAYOUT)/5_route.odb $(ECO_FINAL)/5_5_eco.odb
-	cp $(ECO_LAYOUT)/5_route.sdc $(ECO_FINAL)/5_5_eco.sdc
+	cp $(ECO_REPAIRED)/5_route.odb $(ECO_FINAL)/5_6_eco_repair.odb
+	cp $(ECO_REPAIRED)/5_route.sdc $(ECO_FINAL)/5_6_eco_repair.sdc
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
-	EXTRACT_ODB=$(ECO_FINAL)/5_5_eco.odb EXTRACT_SPEF=$(ECO_FINAL)/5_5_eco_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
+	EXTRACT_ODB=$(ECO_FINAL)/5_6_eco_repair.odb EXTRACT_SPEF=$(ECO_FINAL)/5_6_eco_repair_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_slow.log 2>&1
-	EXTRACT_ODB=$(ECO_FINAL)/5_5_eco.odb EXTRACT_SPEF=$(ECO_FINAL)/5_5_eco_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
+	EXTRACT_ODB=$(ECO_FINAL)/5_6_eco_repair.odb EXTRACT_SPEF=$(ECO_FINAL)/5_6_eco_repair_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
 	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_fast.log 2>&1
-	REPAIR_SPEF_SLOW=$(abspath $(ECO_FINAL)/5_5_eco_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_FINAL)/5_5_eco_fast.spef) \
+	REPAIR_SPEF_SLOW=$(abspath $(ECO_FINAL)/5_6_eco_repair_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_FINAL)/5_6_eco_repair_fast.spef) \
 	  ECO_CELLS_REPORT=$(abspath $(ECO_LAYOUT)/reports/5_eco_cells.txt) \
-	  $(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair
+	  ECO_REPAIR_REPORT=$(abspath $(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt) \
+	  $(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_closure.tcl) RUN_LOG_NAME_STEM=5_7_eco_closure
 	test -s $@ && test -s $(ECO_FINAL)/5_route.sdc
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/5_route.odb

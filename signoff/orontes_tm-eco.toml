@@ -1,12 +1,13 @@
 # Lending revision: the base RTL with eco/lending_rule.patch (make eco-rtl),
 # its synthesis (make eco-synth), and the ECO's database, made on the base's
-# final database and repaired on its routes (scripts/eco_repair.tcl)
+# final database, repaired on its routes (scripts/eco_repair.tcl) and
+# closed on their extraction (scripts/eco_closure.tcl)
 design = "build/eco/design.json"
 
 [files]
 synth = "build/eco/flow/results/sky130hd/orontes_tm/base/1_2_yosys.v"
-odb = "build/eco/final/6_final.odb"
-gds = "build/eco/final/6_final.gds"
+odb = "build/eco/closure/6_final.odb"
+gds = "build/eco/closure/6_final.gds"
 
 # The register-side reset reaches the LEND_CTRL flops as data, through a
 # two-flop tm_sync on clk (u_reg_core.u_cfg_reset_sync). The reset crossing in
