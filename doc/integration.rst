@@ -91,7 +91,7 @@ channel. The SRAM clock pins hang on the same tree as the registers.
 tree of its own. The Liberty models include each tree's insertion delay and
 take a source latency of 0. The chip therefore times its paths against its
 own clock at the pins and adds its own source latency. The insertion delays
-of run 23 are given under `Sign-off figures`_.
+of release 1.0 are given under `Sign-off figures`_.
 
 =======  =========  =====================  ===================================
 port     mode       period                 relation
@@ -204,8 +204,10 @@ buffer just outside the macro's halo (``flow/sram_buffers.tcl``), a
 ``buf_2`` in front of each input and a ``buf_4`` behind each read output, so
 every long net and every diode sits on a standard-cell gate. Diodes are
 inserted on the global routes, after the repair before detailed routing,
-and in up to two rounds after detailed routing. Run 21's counts are given
-under `Sign-off figures`_.
+and in up to two rounds after detailed routing; the base's diode count is
+given under `Sign-off figures`_. The lending revision's routes add their
+own diodes in each incremental route's antenna round (19, 8 and none in
+run 31's ECO, its routed repair and run 32's closure round).
 
 Sign-off's antenna check covers the block's own wiring only. A chip net into
 an input pin ends inside the block on the input of a port buffer, inserted
@@ -246,7 +248,8 @@ clock tree                 as built                                kept, the six
 scan chains                nine                                    the same nine, the six flops join clk chains
 outline, pins, pin order   as built                                kept
 met5 grid                  as built                                kept
-cells added or moved       --                                      at most 250, new flops included
+cells added or moved       --                                      at most 250, new flops included; 198
+                                                                   added and 16 moved in run 32
 sign-off configuration     ``signoff/orontes_tm.toml``             the same file with ``-D variant=eco``, which
                                                                    adds ``signoff/orontes_tm-eco.toml`` with its
                                                                    frozen table and the cell goal
@@ -258,10 +261,15 @@ condition at the boundary is the 30 ns minimum pulse on ``cfg_rst_n`` given
 under `Resets`_. With every LEND_CTRL bit clear the revision behaves as the
 base.
 
-The revision is not signed off. Its database of run 24 fails sign-off on
-setup and slew through nets of new cells that the ECO's router took round
-a macro (``runs/r24_lending_run.rst``), so its views in
-``build/views/lending`` are not for hand-off.
+The revision is signed off (run 32, release 1.0): SIGNOFF PASS with 30
+checks, and every project script passes. Its physical change is made in
+three stages on the base's routed database: the ECO with a repair on
+placement parasitics before its one route (``scripts/eco_lending.tcl``),
+a repair on the routed revision's extraction (``scripts/eco_repair.tcl``)
+and a closure round that repairs what is left over a limit on the
+repaired revision's extraction, setup by sizing alone
+(``scripts/eco_closure.tcl``). Its final database, netlist, parasitics
+and GDS are in ``build/eco/closure``.
 
 Rebuilding
 ----------
@@ -282,9 +290,11 @@ target                  result
 ``make eco-synth``      the revision's synthesis in ``build/eco/flow``
 ``make eco``            the revision's physical ECO on the base's routed database
                         (``scripts/eco_lending.tcl``, ``scripts/eco_patch.tcl``)
-                        in ``build/eco/layout``, then the repair on the routed
-                        revision's extraction (``scripts/eco_repair.tcl``) and
-                        the finishing stages, in ``build/eco/final``
+                        in ``build/eco/layout``, the repair on the routed
+                        revision's extraction (``scripts/eco_repair.tcl``) in
+                        ``build/eco/final``, then the closure round
+                        (``scripts/eco_closure.tcl``) and the finishing stages,
+                        in ``build/eco/closure``
 ``make signoff-base``   the base to GDS, then the sign-off command in both modes
                         and the project's own scripts on its final database
 ``make signoff-eco``    the same for the lending revision
@@ -334,7 +344,11 @@ the register on each revision's final database with the slow corner
 the mean of all registers at each corner. Sign-off times each corner in a
 run of its own and may choose a different register at each one, so its port
 budgets can differ from the handed-off SDC's by that register's distance
-from the mean.
+from the mean. On run 31's base the register's choice was run again with
+one corner loaded at a time: the registers' mean arrivals were the same to
+the picosecond, and the two-corner choice lay within 2 ps of the mean at
+both corners (``runs/r31_lending_closure.rst``). In run 32 the lending
+revision's choice lay within 2 ps of the mean at both corners too.
 
 The Liberty library names carry the revision (``orontes_tm_base_ss_100C_1v60``,
 ``orontes_tm_lending_ss_100C_1v60`` and so on); the cell is ``orontes_tm`` in
@@ -343,37 +357,47 @@ both.
 Sign-off figures
 ----------------
 
-The figures below are the base's, from run 23: ``make signoff`` from an
-empty build of a clean checkout of commit fec8205 (RTL of commit de89976),
-every stage from synthesis through the clock balance, fill, finish and
-sign-off. Timing is sign-off's, with the kit's extraction (maximum RC at
-ss, minimum RC at ff) and 5% OCV. Clock insertion is from
+The figures below are release 1.0's: the base from run 31, ``make
+signoff`` from an empty build of a clean checkout of commit 2d39413 (RTL
+of commit de89976), whose recorded figures equal run 23's; the lending
+revision from run 32, ``make signoff`` on run 31's build at commit
+c0f8a1b, which added the closure round (``runs/r31_lending_closure.rst``).
+Timing is sign-off's, with the kit's extraction (maximum RC at ss,
+minimum RC at ff) and 5% OCV. Clock insertion is from
 ``scripts/clock_tree_report.tcl`` with the flow's extraction.
 
-=====================================  =================================================
-figure                                 base, run 23
-=====================================  =================================================
-setup, worst, ss, both modes           +0.107 ns (estimate)
-hold, worst, ff                        +0.082 ns (estimate)
-clk insertion delay, ss                3.214 to 3.560 ns, skew 0.346 ns
-clk insertion delay, ff                1.248 to 1.409 ns, skew 0.161 ns
-port skew, clock-pin slew              pass at every corner (0.149 ns, 100 ps)
-standard cells                         55,623, with 5,924 antenna diodes and 808
-                                       SRAM pin buffers
-standard-cell area, utilization        448,215 um2, 48.33%
-die area                               6,813,913 um2
-antenna nets                           0
-slew, capacitance, fanout              clean at every corner
-static IR drop, block                  0.047% on VDD, 0.046% on VSS (estimate)
-static IR drop, chip's share           2.95% per rail, 47.2 mV at 1.60 V (estimate)
-power, tt, bench workload              148.3 mW, 94.5 mW of it in the SRAMs
-                                       (estimate)
-DRC, LVS                               clean (SRAMs as black boxes in LVS)
-scan shift, all nine chains            pass on the final netlist (5,393 flops)
-=====================================  =================================================
+=====================================  ============================  ============================
+figure                                 base, run 31                  lending revision, run 32
+=====================================  ============================  ============================
+setup, worst, ss, both modes           +0.107 ns (estimate)          +0.073 ns (estimate)
+hold, worst, ff                        +0.082 ns (estimate)          +0.083 ns (estimate)
+clk insertion delay, ss                3.214 to 3.560 ns,            3.224 to 3.586 ns,
+                                       skew 0.346 ns                 skew 0.361 ns
+clk insertion delay, ff                1.248 to 1.409 ns,            1.249 to 1.410 ns,
+                                       skew 0.161 ns                 skew 0.161 ns
+port skew, clock-pin slew              pass at every corner          pass at every corner
+standard cells                         55,623, with 5,924 antenna    55,850
+                                       diodes and 808 SRAM pin
+                                       buffers
+cells added and moved                  --                            198 and 16 (sign-off's count)
+standard-cell area, utilization        448,215 um2, 48.33%           450,184 um2, 48.36%
+die area                               6,813,913 um2                 unchanged
+antenna nets                           0                             0
+slew, capacitance, fanout              clean at every corner         clean at every corner
+static IR drop, block                  0.047% on VDD, 0.046% on      0.047% on VDD, 0.046% on
+                                       VSS (estimate)                VSS (estimate)
+static IR drop, chip's share           2.95% per rail, 47.2 mV at    2.95% per rail (estimate)
+                                       1.60 V (estimate)
+power, tt, bench workload              148.3 mW, 94.5 mW of it in    148.4 mW (estimate)
+                                       the SRAMs (estimate)
+DRC, LVS                               clean (SRAMs as black boxes   clean (SRAMs as black boxes
+                                       in LVS)                       in LVS)
+scan shift, all nine chains            pass (5,393 flops)            pass (5,399 flops)
+sign-off                               SIGNOFF PASS, 29 checks;      SIGNOFF PASS, 30 checks;
+                                       --release: SIGNOFF PASS,      --release: SIGNOFF PASS,
+                                       30 checks
+=====================================  ============================  ============================
 
-The base is signed off on run 23: SIGNOFF PASS, and the project's scan
-shift, clock tree and utilization scripts pass. The clk skew is within the
-clocking section's budget of 0.40 ns at both corners.
-
-The revision's figures are given in the README's targets table.
+Both revisions are signed off, and the project's scan shift, clock tree
+and utilization scripts pass on both. The clk skew is within the clocking
+section's budget of 0.40 ns at both corners.

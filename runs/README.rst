@@ -23,7 +23,9 @@ parasitics (pl) and the router's count at the end of its last route; run 24's ro
 sign-off's on the lending revision's GDS (it fails). Runs 25 and 27's
 lending rows are the flow's finish report (its constraints, with scan_en
 free, and its extraction); run 26's is the repair's own estimate before
-its route (pl), which was stopped. Runs 11 and
+its route (pl), which was stopped. Runs 31 and 32's rows are sign-off's on the GDS (setup at ss
+in both modes, hold at ff); run 32 is run 31's build with the closure
+round added. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -57,6 +59,9 @@ r24    sign-off, lending     -12.731   --        +0.084   --          0    449,4
 r25    finish, lending       -3.05     -170.25   --       --          0    153 cells added       --      patch of eco/, flow 117d57d
 r26    repair (pl), lending  -0.321    -15.685   +0.092   --          --   233 cells changed     --      patch of eco/, flow 401103b
 r27    finish, lending       -5.30     -340.66   --       --          0    233 cells changed     --      patch of eco/, flow cbb4327
+r31    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow 2d39413
+r31    sign-off, lending     -0.079    -0.079    +0.083   --          0    450,172, 48.36%       55,850  patch of eco/, flow 2d39413
+r32    sign-off, lending     +0.073    0.0       +0.083   --          0    450,184, 48.36%       55,850  patch of eco/, flow c0f8a1b
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -130,6 +135,11 @@ Records:
 * ``r30_repair_before_route.rst``: the base rebuilt to GDS on a new
   machine, and the ECO's repair before its own route, tried on the base's
   global route only (placement estimates).
+* ``r31_lending_closure.rst``: both revisions from an empty build at 14
+  threads (the base's figures equal run 23's; base SIGNOFF PASS and
+  --release PASS), the revision's two sign-off misses after the routed
+  repair, the closure round, and run 32: both revisions SIGNOFF PASS, the
+  release runs and the views.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

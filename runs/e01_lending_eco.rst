@@ -267,3 +267,18 @@ What failed or was not checked
   sign-off.
 * New gates may be placed up to 200 um from where their nets' pins put
   them, which lengthens their wires.
+
+Release 1.0 (runs 31 and 32)
+----------------------------
+
+The ECO now repairs slew, capacitance, setup by sizing and hold on
+placement parasitics before its one route (run 30's change), the routed
+repair follows it, and a closure round (``scripts/eco_closure.tcl``,
+commit c0f8a1b) repairs on the repaired revision's extraction what is
+left over a limit, setup by sizing alone. In run 31 the revision failed
+sign-off by -0.079 ns on one endpoint and on the slew of one rerouted
+net; in run 32 the closure round resized three cells and the revision
+passed sign-off: +0.073 ns at ss, 198 cells added and 16 moved
+(``runs/r31_lending_closure.rst``). The ECO's placement estimate (+0.166
+ns) was 1.7 ns optimistic against the routed revision's extraction
+(-1.581 ns), so the routed rounds did the closing.

@@ -31,17 +31,17 @@ orontes_tm-base,timed_endpoints,24362
 orontes_tm-base,wire_length_um,2.77492e+06
 orontes_tm-eco,bench_accept_mdps,41.09
 orontes_tm-eco,bench_release_mdps,41.07
-orontes_tm-eco,cell_area_um2,449476
+orontes_tm-eco,cell_area_um2,450184
 orontes_tm-eco,core_area_um2,6.75543e+06
 orontes_tm-eco,die_area_um2,6.81391e+06
-orontes_tm-eco,eco_cells_changed,153
+orontes_tm-eco,eco_cells_changed,214
 orontes_tm-eco,excepted_endpoints,334
 orontes_tm-eco,exceptions,16
-orontes_tm-eco,hold_slack_ns,0.083558
+orontes_tm-eco,hold_slack_ns,0.083084
 orontes_tm-eco,max_delays_ns,12
 orontes_tm-eco,period_ns,12.121
-orontes_tm-eco,power_mw,148.422
-orontes_tm-eco,setup_slack_ns,-12.7308
+orontes_tm-eco,power_mw,148.411
+orontes_tm-eco,setup_slack_ns,0.072992
 orontes_tm-eco,synth_cells,42531
 orontes_tm-eco,timed_endpoints,24391
-orontes_tm-eco,wire_length_um,2.82681e+06
+orontes_tm-eco,wire_length_um,2.81043e+06

@@ -11,116 +11,127 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed base of run 23 (`make signoff` from an empty build of commit
-fec8205; RTL of commit de89976): the four policer macros west of centre
-around the 366 um policer channel, the six shaper macros east of it, the
-ingress band on the west edge and the release logic on the east edge,
-with the clock trunk up the middle channel. Macros, cell outlines and
-signal wiring are drawn at this scale; the dotted background is the tap
-cells. Drawn by `scripts/layout_picture.py --routing`.
+The routed lending revision of run 32 (release 1.0; built from an empty
+build of commit 2d39413 in run 31, with the closure round of commit
+c0f8a1b added in run 32): the four policer macros west of centre around
+the 366 um policer channel, the six shaper macros east of it, the ingress
+band on the west edge and the release logic on the east edge, with the
+clock trunk up the middle channel. The base looks the same at this scale.
+Macros, cell outlines and signal wiring are drawn; the dotted background
+is the tap cells. Drawn by `scripts/layout_picture.py --routing` from the
+revision's final DEF.
+
+## Release 1.0
+
+Release 1.0 is the design, constraints and flow of commit c0f8a1b. Every
+figure below comes from its build: run 31 (`NUM_CORES=14 SIGNOFF_JOBS=5
+make signoff` from an empty build of a clean clone of commit 2d39413) and
+run 32 (`make signoff` again on that build at commit c0f8a1b, which adds
+the lending revision's closure round; every stamp up to the routed repair
+matched, so only the closure round, the revision's finish and the two
+sign-offs ran). The commits after c0f8a1b change only this README, the
+integration notes and `runs/`.
+
+* Base: `SIGNOFF PASS orontes_tm-base: 29 passed` (runs 31 and 32), and
+  `signoff run --release`: `SIGNOFF PASS orontes_tm-base: 30 passed`
+  (run 31).
+* Lending revision: `SIGNOFF PASS orontes_tm-eco: 30 passed` (run 32),
+  and `signoff run -D variant=eco --release`: `SIGNOFF PASS orontes_tm-eco: 31 passed` (run 32).
+* The project's scripts pass on both (scan shift through every chain,
+  the clock tree at both corners, utilization and outline).
+* `make views` wrote both revisions' hand-off views (run 32).
+
+Records: `runs/r31_lending_closure.rst`, and the figures of
+`signoff run --record` in `runs/signoff.csv`.
 
 ## Targets and results
 
-Figures come from the run named in each row; `runs/` has the record of each
-run. Timing is sign-off's, in both modes with scan flops, clock gates, 5%
-OCV, the locked uncertainties and the kit's extraction (maximum RC at ss,
+Timing is sign-off's, in both modes with scan flops, clock gates, 5% OCV,
+the locked uncertainties and the kit's extraction (maximum RC at ss,
 minimum at ff), unless the row says otherwise. The SRAMs have only a
-typical view, so every timing, power and IR figure that involves them is an
-estimate. The base's figures come from run 23: `make signoff` from an
-empty build of a clean clone of commit fec8205, every stage from synthesis
-to sign-off (`runs/r23_release_run.rst`). Its figures equal run 22's, the
-earlier sign-off of the base, and run 24 signed the same database off
-again. The lending revision's figures come from run 24: `make signoff` on
-run 23's build at commit da4b550, which ran the revision's ECO, finish and
-sign-off (`runs/r24_lending_run.rst`). The revision fails sign-off.
-Runs 25 to 27 changed the revision's flow (direct guides for detoured
-nets, and a repair stage on the routed revision's extraction) and did not
-reach a sign-off verdict of the revision; their figures are the flow's own
-and are in `runs/`; run 28 was stopped in its detailed route. Run 30
-moved the revision's repair before the ECO's own route; it was tried on
-the base's global route only (`runs/r30_repair_before_route.rst`), and the
-revision has not been routed with it.
+typical view, so every timing, power and IR figure that involves them is
+an estimate. The base's figures from run 31 equal run 23's at 10 threads
+in every recorded figure (`signoff run --record` left the base's rows of
+`runs/signoff.csv` unchanged).
 
-| target | specification | base, run 23 | lending revision, run 24 |
+| target | specification | base, runs 31 and 32 (commit 2d39413) | lending revision, run 32 (commit c0f8a1b) |
 |---|---|---|---|
-| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | **missed**: -12.731 ns at ss, 81 endpoints, through four nets of new cells routed 2.6 to 2.9 mm round a macro; -0.904 ns at tt (estimate) |
-| hold | not negative at ss and ff | met; worst +0.082 ns at ff | met; +0.084 ns |
-| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew (0.149 ns) and clock-pin slew (100 ps) pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction, after the clock balance on the detailed route (run 21: 0.441 ns at ss) | six new flops on existing leaves, the tree otherwise frozen (sign-off's frozen check passes); clk skew 0.367 ns at ss, 0.161 ns at ff |
-| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 55,845 routed: 153 cells added by the ECO, none moved, 69 more diodes |
-| ECO size | at most 250 cells added or moved | -- | 153 added, 0 moved (sign-off's count) |
+| core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | setup met in both modes; worst +0.073 ns at ss (estimate) |
+| hold | not negative at ss and ff | met; worst +0.082 ns at ff (estimate) | met; worst +0.083 ns at ff (estimate) |
+| clock tree | SRAM clock pins on the register tree, port skew and clock-pin slew within sign-off's limits, skew and insertion within the clocking section's budget | port skew and clock-pin slew pass at every corner; clk insertion 3.214 to 3.560 ns at ss (skew 0.346 ns) and 1.248 to 1.409 ns at ff (0.161 ns), within the budget of 0.40 ns, with the flow's extraction | six new flops on existing leaves, the tree otherwise frozen (sign-off's frozen check passes); clk skew 0.361 ns at ss (3.224 to 3.586 ns), 0.161 ns at ff; sign-off's port skew 0.139 ns |
+| standard cells | about 36,000 | 42,445 synthesized at `INGRESS_DEPTH` 4; 55,623 routed, with 5,924 antenna diodes and 808 SRAM pin buffers | 42,531 synthesized; 55,850 routed |
+| ECO size | at most 250 cells added or moved | -- | 198 added and 16 moved, 214 (sign-off's count); 226 with the cells resized in place (the stages' own count) |
 | outline | die at most 6,817,800 um2, 3:2, long edges north and south | die 3195.30 x 2132.48 um (6,813,913 um2), core 3184.12 x 2121.60 um | unchanged |
-| utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | 48.35%, 449,476 um2 |
-| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | the throughput run passes in the revision's bench |
-| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | as above |
+| utilization | 48% on the routed block | 48.33%, 448,215 um2 of standard cells (`scripts/utilization.py`) | 48.36%, 450,184 um2 |
+| accepted descriptors | at least 41 M/s | 41.09 M/s (`FIGURE accept_mdps`) | 41.09 M/s in the revision's bench |
+| released descriptors | at least 41 M/s | 41.07 M/s (`FIGURE release_mdps`) | 41.07 M/s |
 | mutants | 26 of 30, 14 of 20 | 28 of 30 caught, 16 of 20 in control logic; of the six survivors four are proved equivalent or set apart by proofs in `tests/formal`, and two are proved equivalent only under rules of the release requests (`runs/m02_mutants.rst`) | passes in sign-off |
-| coverage | 90% of lines and branches | passed in CI and in sign-off | passes in sign-off |
-| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gatesim (the bench with the lending cases, on the netlist) pass in sign-off on the revision's final netlist |
+| coverage | 90% of lines and branches | passes in CI and in sign-off | passes in sign-off |
+| equivalence | final netlist equals the synthesized one and the RTL | equiv and rtl pass | equiv, rtl and gatesim (the bench with the lending cases, on the netlist) pass |
 | full scan | eight chains on clk, one on cfg_clk | 9 chains, 5,393 flops, all shift correctly on the final netlist (`scripts/scan_shift.sh`) | 9 chains, 5,399 flops, all shift correctly on the revision's final netlist |
-| global route | no overflow | none | the incremental route ends with overflow, which it is allowed; its guides took 12 nets of new cells round macros |
-| detailed route | no violations | none, after three passes (14, 12 and 8 iterations) around two antenna rounds, and after the clock balance's incremental route (2 iterations) | none, after three incremental routes (9, 12 and 8 iterations) around two antenna repairs (64 and 5 diodes); 2,826,810 um of wire, 52 mm more than the base |
+| global route | no overflow | none | the incremental routes end with overflow, which they are allowed; the detour check found no detoured net of a new cell |
+| detailed route | no violations | none | none, after the ECO's route, the routed repair's and the closure round's (7 iterations) |
 | antenna | clean | clean in sign-off | clean in sign-off |
-| electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner (the slew misses of run 20 are gone) | **missed**: 372 slew and 36 capacitance pins at ss, on the same detoured nets |
-| static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | passes (estimate) |
+| electrical | 0.75 ns slew, Liberty capacitance and fanout | clean at every corner | clean at every corner |
+| static IR drop | 3% per rail | 0.047% (VDD) and 0.046% (VSS), fed at the block's met5 pins (estimate) | 0.047% (VDD) and 0.046% (VSS) (estimate) |
 | power | -- | 148.3 mW at tt on the bench's workload, 94.5 mW of it in the SRAMs (estimate) | 148.4 mW (estimate) |
 | DRC, LVS | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) |
-| complete sign-off run | SIGNOFF PASS in both modes | `make signoff` from an empty build of commit fec8205: SIGNOFF PASS, 28 checks passed; `scripts/signoff.sh` 5 passed, 0 failed, so the base is signed off. `signoff run --release` on the same build: SIGNOFF PASS, 30 checks passed (lock and record included); run 24 signed it off again: SIGNOFF PASS, 29 checks, `scripts/signoff.sh` 5 passed | `make signoff`, run 24: SIGNOFF FAIL, 28 checks passed; failed: slack, electrical |
+| complete sign-off run | SIGNOFF PASS in both modes | SIGNOFF PASS, 29 checks passed; `scripts/signoff.sh` 5 passed, 0 failed; `--release`: SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks passed, every project script passes; `--release`: SIGNOFF PASS, 31 checks |
 
-The sign-off figures of run 23 are in `runs/signoff.csv` (written by
-`signoff run --record`, and equal to run 22's), with the lending
-revision's of run 24 beside them. Flat timing across a hierarchy does not apply:
-the block is one flat level.
+Flat timing across a hierarchy does not apply: the block is one flat
+level.
 
 ## Status
 
-Release 1.0 is not made: the lending revision fails sign-off. This
-README will name release 1.0 and its commit once both revisions pass. The
-base is signed off on run 23, one `make signoff` from an empty build of
-commit fec8205 (SIGNOFF PASS, and every project script of
-`scripts/signoff.sh` passes), and again in run 24 on the same build. It
-passes the release bars too (`signoff run --release` on run 23's build:
-SIGNOFF PASS, 30 checks; again in run 25 on the same database at commit
-117d57d: SIGNOFF PASS, 30 checks, record 17 of 17).
+Both revisions are signed off and release 1.0 is made (above). Closed:
+the specification (doc/), the reference model, the full RTL of every unit
+with all ten macros, the bench's runs, the mutant and coverage checks
+(both in CI), both modes' constraints, the base's flow to GDS and
+sign-off from a clean checkout, the lending revision's RTL patch,
+specification, model option, bench runs and sign-off variant, its
+physical ECO with its repair and closure rounds, and the hand-off views
+and integration notes (`doc/integration.rst`). The RTL is frozen
+(specification, section RTL freeze). `make ci` passes.
 
-Closed: the specification (doc/), the reference model, the full RTL of
-every unit with all ten macros, the bench's runs, the mutant and coverage
-checks (both in CI), both modes' constraints, and the base's flow to GDS
-and sign-off from a clean checkout (`make signoff`): the outline held at
-the specification's die area, scan flops swapped and nine chains
-stitched, a buffer at every SRAM pin, a designed clock tree with the SRAM
-clock pins on the register tree and its delay cells balanced again on the
-detailed route, global routing without overflow, antenna repair, repair
-of slew, capacitance and timing after the diodes with nets over 800 um
-split, detailed routing without violations or antenna misses, and every
-sign-off check of the base. The RTL is frozen (specification, section RTL
-freeze). `make ci` passes. The lending revision's RTL change,
-specification, model option, bench runs and sign-off variant are in
-place, and in run 24 the revision was built to GDS by `make signoff` and
-passed 28 of sign-off's checks, DRC, LVS, antenna, frozen, equiv and
-gatesim among them, and its scan shift; it fails slack and electrical
-(below). `make views` wrote both revisions' views in run 24 (`views:
-PASS` for each); the lending revision's come from a database that fails
-sign-off.
+How the lending revision closed, in short (`runs/`): run 24's ECO routed
+nets of new cells round a macro and failed by 12.7 ns; direct guides for
+detoured nets (run 25) and a repair on the routed revision's extraction
+(runs 26 to 28) followed; run 30 moved a repair before the ECO's one
+route; in run 31 the revision then failed by 0.079 ns on one endpoint and
+on the slew of one net, both left by the routed repair, and the closure
+round of run 32 removed both with three cells resized.
 
-Open (the base passes, so `signoff/pending` has no row; the lending
-revision is not signed off):
+Open items and known weaknesses:
 
-* The lending revision fails sign-off (run 24: setup -12.731 ns at ss and
-  372 slew pins, on nets of new cells that the incremental global route
-  sent round a macro). Since then: the ECO gives a net that still detours
-  direct guides (run 25: its routes clean in 59 minutes), and a repair stage
-  (`scripts/eco_repair.tcl`) times the routed revision on its extraction
-  with sign-off's rules and repairs slew, capacitance, setup and hold
-  against the functional constraints, holding every net that does not reach
-  an ECO cell, with the ECO's detour check on its own incremental route
-  (runs 26 to 28). In run 27 the repair's estimate read +0.106 ns, but its
-  route sent 7 nets round a macro and the flow's finish report read -5.30
-  ns; run 28 gave those nets direct guides, and its detailed route was
-  still at 16 violations after 32 iterations when it was stopped
-  (`runs/r28_repair_with_direct_guides.rst`).
-  The policer channel's east mouth, where the registers that the lending
-  select reads stand, has no routing capacity left at the global route,
-  and every change there (the ECO's cells, the repair's buffers) crowds it
+* The routed repair (`scripts/eco_repair.tcl`) times the nets of the
+  buffers that it adds with no wire: OpenROAD here takes a read SPEF as
+  the whole of a corner's parasitics. Its estimate read +0.102 ns in run
+  31 and sign-off -0.079 ns; the closure round repairs setup by sizing
+  alone for that reason.
+* A net that a repair routes again can detour within the 300 um that the
+  detour check allows (hold_desc[14] in run 31, 6 fF in the base and 76
+  fF after). The closure round repairs what such a detour leaves over a
+  limit; the detour check itself does not see it.
+* The ECO's placement estimate is far from its routes: +0.166 ns before
+  its route and -1.581 ns on the extraction of the routed revision in run
+  31.
+* The policer channel's east mouth, by desc_mem1's north-west corner,
+  where the registers that the lending select reads stand, has no routing
+  capacity left at the global route, and every change there crowds it
   further.
+* The ECO's own simulation check can pass a wrong patch; sign-off's
+  equiv, rtl and gatesim checks on the revision are what settle it.
+* ECO gates can move up to 200 um from their centres.
+* The rip-up and reroute pass (`scripts/eco_ripup.tcl`) was not needed in
+  runs 31 and 32 (every route ended clean), so it has been exercised only
+  on a small test database.
+* The loop that holds every net without a pin on a new cell is repeated
+  in `scripts/eco_lending.tcl` and `scripts/eco_repair.tcl` (`duplicates`
+  reports it); the closure round holds nets by a different rule, but its
+  set-up (antenna repair wrapper, layer adjustments, constraints and the
+  reading of both corners' parasitics) repeats the routed repair's, and
+  its two Makefile rules repeat each other's shape. They were left so, so
+  that release 1.0's build did not run the earlier stages again.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
@@ -141,7 +152,13 @@ revision is not signed off):
   data (`runs/m02_mutants.rst`).
 * Metal density fill is not inserted (the flow's `USE_FILL` is off), and
   sign-off's DRC did not check density; the routed block gets filler cells
-  only.
+  only, and density fill is left to the chip (`doc/integration.rst`).
+* The handed-off SDC names a reference register chosen with both corners
+  loaded; one-corner runs on run 31's base gave the same mean arrivals,
+  but not the same register (`runs/r31_lending_closure.rst`).
+* No single `make signoff` invocation from an empty build has run commit
+  c0f8a1b end to end: run 31 built everything at 2d39413 and run 32
+  added the closure round on that build.
 
 ## Using the repository
 
@@ -174,7 +191,8 @@ placement. After the flow it checks that the registered bank less length
 survives synthesis, the constraints of both modes, the floorplan and scan
 targets of the placed database, shifts patterns through all nine scan
 chains (`scripts/scan_shift.sh`), and runs `signoff run --early` on the
-placed database. It ends with a line `ci: N passed, N failed`. On commit
+placed database. It ends with a line `ci: N passed, N failed`. On commit c0f8a1b it passed in a clean clone in about 16 minutes beside
+a sign-off run (`ci: 3 passed, 0 failed`); on commit
 09453d1 it passed in a clean clone in 19 minutes (about 1,120 s) on this
 machine's 15 cores with nothing else running; on commit 36369db in 17
 minutes (1,040 s); on commit 689ea8d in 24
@@ -196,7 +214,9 @@ and GDS), `make eco-rtl` and `make eco-synth` (the lending revision's RTL,
 patched from `eco/lending_rule.patch` into a copy, and its synthesis),
 `make eco` (the lending revision's physical ECO on the base's routed
 database in `build/eco/layout`, then its repair on the routed revision's
-extraction, fill, final database and GDS in `build/eco/final`),
+extraction in `build/eco/final`, then the closure round on the repaired
+revision's extraction, fill, final database and GDS in
+`build/eco/closure`),
 `make signoff` (`make signoff-base` and `make signoff-eco` side by side,
 under make -j2, with 7 cores for each sign-off run: each builds
 its revision to GDS, runs `signoff run --record` in both modes and the
@@ -210,4 +230,8 @@ register map generated from the interface document) and `make scan-sim`.
 The flow runs on 8 threads (`NUM_CORES` in `flow/config.mk`); its results
 repeat exactly only at a fixed count. Run 23 ran
 `NUM_CORES=10 SIGNOFF_JOBS=5 make signoff`, and every figure up to the
-clock balance came out as in runs 21 and 22 at 8 threads.
+clock balance came out as in runs 21 and 22 at 8 threads. Run 31 ran
+`NUM_CORES=14 SIGNOFF_JOBS=5 make signoff` from an empty build; the
+base's sign-off figures came out as in run 23, and the whole of run 31,
+both revisions to GDS and sign-off, took about 2 h 40 min on this
+machine's 15 cores.
