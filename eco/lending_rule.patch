@@ -68,7 +68,7 @@
    logic        overflow;
 --- a/rtl/tm_policer.sv
 +++ b/rtl/tm_policer.sv
-@@ -24,6 +24,7 @@
+@@ -22,6 +22,7 @@
    output logic [31:0]  bank_base,
  
    input  logic [95:0]  class_thr,
@@ -76,7 +76,7 @@
  
    output logic         pol_valid,
    output logic [47:0]  pol_desc,
-@@ -172,6 +173,7 @@
+@@ -170,6 +171,7 @@
      .bank_value        (bank_value),
      .p3_length         (descriptor[22:9]),
      .p3_color          (descriptor[47:46]),

@@ -7,9 +7,7 @@
 module tm_policer (
   input  logic         clk,
   input  logic         rst_n,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic         test_en,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [23:0]  now,
   input  logic         slot_end,
 
@@ -263,6 +261,7 @@ module tm_policer (
   // verilator lint_off PINCONNECTEMPTY
   tm_sram_512x32 pol_mem0 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -276,6 +275,7 @@ module tm_policer (
 
   tm_sram_512x32 pol_mem1 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -289,6 +289,7 @@ module tm_policer (
 
   tm_sram_512x32 pol_mem2 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -302,6 +303,7 @@ module tm_policer (
 
   tm_sram_512x32 pol_mem3 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (profile_enable),
     .p0_we    (mem_write),
     .p0_wmask (4'b1111),

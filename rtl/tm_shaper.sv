@@ -37,10 +37,9 @@ module tm_shaper (
   output logic        ev_drop_off
 );
 
-  // No clock gates in this unit, so the scan test enable is not used
   // verilator lint_off UNUSEDSIGNAL
   logic unused_inputs;
-  assign unused_inputs = test_en ^ now[23] ^ now[22] ^ now[21] ^ now[20];
+  assign unused_inputs = now[23] ^ now[22] ^ now[21] ^ now[20];
   // verilator lint_on UNUSEDSIGNAL
 
   // Macro pins
@@ -322,6 +321,7 @@ module tm_shaper (
   // verilator lint_off PINCONNECTEMPTY
   tm_sram_512x32 desc_mem0 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (desc0_p0_en),
     .p0_we    (desc0_p0_en),
     .p0_wmask (4'hF),
@@ -335,6 +335,7 @@ module tm_shaper (
 
   tm_sram_512x32 desc_mem1 (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (desc1_p0_en),
     .p0_we    (desc1_p0_en),
     .p0_wmask (desc1_p0_wmask),
@@ -348,6 +349,7 @@ module tm_shaper (
 
   tm_sram_512x32 queue_mem (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (queue_p0_en),
     .p0_we    (queue_p0_en),
     .p0_wmask (4'hF),
@@ -361,6 +363,7 @@ module tm_shaper (
 
   tm_sram_512x32 rate_mem (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (rate_p0_en),
     .p0_we    (rate_p0_we),
     .p0_wmask (4'hF),
@@ -374,6 +377,7 @@ module tm_shaper (
 
   tm_sram_512x32 time_mem (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (time_p0_en),
     .p0_we    (time_p0_en),
     .p0_wmask (4'hF),
@@ -387,6 +391,7 @@ module tm_shaper (
 
   tm_sram_256x32 calendar_mem (
     .clk      (clk),
+    .test_en  (test_en),
     .p0_en    (cal_p0_en),
     .p0_we    (cal_p0_en),
     .p0_wmask (cal_p0_wmask),
