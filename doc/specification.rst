@@ -94,6 +94,39 @@ The flow number is not stored, because a release knows its flow. Byte lane 0
 of desc_mem1 belongs to the entry itself and lanes 1 to 3 to its link, so
 writing the old tail's link never disturbs the tail's own data.
 
+Port clocks
+~~~~~~~~~~~
+
+Each macro has a clock pin per port (``clk0``, ``clk1``). The SRAM wrappers
+(``tm_sram_512x32``, ``tm_sram_256x32``) drive each one from ``clk`` through
+a clock gate of its own (``tm_clock_gate``, instances ``u_clk0_gate`` and
+``u_clk1_gate``), whose enable is the port's enable, the inverse of its chip
+select. A port's clock therefore rises only in the cycles in which the port
+is accessed, which are listed in the policer's `Memory ports`_ and the
+shaper's `Port table`_. Port 1 of the policer macros has its enable tied to
+0, so its clock stays low outside test. The test enable ``test_en`` holds
+every gate open, so every port clock runs in every cycle, whatever the
+enables, while ``scan_en`` or ``test_mode`` is 1, and so in scan shift.
+
+We gate these clocks for power. The macros' Liberty view, which exists only
+for the typical corner, charges the same energy to every edge of a port
+clock whether its chip select is active or not. That is 13.8 pJ per edge
+for the 512x32 macro and 9.6 pJ for the 256x32 macro, or 2.28 mW and
+1.58 mW for a port clock that runs in every cycle at 82.5 MHz (estimates).
+In release 1.0 all twenty port clocks ran in every cycle, and on the
+bench's workload they drew 44.2 mW of the 94.5 mW that sign-off's power
+check gave the macros (run 31, estimate). Of the rest, 50 mW is the 5 mW
+that the IR-drop target takes for each SRAM, which the power check adds to
+each macro instance.
+
+Gating changes nothing that the ports or the registers show. The macro
+samples its chip select, address and data at the rising edge of its port
+clock, so a gated edge is one at which the port would have done nothing,
+and read data are used only at the rising edge after their read. The gate's
+latch closes at the rising edge of ``clk``, so a port's enable must now
+settle at the gate, where before it had to settle at the macro's chip
+select.
+
 Arithmetic formats
 ------------------
 
@@ -200,7 +233,7 @@ ev_green, ev_yellow,     policer       reg core     one-cycle event pulses for t
 ev_red
 ev_accepted              merge         reg core     a descriptor entered the merge register
 ev_released, ev_drop*    shaper        reg core     one-cycle event pulses
-test_en                  top           all          ``scan_en | test_mode``, clock gates' test enable
+test_en                  top           all          ``scan_en | test_mode``, test enable of every clock gate, SRAM port clocks' included
 =======================  ============  ===========  ================================================
 
 Floorplan and clocking
@@ -211,12 +244,19 @@ Floorplan and clocking
 RTL freeze
 ----------
 
-The RTL is frozen: ``rtl/``, ``design.json`` and the SRAM, clock gate and
-synchronizer wrappers stand as in commit de89976, from which every layout
-run since run 5 was synthesized. From here on an RTL change needs a reason
-from a report, a review or a failing test, and the change and its reason
-are recorded in ``runs/``. Coverage (90% of lines and branches, as the sign-off command
-counts them) is part of CI from the freeze on.
+The RTL was frozen at commit de89976 (``rtl/``, ``design.json`` and the
+SRAM, clock gate and synchronizer wrappers), from which every layout run of
+release 1.0 from run 5 on was synthesized. From then on an RTL change
+needs a reason from a report, a review or a failing test, and the change
+and its reason are recorded in ``runs/``. Coverage (90% of lines and
+branches, as the sign-off command counts them) is part of CI from the
+freeze on.
+
+Release 1.1 makes the one change since the freeze. The SRAM wrappers gate
+each port's clock (see `Port clocks`_), and ``tm_policer`` and
+``tm_shaper`` pass ``test_en`` to them, because release 1.0's sign-off gave
+the macros' clock pins 44.2 mW on the bench's workload (run 31,
+estimate).
 
 Lending revision
 ----------------

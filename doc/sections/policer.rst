@@ -35,7 +35,8 @@ after ``t``. A refresh uses the same definition. ``t`` is stored as the new
 ``T0``.
 
 The policer reads at even edges and writes at odd edges, both through port 0.
-Port 1 of the policer macros is not used.
+Port 1 of the policer macros is not used, and its clock stays low outside
+test (see `Port clocks`_).
 
 Forwarding
 ~~~~~~~~~~
@@ -141,3 +142,9 @@ odd        write-back flow        write                 state lanes, lanes 0-2 o
                                                         pol_mem0 to pol_mem2
 any        ``clear_index``        write (clear)         0, all lanes
 =========  =====================  ====================  ========================
+
+Port 0's clock rises only for these accesses. It stays low at an even edge
+at which no operation enters and at an odd edge with nothing to write back.
+pol_mem3 holds profile lanes alone, so it is not enabled at the
+write-back edge, and its clock runs only for reads, table writes and the
+clear.
