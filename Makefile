@@ -29,7 +29,7 @@ ECO_FINAL := $(ECO_HOME)/closure
 ECO_STAMPS := $(ECO_HOME)/stamps
 ECO_SIGNOFF_LOGS := build/signoff_scripts/eco
 
-.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route timing_repair finish signoff views FORCE
+.PHONY: all synth floorplan global_place place ci ci-flow scan-sim cts grt route timing_repair finish signoff views power-report FORCE
 all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
@@ -206,6 +206,13 @@ signoff-eco: $(ECO_FINAL)/6_final.gds $(RESULTS)/6_final.gds
 views: $(RESULTS)/6_final.gds $(ECO_FINAL)/6_final.gds
 	bash scripts/views.sh build/views/base $(RESULTS) $(WORK)/lib base
 	bash scripts/views.sh build/views/lending $(ECO_FINAL) $(ECO_FLOW)/lib lending
+
+# Power of each revision by part and by unit, from its sign-off report and
+# final netlist (scripts/power_breakdown.py)
+power-report:
+	mkdir -p build/power
+	python3 scripts/power_breakdown.py build/signoff/orontes_tm-base $(RESULTS)/6_final.v --output build/power/base.rst
+	python3 scripts/power_breakdown.py build/signoff/orontes_tm-eco $(ECO_FINAL)/6_final.v --output build/power/lending.rst
 
 # Lending revision: a copy of rtl/ under build/eco with eco/lending_rule.patch
 # applied, which must apply exactly, and the revision's design file for

@@ -148,3 +148,7 @@ Records:
 * ``m02_mutants.rst``: the survivors of the later draws, two caught by new
   bench runs, and the other six settled by proofs in ``tests/formal``,
   two of them under stated rules of their inputs.
+* ``p01_power_breakdown.rst``: release 1.0's power by part and by unit
+  (``scripts/power_breakdown.py``, ``make power-report``) for both
+  revisions, the clock leaves, and an estimate of what gating the SRAM
+  port clocks takes off on the workload.

@@ -226,7 +226,10 @@ the clock tree's skew and insertion at both corners, utilization and the
 `build/views/base` and `build/views/lending`: GDS, LEF abstract, Liberty
 at ss_100C_1v60 and ff_n40C_1v95, each written by an OpenROAD run of its
 own, netlist, SPEF at maximum and minimum RC, both modes' SDC and the
-register map generated from the interface document) and `make scan-sim`.
+register map generated from the interface document), `make power-report`
+(sign-off's power of each revision by part, by unit, by clock leaf and by
+SRAM port, in `build/power/base.rst` and `build/power/lending.rst`) and
+`make scan-sim`.
 The flow runs on 8 threads (`NUM_CORES` in `flow/config.mk`); its results
 repeat exactly only at a fixed count. Run 23 ran
 `NUM_CORES=10 SIGNOFF_JOBS=5 make signoff`, and every figure up to the
