@@ -88,13 +88,16 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/tie_padding.tcl
 # after it (flow/post_cts.tcl). These arguments replace the stock ones,
 # which would buffer the trunk again.
 # Leaves of at most 16 flops within 50 um: at the placement density of 0.55
-# a 50 um circle holds 16 flops at the median (9 to 24 for four in five),
-# and a clkbuf_16 with 16 flops and their wire keeps the clock pins under
-# 0.15 ns of slew at tt. A tap's tree spans up to 800 um, so a branch gets a
-# buffer every 300 um, about 65 fF of met3 for each clkbuf_16. The trunk
-# has its own non-default rule, so the builder adds none.
+# a 50 um circle holds 16 flops at the median (9 to 24 for four in five).
+# 16 flops and their wire load a leaf with about 55 fF, which a clkbuf_8
+# drives with 0.11 ns of slew at tt (0.15 ns allowed). Release 1.0 used
+# clkbuf_16 throughout, and its leaves took 11.6 mW of the 148.3 mW
+# (runs/p01_power_breakdown.rst); at the tree stage the clkbuf_8 tree cut the
+# clock network's estimate by 3.2 mW. A tap's tree spans up to 800 um, so a
+# branch gets a buffer every 300 um, about 65 fF of met3. The trunk has its
+# own non-default rule, so the builder adds none.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50 \
-  -distance_between_buffers 300 -buf_list sky130_fd_sc_hd__clkbuf_16 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -distance_between_buffers 300 -buf_list sky130_fd_sc_hd__clkbuf_8 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -apply_ndr none -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_TCL)/pre_cts.tcl

@@ -171,19 +171,20 @@ foreach tap $::orontes_clock_taps {
 puts "post_cts: $split leaves split"
 
 # SRAM clock pins
-# Each SRAM clock pin is fed from the nearest register tap through as many
-# buffers as the tap's registers have below it, spread evenly from the tap
-# to the pin, the last (a clkbuf_8) just outside the macro's halo on the
-# pin's edge. The pin is then clocked about like the registers of that tap,
-# and no leaf net carries the long wire to a macro edge (pins on the macros'
-# outer edges lie up to a millimetre from any register).
+# Each SRAM port's clock gate is fed from the nearest register tap through
+# as many stages as the tap's registers have below it, spread evenly from
+# the tap to the pin. The gate is the last stage and moves just outside the
+# macro's halo on the pin's edge. The pin is then clocked about like the
+# registers of that tap, no leaf net carries the long wire to a macro edge
+# (pins on the macros' outer edges lie up to a millimetre from any
+# register), and the gate's own net to the pin is a few micrometres long.
 set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
-set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set sram_feeds {}
 foreach entry $::orontes_sram_clock_pins {
-  lassign $entry inst_name pin_name
+  lassign $entry inst_name pin_name gate_name
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
+  set gate [$block findInst $gate_name]
   set box [$iterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -191,7 +192,7 @@ foreach entry $::orontes_sram_clock_pins {
   set macro_box [$inst getBBox]
   set x $pin_x
   set y $pin_y
-  if {$pin_x - [$macro_box xMin] < 2 * $dbu} { set x [expr {[$macro_box xMin] - $halo - 4 * $dbu}] }
+  if {$pin_x - [$macro_box xMin] < 2 * $dbu} { set x [expr {[$macro_box xMin] - $halo - 8 * $dbu}] }
   if {[$macro_box xMax] - $pin_x < 2 * $dbu} { set x [expr {[$macro_box xMax] + $halo}] }
   if {$pin_y - [$macro_box yMin] < 2 * $dbu} { set y [expr {[$macro_box yMin] - $halo - 3 * $dbu}] }
   if {[$macro_box yMax] - $pin_y < 2 * $dbu} { set y [expr {[$macro_box yMax] + $halo}] }
@@ -210,25 +211,24 @@ foreach entry $::orontes_sram_clock_pins {
   set net [[[$block findInst $best] findITerm X] getNet]
   set depth [expr {max(1, [buffer_depth $net])}]
   set name [string map {. _} "sram_clkbuf_${inst_name}_$pin_name"]
-  for {set i 0} {$i < $depth} {incr i} {
-    if {$i == $depth - 1} {
-      set buffer [odb::dbInst_create $block $pin_master $name]
-      $buffer setLocation $x $y
-    } else {
-      set buffer [odb::dbInst_create $block $feed_master ${name}_$i]
-      set fraction [expr {($i + 1.0) / $depth}]
-      $buffer setLocation {*}[free_spot [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
-        [expr {round($tap_y + ($y - $tap_y) * $fraction)}]]
-    }
-    if {$i == 0} { lappend sram_feeds [list $iterm $buffer] }
+  set first [$gate findITerm CLK]
+  for {set i 0} {$i < $depth - 1} {incr i} {
+    set buffer [odb::dbInst_create $block $feed_master ${name}_$i]
+    set fraction [expr {($i + 1.0) / $depth}]
+    $buffer setLocation {*}[free_spot [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
+      [expr {round($tap_y + ($y - $tap_y) * $fraction)}]]
     $buffer setPlacementStatus PLACED
+    if {$i == 0} { set first [$buffer findITerm A] }
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block [$buffer getName]_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
   }
-  $iterm connect $net
-  puts [format "post_cts: %s/%s from %s through %d buffers, %.0f um" $inst_name $pin_name $best $depth \
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm CLK] connect $net
+  lappend sram_feeds [list $iterm $first]
+  puts [format "post_cts: %s/%s from %s through %d stages, %.0f um" $inst_name $pin_name $best $depth \
     [expr {$best_distance / double($dbu)}]]
 }
 global_connect
@@ -363,21 +363,26 @@ foreach tap $::orontes_clock_taps {
     lappend balanced [list [$item getName] [$item findITerm $input] $pins]
   }
 }
+# The policer macros' port 1 clock pins are held still (flow/held_clock_pins.tcl)
+source $::env(ORONTES_FLOW_DIR)/held_clock_pins.tcl
+set sram_count 0
 foreach entry $sram_feeds {
-  lassign $entry iterm feed
+  lassign $entry iterm input
   foreach pin [get_pins -of_objects [get_cells -of_objects [dict get $clock_pins [$iterm getInst]]]] {
     if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} break
   }
-  lappend balanced [list [get_full_name $pin] [$feed findITerm A] [list $pin]]
+  if {[held_clock_pin $pin]} continue
+  lappend balanced [list [get_full_name $pin] $input [list $pin]]
+  incr sram_count
 }
 
 # Taps and gates first, then the SRAM feeds below the taps. Arrivals are
 # read afresh after each round, since they follow a netlist edit only once
 # the parasitics are estimated again.
 set before [lmap entry $balanced { mean_arrival [lindex $entry 2] }]
-set latest [tcl::mathfunc::max {*}[lrange $before 0 end-[llength $sram_feeds]]]
-set taps_and_gates [lrange $balanced 0 end-[llength $sram_feeds]]
-set srams [lrange $balanced end-[expr {[llength $sram_feeds] - 1}] end]
+set latest [tcl::mathfunc::max {*}[lrange $before 0 end-$sram_count]]
+set taps_and_gates [lrange $balanced 0 end-$sram_count]
+set srams [lrange $balanced end-[expr {$sram_count - 1}] end]
 foreach group [list $taps_and_gates $taps_and_gates $srams $srams] {
   set gaps [lmap entry $group { expr {$latest - [mean_arrival [lindex $entry 2]]} }]
   foreach entry $group gap $gaps {

@@ -5,12 +5,14 @@ source $::env(ORONTES_FLOW_DIR)/tie_padding.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off clk
-# The tree builder puts macro clock pins on a tree of their own, balanced
-# against the registers' tree by delay buffers (run 8). The plan wants them on
-# the register tree, so that an SRAM is clocked like the flops around it. The
-# pins are taken off here and fed from the register tree once it is built
-# (flow/post_cts.tcl).
+# SRAM clock gates off clk
+# Each SRAM port is clocked through a clock gate in its wrapper. Left on clk,
+# the gates would get taps and trees of their own, and the tree builder
+# puts a lone macro pin on a tree of its own, balanced against the
+# registers' tree by delay buffers (run 8). The plan wants the SRAMs on the
+# register tree, so that an SRAM is clocked like the flops around it. The
+# gates are taken off clk here and fed from the register tree once it is
+# built (flow/post_cts.tcl), each right beside its macro pin.
 set ::orontes_sram_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
@@ -20,17 +22,25 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL"} {
       utl::error FLW 921 "pre_cts: [$inst getName]/[[$iterm getMTerm] getName] has no net"
     }
-    if {[$net getName] ne "clk"} {
-      utl::error FLW 922 "pre_cts: [$inst getName]/[[$iterm getMTerm] getName] is on [$net getName], not clk"
+    set gate ""
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal] && [[$driver getMTerm] getName] eq "GCLK"} { set gate [$driver getInst] }
     }
-    lappend ::orontes_sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName]]
-    $iterm disconnect
+    if {$gate eq "" || [llength [$net getITerms]] != 2} {
+      utl::error FLW 922 "pre_cts: [$inst getName]/[[$iterm getMTerm] getName] is not driven by a clock gate of its own"
+    }
+    set gate_clock [$gate findITerm CLK]
+    if {[$gate_clock getNet] eq "NULL" || [[$gate_clock getNet] getName] ne "clk"} {
+      utl::error FLW 924 "pre_cts: clock gate [$gate getName] of [$inst getName]/[[$iterm getMTerm] getName] is not on clk"
+    }
+    lappend ::orontes_sram_clock_pins [list [$inst getName] [[$iterm getMTerm] getName] [$gate getName]]
+    $gate_clock disconnect
   }
 }
 if {[llength $::orontes_sram_clock_pins] != 20} {
-  utl::error FLW 923 "pre_cts: [llength $::orontes_sram_clock_pins] SRAM clock pins, expected 20"
+  utl::error FLW 923 "pre_cts: [llength $::orontes_sram_clock_pins] SRAM clock gates, expected 20"
 }
-puts "pre_cts: [llength $::orontes_sram_clock_pins] SRAM clock pins taken off clk"
+puts "pre_cts: [llength $::orontes_sram_clock_pins] SRAM clock gates taken off clk"
 
 # Sinks of clk
 set clock_port [$block findBTerm clk]
@@ -290,11 +300,13 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
-# The tree builder takes over below the taps, under every clock gate and on
-# the other clocks. A gated net gets a tree only if it is listed.
+# The tree builder takes over below the taps, under every clock gate but the
+# SRAMs' and on the other clocks. A gated net gets a tree only if it is listed.
 set tree_nets [lmap name $::orontes_clock_taps { string cat $name _net }]
+set sram_gates [lmap entry $::orontes_sram_clock_pins { lindex $entry 2 }]
 foreach inst [$block getInsts] {
   set output [$inst findITerm GCLK]
+  if {[$inst getName] in $sram_gates} continue
   if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend tree_nets [[$output getNet] getName] }
 }
 foreach clock [all_clocks] {

@@ -146,3 +146,8 @@ lef = "build/flow/lib/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [sim]
 models = ["tb/models/sky130_fd_sc_hd__sdlclkp_1.v"]
+
+# Power on the locked workload at tt: 10% below release 1.0's 148.3 mW (run 31)
+[[goal]]
+figure = "power_mw"
+max = 133.5
