@@ -262,6 +262,7 @@ module tm_policer (
   tm_sram_512x32 pol_mem0 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -276,6 +277,7 @@ module tm_policer (
   tm_sram_512x32 pol_mem1 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -290,6 +292,7 @@ module tm_policer (
   tm_sram_512x32 pol_mem2 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (mem_enable),
     .p0_we    (mem_write),
     .p0_wmask (state_mask),
@@ -304,6 +307,7 @@ module tm_policer (
   tm_sram_512x32 pol_mem3 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (profile_enable),
     .p0_we    (mem_write),
     .p0_wmask (4'b1111),

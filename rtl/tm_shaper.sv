@@ -322,6 +322,7 @@ module tm_shaper (
   tm_sram_512x32 desc_mem0 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (desc0_p0_en),
     .p0_we    (desc0_p0_en),
     .p0_wmask (4'hF),
@@ -336,6 +337,7 @@ module tm_shaper (
   tm_sram_512x32 desc_mem1 (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (desc1_p0_en),
     .p0_we    (desc1_p0_en),
     .p0_wmask (desc1_p0_wmask),
@@ -350,6 +352,7 @@ module tm_shaper (
   tm_sram_512x32 queue_mem (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (queue_p0_en),
     .p0_we    (queue_p0_en),
     .p0_wmask (4'hF),
@@ -364,6 +367,7 @@ module tm_shaper (
   tm_sram_512x32 rate_mem (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (rate_p0_en),
     .p0_we    (rate_p0_we),
     .p0_wmask (4'hF),
@@ -378,6 +382,7 @@ module tm_shaper (
   tm_sram_512x32 time_mem (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (time_p0_en),
     .p0_we    (time_p0_en),
     .p0_wmask (4'hF),
@@ -392,6 +397,7 @@ module tm_shaper (
   tm_sram_256x32 calendar_mem (
     .clk      (clk),
     .test_en  (test_en),
+    .clear_active (clear_active),
     .p0_en    (cal_p0_en),
     .p0_we    (cal_p0_en),
     .p0_wmask (cal_p0_wmask),

@@ -2,6 +2,7 @@
 module tm_sram_512x32 (
   input  logic        clk,
   input  logic        test_en,
+  input  logic        clear_active,
   input  logic        p0_en,
   input  logic        p0_we,
   input  logic [3:0]  p0_wmask,
@@ -14,22 +15,31 @@ module tm_sram_512x32 (
 );
 
   // Port clocks
-  // The macro's clock pins draw the same power on every edge, selected or
-  // not, so each port's clock runs only in the cycles that access it. A
-  // port whose enable is tied low is never clocked outside test.
+  // A port takes its chip select at a rising edge, and its word line stays
+  // open while the clock is low after a selected edge, where a write to that
+  // row from the other port fails. Each access is therefore followed by one
+  // deselected edge, and the table clear, active from reset, clocks every
+  // port to close any select left from power-up.
+  logic p0_en_last;
+  logic p1_en_last;
   logic clk0;
   logic clk1;
 
+  always_ff @(posedge clk) begin
+    p0_en_last <= p0_en;
+    p1_en_last <= p1_en;
+  end
+
   tm_clock_gate u_clk0_gate (
     .clk         (clk),
-    .enable      (p0_en),
+    .enable      (p0_en || p0_en_last || clear_active),
     .test_enable (test_en),
     .gated_clk   (clk0)
   );
 
   tm_clock_gate u_clk1_gate (
     .clk         (clk),
-    .enable      (p1_en),
+    .enable      (p1_en || p1_en_last || clear_active),
     .test_enable (test_en),
     .gated_clk   (clk1)
   );
