@@ -97,7 +97,7 @@ scan-sim: $(RESULTS)/3_place.odb
 
 # Clock tree: the SRAMs' clock pins join the register tree, and the SDC is read
 # again before repair (flow/pre_cts.tcl, flow/post_cts.tcl)
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) flow/pre_cts.tcl flow/post_cts.tcl flow/held_clock_pins.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc $(SDC) flow/pre_cts.tcl flow/post_cts.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-4_1_cts do-4_cts
 cts: $(RESULTS)/4_cts.odb
@@ -122,7 +122,7 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum
 # was written.
 RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ROUTE_THREADS = $(or $(NUM_CORES),8)
-$(eval $(call stamp,clock_balance,$(RESULTS)/5_2_route_drt.odb $(SDC) scripts/clock_balance.tcl flow/held_clock_pins.tcl scripts/incremental_route.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call stamp,clock_balance,$(RESULTS)/5_2_route_drt.odb $(SDC) scripts/clock_balance.tcl scripts/incremental_route.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_route.odb: $(STAMPS)/clock_balance.sum
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_clock_balance_*.spef
 	for corner in max min; do \

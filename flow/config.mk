@@ -89,11 +89,11 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_TCL)/tie_padding.tcl
 # which would buffer the trunk again.
 # Leaves of at most 16 flops within 50 um: at the placement density of 0.55
 # a 50 um circle holds 16 flops at the median (9 to 24 for four in five).
-# 16 flops and their wire load a leaf with about 55 fF, which a clkbuf_8
-# drives with 0.11 ns of slew at tt (0.15 ns allowed). Release 1.0 used
+# With clkbuf_8 leaves the register clock pins saw at most 0.136 ns of slew
+# at tt at the tree stage of run 33 (sign-off allows 0.15 ns). Release 1.0 used
 # clkbuf_16 throughout, and its leaves took 11.6 mW of the 148.3 mW
-# (runs/p01_power_breakdown.rst); at the tree stage the clkbuf_8 tree cut the
-# clock network's estimate by 3.2 mW. A tap's tree spans up to 800 um, so a
+# (runs/p01_power_breakdown.rst); the clkbuf_8 tree cut the clock network's
+# estimate by 3.2 mW (runs/r33_tree_buffers.rst). A tap's tree spans up to 800 um, so a
 # branch gets a buffer every 300 um, about 65 fF of met3. The trunk has its
 # own non-default rule, so the builder adds none.
 export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 50 \

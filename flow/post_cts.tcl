@@ -173,12 +173,14 @@ puts "post_cts: $split leaves split"
 # SRAM clock pins
 # Each SRAM port's clock gate is fed from the nearest register tap through
 # as many stages as the tap's registers have below it, spread evenly from
-# the tap to the pin. The gate is the last stage and moves just outside the
-# macro's halo on the pin's edge. The pin is then clocked about like the
-# registers of that tap, no leaf net carries the long wire to a macro edge
-# (pins on the macros' outer edges lie up to a millimetre from any
-# register), and the gate's own net to the pin is a few micrometres long.
+# the tap to the pin. The gate and a clkbuf_8 after it are the last two
+# stages, just outside the macro's halo on the pin's edge. The pin is then
+# clocked about like the registers of that tap, no leaf net carries the
+# long wire to a macro edge (pins on the macros' outer edges lie up to a
+# millimetre from any register), and the pin gets the clock edge of a
+# clkbuf_8, as in release 1.0, rather than the gate's slower one.
 set feed_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set pin_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_8]
 set sram_feeds {}
 foreach entry $::orontes_sram_clock_pins {
   lassign $entry inst_name pin_name gate_name
@@ -192,7 +194,7 @@ foreach entry $::orontes_sram_clock_pins {
   set macro_box [$inst getBBox]
   set x $pin_x
   set y $pin_y
-  if {$pin_x - [$macro_box xMin] < 2 * $dbu} { set x [expr {[$macro_box xMin] - $halo - 8 * $dbu}] }
+  if {$pin_x - [$macro_box xMin] < 2 * $dbu} { set x [expr {[$macro_box xMin] - $halo - 12 * $dbu}] }
   if {[$macro_box xMax] - $pin_x < 2 * $dbu} { set x [expr {[$macro_box xMax] + $halo}] }
   if {$pin_y - [$macro_box yMin] < 2 * $dbu} { set y [expr {[$macro_box yMin] - $halo - 3 * $dbu}] }
   if {[$macro_box yMax] - $pin_y < 2 * $dbu} { set y [expr {[$macro_box yMax] + $halo}] }
@@ -209,12 +211,12 @@ foreach entry $::orontes_sram_clock_pins {
   }
   lassign [[$block findInst $best] getLocation] tap_x tap_y
   set net [[[$block findInst $best] findITerm X] getNet]
-  set depth [expr {max(1, [buffer_depth $net])}]
+  set depth [expr {max(2, [buffer_depth $net])}]
   set name [string map {. _} "sram_clkbuf_${inst_name}_$pin_name"]
   set first [$gate findITerm CLK]
-  for {set i 0} {$i < $depth - 1} {incr i} {
+  for {set i 0} {$i < $depth - 2} {incr i} {
     set buffer [odb::dbInst_create $block $feed_master ${name}_$i]
-    set fraction [expr {($i + 1.0) / $depth}]
+    set fraction [expr {($i + 1.0) / ($depth - 1)}]
     $buffer setLocation {*}[free_spot [expr {round($tap_x + ($x - $tap_x) * $fraction)}] \
       [expr {round($tap_y + ($y - $tap_y) * $fraction)}]]
     $buffer setPlacementStatus PLACED
@@ -227,6 +229,17 @@ foreach entry $::orontes_sram_clock_pins {
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
   [$gate findITerm CLK] connect $net
+
+  set gated_net [$iterm getNet]
+  set buffer [odb::dbInst_create $block $pin_master $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  $iterm disconnect
+  [$buffer findITerm A] connect $gated_net
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm X] connect $net
+  $iterm connect $net
   lappend sram_feeds [list $iterm $first]
   puts [format "post_cts: %s/%s from %s through %d stages, %.0f um" $inst_name $pin_name $best $depth \
     [expr {$best_distance / double($dbu)}]]
@@ -363,26 +376,21 @@ foreach tap $::orontes_clock_taps {
     lappend balanced [list [$item getName] [$item findITerm $input] $pins]
   }
 }
-# The policer macros' port 1 clock pins are held still (flow/held_clock_pins.tcl)
-source $::env(ORONTES_FLOW_DIR)/held_clock_pins.tcl
-set sram_count 0
 foreach entry $sram_feeds {
   lassign $entry iterm input
   foreach pin [get_pins -of_objects [get_cells -of_objects [dict get $clock_pins [$iterm getInst]]]] {
     if {[get_property $pin lib_pin_name] eq [[$iterm getMTerm] getName]} break
   }
-  if {[held_clock_pin $pin]} continue
   lappend balanced [list [get_full_name $pin] $input [list $pin]]
-  incr sram_count
 }
 
 # Taps and gates first, then the SRAM feeds below the taps. Arrivals are
 # read afresh after each round, since they follow a netlist edit only once
 # the parasitics are estimated again.
 set before [lmap entry $balanced { mean_arrival [lindex $entry 2] }]
-set latest [tcl::mathfunc::max {*}[lrange $before 0 end-$sram_count]]
-set taps_and_gates [lrange $balanced 0 end-$sram_count]
-set srams [lrange $balanced end-[expr {$sram_count - 1}] end]
+set latest [tcl::mathfunc::max {*}[lrange $before 0 end-[llength $sram_feeds]]]
+set taps_and_gates [lrange $balanced 0 end-[llength $sram_feeds]]
+set srams [lrange $balanced end-[expr {[llength $sram_feeds] - 1}] end]
 foreach group [list $taps_and_gates $taps_and_gates $srams $srams] {
   set gaps [lmap entry $group { expr {$latest - [mean_arrival [lindex $entry 2]]} }]
   foreach entry $group gap $gaps {

@@ -67,11 +67,7 @@ proc say {text} {
   flush $report
 }
 
-source $::env(ORONTES_FLOW_DIR)/held_clock_pins.tcl
-set sinks {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {![held_clock_pin $pin]} { lappend sinks $pin }
-}
+set sinks [all_registers -clock clk -clock_pins]
 if {[llength $sinks] < 5000} { utl::error FLW 971 "clock_balance: only [llength $sinks] clk sinks" }
 
 # Arrival spread of the clk sinks at ss, and the worst slacks of both corners

@@ -53,7 +53,6 @@ foreach lib $sram_libs { read_liberty $lib }
 read_db $::env(CLOCK_ODB)
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source flow/held_clock_pins.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
   if {![file readable $::env(CLOCK_SPEF)]} { fail "cannot read $::env(CLOCK_SPEF)" }
@@ -70,23 +69,12 @@ set status 0
 foreach clock {clk cfg_clk} {
   set registers {}
   set srams {}
-  set held {}
   foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[held_clock_pin $pin]} {
-      lappend held $pin
-      continue
-    }
     lappend registers $pin
   }
   if {$clock eq "clk"} {
-    set srams {}
-    foreach pin [get_pins -hierarchical *.macro/clk*] {
-      if {$pin ni $held} { lappend srams $pin }
-    }
-    if {[llength $srams] + [llength $held] != 20} { fail "found [expr {[llength $srams] + [llength $held]}] SRAM clock pins, expected 20" }
-  }
-  foreach pin $held {
-    puts "  held still in this mode: [get_full_name $pin]"
+    set srams [get_pins -hierarchical *.macro/clk*]
+    if {[llength $srams] != 20} { fail "found [llength $srams] SRAM clock pins, expected 20" }
   }
   if {![llength $registers]} { fail "clock $clock reaches no register" }
   set arrivals {}

@@ -217,10 +217,11 @@ flow's clock layers.
 Below the taps, under every clock gate and on ``cfg_clk`` the tree builder
 (OpenROAD's TritonCTS) builds the rest from ``clkbuf_8``, with leaves of at
 most 16 flops within 50 um. At the placement density of 0.55 a 50 um
-circle holds 16 flops at the median. Their pins and wire load a leaf with
-about 55 fF, which a ``clkbuf_8`` drives with 0.11 ns of slew at tt against
-sign-off's 0.15 ns. Release 1.0 built the tree from ``clkbuf_16``, whose
-leaves alone drew 11.6 mW on the workload (``runs/p01_power_breakdown.rst``). The tree builder balances
+circle holds 16 flops at the median. With ``clkbuf_8`` leaves the
+register clock pins saw at most 0.136 ns of slew at tt at the tree stage
+of run 33, against sign-off's 0.15 ns. Release 1.0 built the tree from ``clkbuf_16``,
+whose leaves alone drew 11.6 mW on the workload
+(``runs/p01_power_breakdown.rst``). The tree builder balances
 the registers below one tap, but not the taps against each other, nor a
 gated branch against a free one, so ``flow/post_cts.tcl`` finishes the
 tree:
@@ -231,14 +232,11 @@ tree:
 * Each SRAM port clock comes from its own clock gate in the SRAM wrapper
   (see the specification's port clocks). The gate is fed from the nearest
   register tap through as many stages as the flops there have below the
-  tap, with the gate itself as the last stage, just outside the macro's
-  halo on the pin's edge. The SRAMs thus stay on the register tree, where
-  the builder would have given each gate a tree of its own (run 8), and the
-  gated net to the pin is a few micrometres long.
-* The four policer macros never use port 1, and that port's gate has its
-  enable tied low, so in ``func`` those clock pins have no arrival. The
-  balance, the clock balance after routing and the clock tree report leave
-  them out (``flow/held_clock_pins.tcl``). They are clocked only in test.
+  tap. The gate and a ``clkbuf_8`` after it are the last two stages, just
+  outside the macro's halo on the pin's edge, so that the pin gets a
+  buffer's sharp edge and not the gate's. The SRAMs thus stay on the
+  register tree, where the builder would have given each gate a tree of
+  its own (run 8).
 * The mean arrival below each tap and each clock gate, and the arrival at
   each SRAM pin, are measured at ss, and clock delay cells go in front of
   the early ones until each is as close to the latest tap as a cell allows.
