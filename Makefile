@@ -34,8 +34,9 @@ all: place
 
 # A stage runs again when the content of its inputs changes: each stamp is
 # rewritten only when the hashes differ, and the stage depends on the stamp.
+# The stamps go in $(STAMPS) unless a third argument names another folder.
 define stamp
-$(STAMPS)/$(1).sum: $(2) FORCE
+$(or $(3),$(STAMPS))/$(1).sum: $(2) FORCE
 	@mkdir -p $$(@D)
 	@sha256sum $(2) > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
@@ -231,12 +232,7 @@ eco-synth: eco-rtl
 
 # The revision's synthesis and its physical ECO run again when the content
 # of their inputs changes, as the base's stages do, with stamps of their own
-define eco_stamp
-$(ECO_STAMPS)/$(1).sum: $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
-endef
+eco_stamp = $(call stamp,$(1),$(2),$(ECO_STAMPS))
 
 $(eval $(call eco_stamp,eco_synth,design.json $(RTL) eco/lending_rule.patch eco/revision_design.py flow/config.mk flow/sram_views.sh))
 $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
@@ -250,9 +246,9 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
 # stages then run in the same folder and write 6_final.odb, .gds, .v, .spef
 # and .sdc. The run target pipes the log through tee, so the stage checks
 # that the database was written.
-ECO_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_LAYOUT) \
-  LOG_DIR=$(ECO_LAYOUT)/logs REPORTS_DIR=$(ECO_LAYOUT)/reports OBJECTS_DIR=$(ECO_LAYOUT)/objects
+eco_orfs = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
+  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(1) \
+  LOG_DIR=$(1)/logs REPORTS_DIR=$(1)/reports OBJECTS_DIR=$(1)/objects
 
 # The revision's lending select (eco/lend_select.v) as gates, mapped by ABC
 # at the slow corner with the flow's barred cells
@@ -272,59 +268,49 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	cp $(RESULTS)/5_route.sdc $(ECO_LAYOUT)/5_0_base.sdc
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
 	ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_LEND_NETLIST=$(abspath $(ECO_LEND_NETLIST)) \
-	  $(ECO_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
+	  $(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
-
-# Repair of the routed revision on its extraction (scripts/eco_repair.tcl),
-# in a folder of its own
-ECO_REPAIRED_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_REPAIRED) \
-  LOG_DIR=$(ECO_REPAIRED)/logs REPORTS_DIR=$(ECO_REPAIRED)/reports OBJECTS_DIR=$(ECO_REPAIRED)/objects
-$(eval $(call eco_stamp,eco_repair,$(ECO_LAYOUT)/5_route.odb $(ECO_LAYOUT)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(SDC) scripts/eco_repair.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
-$(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
 $(ECO_LAYOUT)/5_route.sdc: $(ECO_LAYOUT)/5_route.odb ;
-$(ECO_REPAIRED)/5_route.odb: $(ECO_STAMPS)/eco_repair.sum
-	rm -rf $(ECO_REPAIRED)
-	mkdir -p $(ECO_REPAIRED)/logs
-	cp $(ECO_LAYOUT)/5_route.odb $(ECO_REPAIRED)/5_5_eco.odb
-	cp $(ECO_LAYOUT)/5_route.sdc $(ECO_REPAIRED)/5_5_eco.sdc
-	sh flow/sram_views.sh $(ECO_FLOW)/lib
-	EXTRACT_ODB=$(ECO_REPAIRED)/5_5_eco.odb EXTRACT_SPEF=$(ECO_REPAIRED)/5_5_eco_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_REPAIRED)/logs/extract_slow.log 2>&1
-	EXTRACT_ODB=$(ECO_REPAIRED)/5_5_eco.odb EXTRACT_SPEF=$(ECO_REPAIRED)/5_5_eco_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_REPAIRED)/logs/extract_fast.log 2>&1
-	REPAIR_SPEF_SLOW=$(abspath $(ECO_REPAIRED)/5_5_eco_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_REPAIRED)/5_5_eco_fast.spef) \
-	  ECO_CELLS_REPORT=$(abspath $(ECO_LAYOUT)/reports/5_eco_cells.txt) \
-	  $(ECO_REPAIRED_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_repair.tcl) RUN_LOG_NAME_STEM=5_6_eco_repair
-	test -s $@ && test -s $(ECO_REPAIRED)/5_route.sdc
-$(ECO_REPAIRED)/5_route.sdc: $(ECO_REPAIRED)/5_route.odb ;
-$(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt: $(ECO_REPAIRED)/5_route.odb ;
+$(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
 
-# Closure round on the repaired revision's extraction (scripts/eco_closure.tcl):
-# slew and capacitance on the nets over a limit, setup by sizing alone, and
-# the route of what changed, in a folder of its own where the flow's
-# finishing stages then run
-ECO_FINAL_ORFS = $(MAKE) --no-print-directory -j1 -f $(FLOW_HOME)/Makefile FLOW_HOME=$(FLOW_HOME) \
-  DESIGN_CONFIG=flow/config.mk WORK_HOME=$(ECO_FLOW) RESULTS_DIR=$(ECO_FINAL) \
-  LOG_DIR=$(ECO_FINAL)/logs REPORTS_DIR=$(ECO_FINAL)/reports OBJECTS_DIR=$(ECO_FINAL)/objects
-$(eval $(call eco_stamp,eco_closure,$(ECO_REPAIRED)/5_route.odb $(ECO_REPAIRED)/5_route.sdc $(ECO_LAYOUT)/reports/5_eco_cells.txt $(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt $(SDC) scripts/eco_closure.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
-$(ECO_FINAL)/5_route.odb: $(ECO_STAMPS)/eco_closure.sum
-	rm -rf $(ECO_FINAL)
-	mkdir -p $(ECO_FINAL)/logs
-	cp $(ECO_REPAIRED)/5_route.odb $(ECO_FINAL)/5_6_eco_repair.odb
-	cp $(ECO_REPAIRED)/5_route.sdc $(ECO_FINAL)/5_6_eco_repair.sdc
+# Rounds on the routed revision's extraction, each in a folder of its own:
+# the routed repair (scripts/eco_repair.tcl), then the closure round
+# (scripts/eco_closure.tcl), whose folder holds the revision's final
+# database, netlist, parasitics and GDS. A round copies in the database of
+# the stage before under a stem of its own, extracts it at maximum and
+# minimum RC, each in a run of its own, and reads the cell reports of the
+# stages before, given as VARIABLE=path. The arguments are the stage (and
+# its script's name), its folder, the folder of the stage before, the stem
+# of the copied database, the log stem and the cell reports.
+ECO_ROUND_SCRIPTS := scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk
+report_paths = $(foreach report,$(1),$(word 2,$(subst =, ,$(report))))
+report_variables = $(foreach report,$(1),$(word 1,$(subst =, ,$(report)))=$(abspath $(word 2,$(subst =, ,$(report)))))
+define eco_round
+$(call eco_stamp,$(1),$(3)/5_route.odb $(3)/5_route.sdc $(call report_paths,$(6)) $(SDC) scripts/$(1).tcl $(ECO_ROUND_SCRIPTS))
+$(2)/5_route.odb: $(ECO_STAMPS)/$(1).sum
+	rm -rf $(2)
+	mkdir -p $(2)/logs
+	cp $(3)/5_route.odb $(2)/$(4).odb
+	cp $(3)/5_route.sdc $(2)/$(4).sdc
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
-	EXTRACT_ODB=$(ECO_FINAL)/5_6_eco_repair.odb EXTRACT_SPEF=$(ECO_FINAL)/5_6_eco_repair_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_slow.log 2>&1
-	EXTRACT_ODB=$(ECO_FINAL)/5_6_eco_repair.odb EXTRACT_SPEF=$(ECO_FINAL)/5_6_eco_repair_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
-	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(ECO_FINAL)/logs/extract_fast.log 2>&1
-	REPAIR_SPEF_SLOW=$(abspath $(ECO_FINAL)/5_6_eco_repair_slow.spef) REPAIR_SPEF_FAST=$(abspath $(ECO_FINAL)/5_6_eco_repair_fast.spef) \
-	  ECO_CELLS_REPORT=$(abspath $(ECO_LAYOUT)/reports/5_eco_cells.txt) \
-	  ECO_REPAIR_REPORT=$(abspath $(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt) \
-	  $(ECO_FINAL_ORFS) run RUN_SCRIPT=$(abspath scripts/eco_closure.tcl) RUN_LOG_NAME_STEM=5_7_eco_closure
-	test -s $@ && test -s $(ECO_FINAL)/5_route.sdc
+	EXTRACT_ODB=$(2)/$(4).odb EXTRACT_SPEF=$(2)/$(4)_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(2)/logs/extract_slow.log 2>&1
+	EXTRACT_ODB=$(2)/$(4).odb EXTRACT_SPEF=$(2)/$(4)_fast.spef RCX_RULES=$(RCX_KIT).min.calibre \
+	  openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) scripts/extract_spef.tcl > $(2)/logs/extract_fast.log 2>&1
+	REPAIR_SPEF_SLOW=$(abspath $(2)/$(4)_slow.spef) REPAIR_SPEF_FAST=$(abspath $(2)/$(4)_fast.spef) \
+	  $(call report_variables,$(6)) \
+	  $$(call eco_orfs,$(2)) run RUN_SCRIPT=$(abspath scripts/$(1).tcl) RUN_LOG_NAME_STEM=$(5)
+	test -s $$@ && test -s $(2)/5_route.sdc
+$(2)/5_route.sdc: $(2)/5_route.odb ;
+$(2)/reports/$(5)_cells.txt: $(2)/5_route.odb ;
+endef
+
+$(eval $(call eco_round,eco_repair,$(ECO_REPAIRED),$(ECO_LAYOUT),5_5_eco,5_6_eco_repair,\
+  ECO_CELLS_REPORT=$(ECO_LAYOUT)/reports/5_eco_cells.txt))
+$(eval $(call eco_round,eco_closure,$(ECO_FINAL),$(ECO_REPAIRED),5_6_eco_repair,5_7_eco_closure,\
+  ECO_CELLS_REPORT=$(ECO_LAYOUT)/reports/5_eco_cells.txt ECO_REPAIR_REPORT=$(ECO_REPAIRED)/reports/5_6_eco_repair_cells.txt))
 
 $(ECO_FINAL)/6_final.gds: $(ECO_FINAL)/5_route.odb
-	$(ECO_FINAL_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(call eco_orfs,$(ECO_FINAL)) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 eco: $(ECO_FINAL)/6_final.gds

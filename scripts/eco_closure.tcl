@@ -40,34 +40,8 @@ source [file join [file dirname [info script]] eco_guides.tcl]
 set repair_label eco_closure
 source [file join [file dirname [info script]] repair_common.tcl]
 
-# As in the earlier rounds: antenna repairs allow the congestion that the
-# incremental global route keeps, and the layer adjustments are zero
-if {[info commands orontes_stock_repair_antennas] eq ""} {
-  rename repair_antennas orontes_stock_repair_antennas
-  proc repair_antennas {args} {
-    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-    uplevel 1 [list orontes_stock_repair_antennas {*}$args]
-  }
-}
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-foreach corner {slow fast} {
-  set spef $::env(REPAIR_SPEF_[string toupper $corner])
-  if {![file exists $spef] || [file size $spef] == 0} {
-    utl::error FLW 985 "eco_closure: no parasitics at $spef"
-  }
-  read_spef -corner $corner $spef
-}
+# Routing settings, functional constraints, extraction
+eco_round_setup
 report_round "repaired and routed revision"
 
 # Cells so far: the ECO's report (added, moved, summary) and the routed
@@ -138,14 +112,7 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco_closure: [dict size $freed] nets over a slew or capacitance limit: [lsort [dict keys $freed]]"
 
-hold_sram_diode_nets
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  if {[$net getSigType] ne "CLOCK" && [dict exists $freed [$net getName]]} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
+set held_nets [hold_nets nets $freed]
 puts "eco_closure: [llength $held_nets] nets held"
 
 remove_fillers
@@ -185,13 +152,7 @@ if {$total > 250} {
 if {[llength $changed] == 0} {
   puts "eco_closure: nothing to change on the routed revision's extraction, no route"
 } else {
-  legalise_and_clear $snapshot
-  set ::new_cells [lsort -unique [concat [dict keys ${eco.added}] [dict keys ${repair.added}] $changed]]
-  set ::eco_direct_limit 10
-  set ::eco_guide_margin 3
-  set ::env(DETAILED_ROUTE_END_ITERATION) 30
-  incremental_route::finish 5_7_eco_closure
-  eco_ripup::clean 5_7_eco_closure
+  route_round $snapshot [lsort -unique [concat [dict keys ${eco.added}] [dict keys ${repair.added}] $changed]] 5_7_eco_closure
 }
 
 filler_placement $::env(FILL_CELLS)

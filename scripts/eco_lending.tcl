@@ -8,19 +8,6 @@ source [file join [file dirname [info script]] eco_patch.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] eco_ripup.tcl]
 
-# The incremental global route keeps the overflow that the new nets leave
-# (GRT-0115), and the antenna repair's own global route then marked the
-# guides congested, which stopped the next detailed route (DRT-0352) on
-# run 22's database. Every antenna repair here allows that congestion, as
-# the flow's repair before detailed routing does (flow/pre_drt.tcl).
-if {[info commands orontes_stock_repair_antennas] eq ""} {
-  rename repair_antennas orontes_stock_repair_antennas
-  proc repair_antennas {args} {
-    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-    uplevel 1 [list orontes_stock_repair_antennas {*}$args]
-  }
-}
-
 # Detour check and direct guides (scripts/eco_guides.tcl), run once before
 # the first detailed route on the nets of ::new_cells. Up to 10 detoured
 # nets get direct guides, each holding three gcells round its pins' box, as
@@ -55,18 +42,15 @@ foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The flow's layer adjustments (flow/pre_grt.tcl) keep tracks free for the
-# detailed router's pin access when the block is routed from nothing. In
-# the ECO the base's wires are already in place, but the adjustments still
-# cut the capacity that the incremental global route sees: with them it
-# sent 12 nets of new cells round a macro on run 24's database, and with
-# none (and the connected gates pulled together, below) 1. They go to zero
-# here.
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Antenna repairs that allow congestion, and no layer adjustments
+# (eco_routing_settings, scripts/repair_common.tcl). The flow's layer
+# adjustments (flow/pre_grt.tcl) keep tracks free for the detailed router's
+# pin access when the block is routed from nothing. In the ECO the base's
+# wires are already in place, but the adjustments still cut the capacity
+# that the incremental global route sees: with them it sent 12 nets of new
+# cells round a macro on run 24's database, and with none (and the
+# connected gates pulled together, below) 1.
+eco_routing_settings
 global_route -start_incremental
 
 # Functional patch
@@ -641,22 +625,9 @@ set_wire_rc -signal -layer met3 -corner slow
 estimate_parasitics -placement
 report_round "patched and placed, before the repair (placement parasitics)"
 
-hold_sram_diode_nets
 set new_names {}
 foreach inst $created { dict set new_names [$inst getName] 1 }
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set reaches 0
-  if {[$net getSigType] ne "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $new_names [[$iterm getInst] getName]]} { set reaches 1; break }
-    }
-  }
-  if {$reaches} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
+set held_nets [hold_nets cells $new_names]
 # repair_design stops on RSZ-3006 (a buffer that it cannot put before the
 # loads of a net) where the loads' cells are held, as in run 30's first
 # try of this repair, so the cells are held only for the setup repair
@@ -754,15 +725,7 @@ if {$added + $moved > 250} {
 # 21's database) started the router at 8,886 violations, against 3,065
 # without them. An old pin that a new cell leaves without access is taken
 # care of by the retry below.
-set changed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  set name [$net getName]
-  if {[dict exists $nets_before $name] && [dict get $nets_before $name] eq [net_signature $net]} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  incr changed
-}
+set changed [clear_changed_wires $nets_before]
 puts "eco: wires of $changed changed nets removed"
 
 # Incremental global and detailed route, antenna repair

@@ -31,41 +31,9 @@ source [file join [file dirname [info script]] eco_guides.tcl]
 set repair_label eco_repair
 source [file join [file dirname [info script]] repair_common.tcl]
 
-# As in the ECO: every antenna repair allows the congestion that the
-# incremental global route keeps (DRT-0352 otherwise), and the flow's layer
-# adjustments, meant for routing the block from nothing, are zero
-if {[info commands orontes_stock_repair_antennas] eq ""} {
-  rename repair_antennas orontes_stock_repair_antennas
-  proc repair_antennas {args} {
-    if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-    uplevel 1 [list orontes_stock_repair_antennas {*}$args]
-  }
-}
-foreach layer {met1 met2 met3 met4} {
-  set_global_routing_layer_adjustment $layer 0
-}
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Routing settings, functional constraints, extraction
+eco_round_setup
 
-# The functional mode's constraints, as sign-off times that mode: the
-# flow's own constraints (constraints/flow.sdc) let scan_en switch, and in
-# run 26 the repair then spent itself on 194 scan-enable endpoints at -0.32
-# ns that no mode of sign-off times so (the shift mode passes them with 9 ns
-# to spare on the base)
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-set_propagated_clock [all_clocks]
-if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
-  set_dont_use $::env(DONT_USE_CELLS)
-}
-
-foreach corner {slow fast} {
-  set spef $::env(REPAIR_SPEF_[string toupper $corner])
-  if {![file exists $spef] || [file size $spef] == 0} {
-    utl::error FLW 985 "eco_repair: no parasitics at $spef"
-  }
-  read_spef -corner $corner $spef
-}
 # Nets that the repair makes or changes were meant to be estimated from
 # placement, the slow corner as met3 (see scripts/timing_repair.tcl), the
 # others keeping their extraction. On run 30's global route OpenROAD took a
@@ -99,20 +67,7 @@ if {$eco_summary eq "" || [lindex $eco_summary 0] != [dict size $eco_added] || [
 }
 
 set block [ord::get_db_block]
-hold_sram_diode_nets
-set held_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  set reaches 0
-  if {[$net getSigType] ne "CLOCK"} {
-    foreach iterm [$net getITerms] {
-      if {[dict exists $eco_added [[$iterm getInst] getName]]} { set reaches 1; break }
-    }
-  }
-  if {$reaches} continue
-  $net setDoNotTouch 1
-  lappend held_nets $net
-}
+set held_nets [hold_nets cells $eco_added]
 puts "eco_repair: [dict size $eco_added] cells of the ECO; [llength $held_nets] clock nets and nets without a pin on them held"
 
 remove_fillers
@@ -157,26 +112,7 @@ if {$total > 250} {
 if {[llength $repaired] == 0} {
   puts "eco_repair: nothing to repair on the routed revision's extraction, no route"
 } else {
-  legalise_and_clear $snapshot
-  # The incremental global route of run 27's repair sent 7 nets of new and
-  # resized cells round desc_mem1 or pol_mem1 (2.5 to 3.4 mm of guides for
-  # 105 to 520 um of span), and the flow's finish report then read -5.30 ns
-  # and slews of up to 5 ns on them. Before the first detailed route, the
-  # nets of the ECO's cells and of the cells added or resized here are
-  # checked as the ECO checks its own (scripts/eco_guides.tcl), and up to 10
-  # detoured nets get direct guides.
-  set ::new_cells [lsort -unique [concat [dict keys $eco_added] $repaired]]
-  set ::eco_direct_limit 10
-  # In run 28 the direct guides held one gcell round the pins. One net's
-  # pins stood on both sides of desc_mem1's top left corner, and its box left
-  # the router only the corner itself: the first route ended with 5 shorts
-  # on met1 and met2 there after 20 iterations. Three gcells (about 21 um)
-  # give such a net room round the corner, and up to 30 iterations let the
-  # routes of the channel's mouth settle.
-  set ::eco_guide_margin 3
-  set ::env(DETAILED_ROUTE_END_ITERATION) 30
-  incremental_route::finish 5_6_eco_repair
-  eco_ripup::clean 5_6_eco_repair
+  route_round $snapshot [lsort -unique [concat [dict keys $eco_added] $repaired]] 5_6_eco_repair
 }
 
 filler_placement $::env(FILL_CELLS)

@@ -1,8 +1,10 @@
 # Procedures shared by the timing repair round on the base's detailed route
-# (scripts/timing_repair.tcl) and the lending revision's repair on its
-# routed database (scripts/eco_repair.tcl): timing reports, snapshots of
-# nets and cells, legalisation with wire removal, and the route of what
-# changed.
+# (scripts/timing_repair.tcl) and the lending revision's rounds (the ECO,
+# scripts/eco_lending.tcl, the routed repair, scripts/eco_repair.tcl, and
+# the closure round, scripts/eco_closure.tcl): timing reports, snapshots of
+# nets and cells, legalisation with wire removal, the route of what changed,
+# the nets held during a repair and the revision's routing and timing
+# set-up.
 
 # Worst of both corners, where sign-off reads each corner on its own
 proc report_round {label} {
@@ -70,17 +72,7 @@ proc legalise_and_clear {snapshot} {
   }
   check_placement -verbose
 
-  set changed 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    if {[dict exists $nets $name] && [dict get $nets $name] eq [net_signature $net]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
+  set changed [clear_changed_wires $nets]
 
   set bin 20000
   set grid [dict create]
@@ -122,6 +114,23 @@ proc legalise_and_clear {snapshot} {
   puts "$::repair_label: $changed nets new or changed, wires of $cleared more nets on neighbouring cells removed"
 }
 
+# Wires of every net whose pins changed or moved since the snapshot of nets;
+# returns the count of such nets
+proc clear_changed_wires {nets} {
+  set changed 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $nets $name] && [dict get $nets $name] eq [net_signature $net]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
+  return $changed
+}
+
 proc route_changed {stem} {
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_$stem.rpt
@@ -155,4 +164,108 @@ proc hold_sram_diode_nets {} {
     }
   }
   puts "$::repair_label: $held SRAM output nets with diodes held"
+}
+
+# Nets held during a repair
+# Every clock net is held, and so is every other net that the rule does not
+# free: "cells" frees the nets with a pin on a cell named in names, "nets"
+# the nets named in names. The SRAM output nets with diodes are held first,
+# and they and every other net held before are left out of the list that is
+# returned for release.
+proc hold_nets {rule names} {
+  if {$rule ni {cells nets}} { error "hold_nets: no rule $rule" }
+  hold_sram_diode_nets
+  set held {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    if {[$net getSigType] ne "CLOCK"} {
+      if {$rule eq "nets" && [dict exists $names [$net getName]]} continue
+      if {$rule eq "cells" && [net_on_cells $net $names]} continue
+    }
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  return $held
+}
+
+proc net_on_cells {net names} {
+  foreach iterm [$net getITerms] {
+    if {[dict exists $names [[$iterm getInst] getName]]} { return 1 }
+  }
+  return 0
+}
+
+
+# Routing settings of the lending revision's rounds
+# The incremental global route keeps the overflow that the new nets leave
+# (GRT-0115), and the antenna repair's own global route then marked the
+# guides congested, which stopped the next detailed route (DRT-0352) on run
+# 22's database. Every antenna repair therefore allows that congestion, as
+# the flow's repair before detailed routing does (flow/pre_drt.tcl). The
+# flow's layer adjustments (flow/pre_grt.tcl), meant for routing the block
+# from nothing, are zero.
+proc eco_routing_settings {} {
+  if {[info commands ::orontes_stock_repair_antennas] eq ""} {
+    rename ::repair_antennas ::orontes_stock_repair_antennas
+    proc ::repair_antennas {args} {
+      if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
+      uplevel 1 [list orontes_stock_repair_antennas {*}$args]
+    }
+  }
+  foreach layer {met1 met2 met3 met4} {
+    set_global_routing_layer_adjustment $layer 0
+  }
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+}
+
+# Set-up of a round on the routed revision's extraction
+# The functional mode's constraints are timed, as sign-off times that mode:
+# the flow's own constraints (constraints/flow.sdc) let scan_en switch, and
+# in run 26 the routed repair then spent itself on 194 scan-enable endpoints
+# at -0.32 ns that no mode of sign-off times so (the shift mode passes them
+# with 9 ns to spare on the base). The parasitics are the kit's extraction
+# at maximum RC for the slow corner and minimum for the fast one, each
+# written by scripts/extract_spef.tcl in a run of its own (REPAIR_SPEF_SLOW,
+# REPAIR_SPEF_FAST).
+proc eco_round_setup {} {
+  eco_routing_settings
+
+  set ::clock_tree_built 1
+  read_sdc constraints/func.sdc
+  set_propagated_clock [all_clocks]
+  if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+    set_dont_use $::env(DONT_USE_CELLS)
+  }
+
+  foreach corner {slow fast} {
+    set spef $::env(REPAIR_SPEF_[string toupper $corner])
+    if {![file exists $spef] || [file size $spef] == 0} {
+      utl::error FLW 985 "$::repair_label: no parasitics at $spef"
+    }
+    read_spef -corner $corner $spef
+  }
+}
+
+# Route of a round's changes on the routed revision
+# The incremental global route of run 27's repair sent 7 nets of new and
+# resized cells round desc_mem1 or pol_mem1 (2.5 to 3.4 mm of guides for 105
+# to 520 um of span), and the flow's finish report then read -5.30 ns and
+# slews of up to 5 ns on them. Before the first detailed route, the nets of
+# new_cells are therefore checked as the ECO checks its own
+# (scripts/eco_guides.tcl), and up to 10 detoured nets get direct guides.
+# In run 28 the direct guides held one gcell round the pins. One net's pins
+# stood on both sides of desc_mem1's top left corner, and its box left the
+# router only the corner itself: the first route ended with 5 shorts on
+# met1 and met2 there after 20 iterations. Three gcells (about 21 um) give
+# such a net room round the corner, and up to 30 iterations let the routes
+# of the channel's mouth settle.
+proc route_round {snapshot new_cells stem} {
+  legalise_and_clear $snapshot
+  set ::new_cells $new_cells
+  set ::eco_direct_limit 10
+  set ::eco_guide_margin 3
+  set ::env(DETAILED_ROUTE_END_ITERATION) 30
+  incremental_route::finish $stem
+  eco_ripup::clean $stem
 }

@@ -125,13 +125,6 @@ Open items and known weaknesses:
 * The rip-up and reroute pass (`scripts/eco_ripup.tcl`) was not needed in
   runs 31 and 32 (every route ended clean), so it has been exercised only
   on a small test database.
-* The loop that holds every net without a pin on a new cell is repeated
-  in `scripts/eco_lending.tcl` and `scripts/eco_repair.tcl` (`duplicates`
-  reports it); the closure round holds nets by a different rule, but its
-  set-up (antenna repair wrapper, layer adjustments, constraints and the
-  reading of both corners' parasitics) repeats the routed repair's, and
-  its two Makefile rules repeat each other's shape. They were left so, so
-  that release 1.0's build did not run the earlier stages again.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
 * The synthesized cell count is 18% above the planned 36,000 at the
