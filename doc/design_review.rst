@@ -198,3 +198,59 @@ Second review
      - The thresholds are counted in descriptors, from the count already in
        the queue record.
      - ``shaper`` (both thresholds)
+
+Release 1.1 clocking
+--------------------
+
+Release 1.1 gates every SRAM port clock and builds the clock tree from
+``clkbuf_8`` for power. Before it was built into a release, the change
+(the SRAM wrappers, the specification's port clocks, and the clock tree
+scripts) was read against the requirements and the plan by a reader with
+no part in it, who worked cases through the macros' netlists, the RTL and
+the tree stage's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 40 30 17
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C1
+     - serious
+     - A macro port takes its chip select at a rising edge and keeps its
+       word line open while its clock is low after a selected edge. With the
+       clock gated to the accessed cycles only, a calendar join reads slot s
+       on calendar_mem's port 1 and writes row s on port 0 at the next edge,
+       while port 1's word line is still open on row s, and the write fails
+       in a transistor-level simulation of one column at ss, tt and ff. The
+       policer's unused port 1 was never clocked, so a select left from
+       power-up could hold one row open for good.
+     - Each port's clock also runs in the cycle after every access, with the
+       port deselected, and every port clock runs through reset and the
+       table clear.
+     - an assertion in both SRAM wrappers, checked in every bench run
+   * - C2
+     - minor
+     - The clock gates drove the SRAM clock pins with up to 0.148 ns of slew
+       at tt, where release 1.0's pin buffers gave 0.047 ns and the macros'
+       view is characterized up to 0.04 ns.
+     - A ``clkbuf_8`` after each gate drives the pin, as in release 1.0.
+     - SRAM pin slew at the tree stage of run 35
+   * - C3
+     - minor
+     - The four gates of the policer's unused port 1 get full clock feeds
+       from their tap, which switch in every cycle though the gates open
+       only during reset and the table clear (about 0.3 mW).
+     - None. The feeds are balanced like the others, so the pins' arrival
+       stays inside the tree's budget in test.
+     - the power breakdown of run 34
+
+The reader also found these to hold: the gate enable's setup and hold at
+the gate (setup at least +1.03 ns at ss before repair, hold at least
++0.61 ns at ff at the tree stage), the half-cycle read path (the gate's
+falling edge is no slower), scan (``test_en`` opens every gate), and the
+lending patch, which still applies and puts its new flops on register
+leaves.
