@@ -100,13 +100,32 @@ Port clocks
 Each macro has a clock pin per port (``clk0``, ``clk1``). The SRAM wrappers
 (``tm_sram_512x32``, ``tm_sram_256x32``) drive each one from ``clk`` through
 a clock gate of its own (``tm_clock_gate``, instances ``u_clk0_gate`` and
-``u_clk1_gate``), whose enable is the port's enable, the inverse of its chip
-select. A port's clock therefore rises only in the cycles in which the port
-is accessed, which are listed in the policer's `Memory ports`_ and the
-shaper's `Port table`_. Port 1 of the policer macros has its enable tied to
-0, so its clock stays low outside test. The test enable ``test_en`` holds
-every gate open, so every port clock runs in every cycle, whatever the
-enables, while ``scan_en`` or ``test_mode`` is 1, and so in scan shift.
+``u_clk1_gate``). A gate opens at an edge at which its port is accessed, at
+the edge after each access, and at every edge while ``clear_active`` is 1,
+which is from the assertion of ``rst_n`` until the table clear ends. A port
+is accessed when its enable, the inverse of its chip select, is 1, and the
+edge after an access comes from ``p0_en_last`` or ``p1_en_last``, the
+port's enable one cycle later in a flop without reset. After the clear a
+port's clock therefore rises at the edges listed in the policer's
+`Memory ports`_ and the shaper's `Port table`_, and at the edge after each
+of them, at which the port is deselected unless it is accessed again. Port 1 of the
+policer macros has its enable tied to 0, so its clock runs only through
+reset and the table clear. The test enable ``test_en`` holds every gate
+open, so every port clock runs in every cycle, whatever the enables, while
+``scan_en`` or ``test_mode`` is 1, and so in scan shift.
+
+The deselected edge after each access closes the port's word line. In the
+kit's netlist of the macro, the control logic of each port
+(``control_logic_rw`` for port 0, ``control_logic_r`` for port 1)
+registers the chip select only at a rising edge of the port's clock and
+enables the word line with the inverted clock and that select. After a
+selected edge the addressed row's word line therefore stays open for as
+long as the clock stays low, and a clock gated off right after a port 1
+read would leave that row open. A port 0 write to the row then fails in a
+transistor-level simulation of one column at ss, tt and ff. The chip
+select flop powers up in an unknown state, so every port is clocked through
+reset and the clear, and a word line left open at power-up closes at the
+first edge, before any write lands.
 
 We gate these clocks for power. The macros' Liberty view, which exists only
 for the typical corner, charges the same energy to every edge of a port
@@ -117,15 +136,25 @@ In release 1.0 all twenty port clocks ran in every cycle, and on the
 bench's workload they drew 44.2 mW of the 94.5 mW that sign-off's power
 check gave the macros (run 31, estimate). Of the rest, 50 mW is the 5 mW
 that the IR-drop target takes for each SRAM, which the power check adds to
-each macro instance.
+each macro instance. With the edge after each access, fewer edges are
+saved than by a gate on the enable alone. A port used at every other edge,
+such as the policer's port 0, now runs in every cycle while traffic lasts,
+and a clock stops only after two edges without an access.
 
 Gating changes nothing that the ports or the registers show. The macro
 samples its chip select, address and data at the rising edge of its port
-clock, so a gated edge is one at which the port would have done nothing,
-and read data are used only at the rising edge after their read. The gate's
-latch closes at the rising edge of ``clk``, so a port's enable must now
-settle at the gate, where before it had to settle at the macro's chip
-select.
+clock. A gate stays shut only at an edge at which the port's enable is 0
+and was 0 at the edge before, so the port's last clocked edge deselected
+it, its word line is closed, and the gated edge would only have taken
+another deselect. Read data are used only at the rising edge after their
+read. The gate's latch closes at the rising edge of ``clk``, so a port's
+enable must now settle at the gate, where before it had to settle at the
+macro's chip select.
+
+The SRAM wrappers check this in every simulation of the RTL. An assertion
+fails the run when a port 0 write lands before port 1's first clock edge,
+or on the row of port 1's last clocked edge while that edge selected it,
+which includes a port 1 read of the row at the write's own edge.
 
 Arithmetic formats
 ------------------
@@ -254,9 +283,11 @@ freeze on.
 
 Release 1.1 makes the one change since the freeze. The SRAM wrappers gate
 each port's clock (see `Port clocks`_), and ``tm_policer`` and
-``tm_shaper`` pass ``test_en`` to them, because release 1.0's sign-off gave
-the macros' clock pins 44.2 mW on the bench's workload (run 31,
-estimate).
+``tm_shaper`` pass ``test_en`` and ``clear_active`` to them, because
+release 1.0's sign-off gave the macros' clock pins 44.2 mW on the bench's
+workload (run 31, estimate). A gate on the port's enable alone left word
+lines open after an access, so each gate also opens at the edge after an
+access and through reset and the clear.
 
 Lending revision
 ----------------

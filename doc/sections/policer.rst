@@ -35,8 +35,8 @@ after ``t``. A refresh uses the same definition. ``t`` is stored as the new
 ``T0``.
 
 The policer reads at even edges and writes at odd edges, both through port 0.
-Port 1 of the policer macros is not used, and its clock stays low outside
-test (see `Port clocks`_).
+Port 1 of the policer macros is not used, and its clock runs only through
+reset and the table clear, and in test (see `Port clocks`_).
 
 Forwarding
 ~~~~~~~~~~
@@ -143,8 +143,9 @@ odd        write-back flow        write                 state lanes, lanes 0-2 o
 any        ``clear_index``        write (clear)         0, all lanes
 =========  =====================  ====================  ========================
 
-Port 0's clock rises only for these accesses. It stays low at an even edge
-at which no operation enters and at an odd edge with nothing to write back.
-pol_mem3 holds profile lanes alone, so it is not enabled at the
-write-back edge, and its clock runs only for reads, table writes and the
+Port 0's clock rises for these accesses and at the edge after each of them
+(see `Port clocks`_), so under traffic it runs in every cycle. It stays low
+at an edge with no access whose edge before had none either. pol_mem3
+holds profile lanes alone, so it is not enabled at the write-back edge, and
+its clock runs for reads, table writes, the edge after each, and the
 clear.

@@ -139,10 +139,11 @@ a far detach, a refresh write or a table 4 read), and each operation uses
 calendar_mem port 1 one edge after it is issued, port 0 two edges after and
 time_mem port 0 three edges after. No port is asked twice in a cycle.
 
-A port's clock rises only at the edges at which the port is used (see
-`Port clocks`_). It stays low at an edge marked with a dash and at an edge
-whose owner has nothing to do. Outside the clear, only port 1 of desc_mem0
-is clocked whatever the traffic, at every odd edge for the read of ``N``.
+A port's clock rises at the edges at which the port is used and at the
+edge after each of them (see `Port clocks`_). It stays low at an edge marked
+with a dash or whose owner has nothing to do, when the edge before had no
+access either. Port 1 of desc_mem0 reads ``N`` at every odd edge, so its
+clock runs in every cycle whatever the traffic.
 
 Two ports of one macro may still meet on one address. A queue record read
 that meets the write of the same record is left out, because forwarding
