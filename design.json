@@ -3,6 +3,7 @@
   "files": [
     "rtl/tm_sram_512x32.sv",
     "rtl/tm_sram_256x32.sv",
+    "rtl/tm_sram_clocks.sv",
     "rtl/tm_clock_gate.sv",
     "rtl/tm_sync.sv",
     "rtl/tm_reset_sync.sv",

@@ -42,7 +42,8 @@ Units
      - ``u_reg_port``, ``u_reg_core``
    * - support
      - ``tm_timebase``, ``tm_table_clear``, ``tm_sync``, ``tm_reset_sync``,
-       ``tm_clock_gate``, ``tm_sram_512x32``, ``tm_sram_256x32``
+       ``tm_clock_gate``, ``tm_sram_512x32``, ``tm_sram_256x32``,
+       ``tm_sram_clocks``
      - ``u_timebase``, ``u_clear``, ``u_rst_sync``, ``u_cfg_rst_sync``
 
 Slots and time
@@ -100,7 +101,7 @@ Port clocks
 Each macro has a clock pin per port (``clk0``, ``clk1``). The SRAM wrappers
 (``tm_sram_512x32``, ``tm_sram_256x32``) drive each one from ``clk`` through
 a clock gate of its own (``tm_clock_gate``, instances ``u_clk0_gate`` and
-``u_clk1_gate``). A gate opens at an edge at which its port is accessed, at
+``u_clk1_gate`` of ``tm_sram_clocks``, which both wrappers share). A gate opens at an edge at which its port is accessed, at
 the edge after each access, and at every edge while ``clear_active`` is 1,
 which is from the assertion of ``rst_n`` until the table clear ends. A port
 is accessed when its enable, the inverse of its chip select, is 1, and the
