@@ -25,7 +25,8 @@ lending rows are the flow's finish report (its constraints, with scan_en
 free, and its extraction); run 26's is the repair's own estimate before
 its route (pl), which was stopped. Runs 31 and 32's rows are sign-off's on the GDS (setup at ss
 in both modes, hold at ff); run 32 is run 31's build with the closure
-round added. Runs 11 and
+round added. Runs 33 to 35's global route rows are the flow's own
+figures after its repair at the global route. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -62,6 +63,10 @@ r27    finish, lending       -5.30     -340.66   --       --          0    233 c
 r31    sign-off (GDS)        +0.107    0.0       +0.082   0           0    448,215, 48.33%       55,623  RTL de89976, flow 2d39413
 r31    sign-off, lending     -0.079    -0.079    +0.083   --          0    450,172, 48.36%       55,850  patch of eco/, flow 2d39413
 r32    sign-off, lending     +0.073    0.0       +0.083   --          0    450,184, 48.36%       55,850  patch of eco/, flow c0f8a1b
+r33    global route          -0.125    -0.7      +0.085   0           --   --                    --      RTL 99715cc, flow 9dc922c
+r34    global route          -0.010    -0.0      +0.085   0           --   --                    --      9dc922c
+r34    detailed route        --        --        --       0           36   stopped               --      9dc922c
+r35    global route          +0.002    0.0       +0.080   14 (first)  --   --                    --      9dc922c and trial gates
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -140,6 +145,15 @@ Records:
   --release PASS), the revision's two sign-off misses after the routed
   repair, the closure round, and run 32: both revisions SIGNOFF PASS, the
   release runs and the views.
+* ``r33_tree_buffers.rst``: the clock tree for gated SRAM ports (each
+  port's gate fed from a register tap), the tree builder's buffers judged
+  at the tree stage and the global route (``clkbuf_8`` kept), and the pins
+  that a tied-off gate held still.
+* ``r34_gated_sram_route.rst``: the gated design through detailed routing,
+  stopped when the design review found the open word line and the gates'
+  slow edge at the SRAM pins.
+* ``r35_register_clock_gates.rst``: clock gates on wide hold registers,
+  judged at the global route and left out for the clock tree's skew.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

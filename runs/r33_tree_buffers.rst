@@ -78,3 +78,28 @@ sign-off's extraction decide it (run 34).
 Not checked here: the trees' power on the workload (sign-off's power
 check needs the final database), and the ``clkbuf_16`` tree's global
 route, which was stopped once the ``clkbuf_8`` tree's had no overflow.
+
+After the review
+----------------
+
+The design review of the change (rows C1 to C3) then found that a port
+clock stopped right after an access leaves the macro's word line open, and
+that the gates' own edge was too slow for the SRAM pins. Commit 9a70f0c
+clocks each port at the edge after every access and through the table
+clear, so the policer's port 1 gates are no longer tied shut and no pin is
+held still, and commit 3bcc486 puts a ``clkbuf_8`` after each gate and
+drops the held-pin handling. Its tree stage, from a placement of its own at
+3 threads:
+
+::
+
+   clock clk     registers   5342  insertion least 3.447 mean 3.621 greatest 3.838 ns  skew 0.392 ns
+   clock clk     registers   5342  insertion least 1.369 mean 1.440 greatest 1.501 ns  skew 0.132 ns
+
+The SRAM pins' slew at tt fell to at most 0.049 ns, and the register
+pins' stayed at 0.139 ns. The skew at ss is 0.04 ns wider than the first
+``clkbuf_8`` tree's: the latest sinks are a leaf of the policer_1 tap
+(``u_policer.u_update.arrival[*]``, 3.838 ns) and the earliest a leaf of
+the queue manager (3.447 ns), which the balance of taps does not reach.
+The clock balance after routing and run 36 decide it.
+
