@@ -47,7 +47,13 @@ fi
 vvp -n "$out/xcheck.vvp" > "$out/run.log" 2>&1
 status=$?
 grep -v -e ' Reading ' -e ' Writing ' "$out/run.log" | tail -20
-if [ $status -ne 0 ] || ! tail -n 5 "$out/run.log" | grep -q '^XCHECK PASS$'; then
+# An RTL assertion that fails prints an error and lets the run go on
+errors=$(grep -c -e '^ERROR: ' -e 'Assertion failed' "$out/run.log")
+if [ "$errors" -ne 0 ]; then
+  grep -m 3 -e '^ERROR: ' -e 'Assertion failed' "$out/run.log"
+  echo "xcheck: $errors assertion errors"
+fi
+if [ $status -ne 0 ] || [ "$errors" -ne 0 ] || ! tail -n 5 "$out/run.log" | grep -q '^XCHECK PASS$'; then
   echo "xcheck: failed (log in $out/run.log)"
   exit 1
 fi
