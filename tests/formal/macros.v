@@ -1,6 +1,11 @@
 // SRAM macros cut out of the unit for the proofs. Only what a read or a write
 // depends on leaves through the port cells, and read data come back as free
 // inputs, so both copies of a unit see the same memory while their pins agree.
+// The clock pins are not used. Each wrapper opens a port's clock gate at
+// every edge at which the port is selected and at the edge after it, and the
+// kit's model makes read data unknown at every clocked edge without a read.
+// Data that a port holds while its gate is shut are therefore never a read
+// word, and free data after an edge without a read model them.
 
 (* blackbox *)
 module formal_port_512 (

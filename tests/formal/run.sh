@@ -21,7 +21,15 @@ invariants=$(dirname "$list")/invariants
 rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('$root/design.json'))['files']))" | sed 's#rtl/orontes_tm.sv##')
 
 # One copy of the unit: macros cut out at their port cells, the listed
-# modules cut out whole, every register exposed as an output
+# modules cut out whole, every register exposed as an output. The SRAM
+# wrappers' word line check is assertions at a port clock's falling edge on
+# flops of their own, so we delete those assertions and let opt_clean take
+# the flops, and stop on any other assertion or on any flop of
+# tm_sram_clocks left over (the delayed port enables go too, since the macro
+# models ignore their clocks). Flops behind clock gates take the gate's
+# enable (clock_gate.v), once the latch's undefined arm for its closed phase
+# is dropped so that the enable does not depend on clk. No flop may be left
+# on another clock, and no latch may remain.
 build_copy() {
   copy=$1
   source_root=$2
@@ -37,12 +45,20 @@ build_copy() {
     files="$files $source_root/$f"
   done
   cat > "$work/$copy.ys" <<EOF
-read_slang $here/macros.v $files $here/units.sv --top $unit$boxes
+read_slang $here/macros.v $here/clock_gate.v $files $here/units.sv --top $unit$boxes
 hierarchy -top $unit
 proc
+delete t:\$check a:src=*/tm_sram_clocks.sv:* %i
+select -assert-none t:\$check t:\$assert t:\$assume t:\$cover t:\$live t:\$fair
 memory
 flatten
 opt_clean
+select -assert-none t:\$*dff* a:src=*/tm_sram_clocks.sv:* %i
+opt_expr -mux_undef t:\$dlatch %ci2:+[D,Y]
+formalff -declockgate
+opt_clean
+select -assert-none t:\$*dff* %x:+[CLK] t:\$*dff* %d w:clk %d
+select -assert-none t:\$dlatch
 techmap t:\$shiftx
 setundef -zero
 expose -evert t:formal_port_512 t:formal_port_256$cut_cells

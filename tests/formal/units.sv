@@ -340,6 +340,8 @@ module formal_release (
   // verilator lint_off PINCONNECTEMPTY
   tm_sram_512x32 rate_mem (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (rate_p0_en),
     .p0_we    (rate_p0_we),
     .p0_wmask (4'hF),
@@ -469,6 +471,8 @@ module formal_calendar (
   // verilator lint_off PINCONNECTEMPTY
   tm_sram_512x32 time_mem (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (time_p0_en),
     .p0_we    (time_p0_en),
     .p0_wmask (4'hF),
@@ -482,6 +486,8 @@ module formal_calendar (
 
   tm_sram_256x32 calendar_mem (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (cal_p0_en),
     .p0_we    (cal_p0_en),
     .p0_wmask (cal_p0_wmask),
@@ -684,6 +690,8 @@ module formal_queue (
   // verilator lint_off PINCONNECTEMPTY
   tm_sram_512x32 desc_mem0 (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (desc0_p0_en),
     .p0_we    (desc0_p0_en),
     .p0_wmask (4'hF),
@@ -697,6 +705,8 @@ module formal_queue (
 
   tm_sram_512x32 desc_mem1 (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (desc1_p0_en),
     .p0_we    (desc1_p0_en),
     .p0_wmask (desc1_p0_wmask),
@@ -710,6 +720,8 @@ module formal_queue (
 
   tm_sram_512x32 queue_mem (
     .clk      (clk),
+    .test_en  (1'b0),
+    .clear_active (clear_active),
     .p0_en    (queue_p0_en),
     .p0_we    (queue_p0_en),
     .p0_wmask (4'hF),

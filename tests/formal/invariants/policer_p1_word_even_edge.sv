@@ -1,7 +1,9 @@
-  // Port 0 of the policer macros reads only at even edges, so in the second
-  // cycle of a slot their read data are undefined. The mutant loads p1_word
-  // from them at the even edge as well. We prove that it then matches the
-  // design whenever bit 93 of that word (ENABLE, pol_mem2 bit 29) is 0.
+  // Port 0 of the policer macros reads only at even edges, and its clock
+  // gate opens at the edge after each access, so in the second cycle of a
+  // slot their read data follow a clocked edge without a read, or are held
+  // from one, and are undefined. The mutant loads p1_word from them at the
+  // even edge as well. We prove that it then matches the design whenever
+  // bit 93 of that word (ENABLE, pol_mem2 bit 29) is 0.
   logic slot_end;
   logic merge_loaded;
   logic op_valid;
