@@ -148,6 +148,10 @@ Records:
 * ``m02_mutants.rst``: the survivors of the later draws, two caught by new
   bench runs, and the other six settled by proofs in ``tests/formal``,
   two of them under stated rules of their inputs.
+* ``m03_mutants.rst``: the gated SRAM port clocks of release 1.1, the six
+  proofs repaired and passing (the proofs' clock gate model, the word line
+  check left out), the read data of a gated port, and two new survivors in
+  the clock gating.
 * ``p01_power_breakdown.rst``: release 1.0's power by part and by unit
   (``scripts/power_breakdown.py``, ``make power-report``) for both
   revisions, the clock leaves, and an estimate of what gating the SRAM
