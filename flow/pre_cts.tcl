@@ -42,9 +42,64 @@ if {[llength $::orontes_sram_clock_pins] != 20} {
 }
 puts "pre_cts: [llength $::orontes_sram_clock_pins] SRAM clock gates taken off clk"
 
+# Wide clock gates
+# A clock gate whose registers spread over more than 800 um along either
+# axis gets a tree that arrives late, and the balance below then delays
+# every other tap to it (run 36: 11 of the merge register's 48 flops placed
+# up to 1.1 mm east of the ingress band, and every tap delayed to 4.28 ns).
+# Its registers are cut into parts no wider than 800 um, and each part but
+# the first gets a copy of the gate, with the same clock, enable and test
+# enable, at the part's centre.
+set clock_net [[$block findBTerm clk] getNet]
+set cloned 0
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} continue
+  set registers {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} { lappend registers [concat [[$sink getInst] getLocation] [list $sink]] }
+  }
+  if {[llength $registers] < 2} continue
+  set xs [lsort -integer [lmap entry $registers { lindex $entry 0 }]]
+  set ys [lsort -integer [lmap entry $registers { lindex $entry 1 }]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set span [expr {max($width, $height)}]
+  set parts [expr {int(ceil($span / (800.0 * $dbu)))}]
+  if {$parts < 2} continue
+
+  set low [expr {$axis ? [lindex $ys 0] : [lindex $xs 0]}]
+  set groups {}
+  foreach entry $registers {
+    dict lappend groups [expr {min($parts - 1, $parts * ([lindex $entry $axis] - $low) / $span)}] $entry
+  }
+  set name [string map {. _ [ _ ] _ \\ {}} [$gate getName]]
+  dict for {part group} $groups {
+    if {$part == 0} continue
+    set clone [odb::dbInst_create $block [$gate getMaster] ${name}_part_$part]
+    set x [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap entry $group { lindex $entry 1 }]] / double([llength $group]))}]
+    $clone setLocation $x $y
+    $clone setPlacementStatus PLACED
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block ${name}_part_${part}_clk]
+    $net setSigType CLOCK
+    [$clone findITerm GCLK] connect $net
+    foreach entry $group {
+      set sink [lindex $entry 2]
+      $sink disconnect
+      $sink connect $net
+    }
+    incr cloned
+    puts [format "pre_cts: %s copied for %d of its %d registers" [$gate getName] [llength $group] [llength $registers]]
+  }
+}
+
 # Sinks of clk
 set clock_port [$block findBTerm clk]
-set clock_net [$clock_port getNet]
 set gates {}
 set registers {}
 foreach iterm [$clock_net getITerms] {
