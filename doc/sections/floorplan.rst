@@ -210,7 +210,10 @@ register logic (``u_reg*``), one in the release band (the registers east of
 the shaper macros), and one in each part of the policer channel and of each
 shaper channel, which are cut into parts no wider than 800 um. Every
 register joins the nearest tap that it can reach along the channels, and
-the clock gates get taps of their own. The trunk's
+the clock gates get taps of their own. A gate whose registers spread over
+more than 800 um along either axis is first copied, once for each further
+800 um part, and each copy clocks the registers of its part (run 36, where
+11 of the merge register's flops lay 1.1 mm from the rest). The trunk's
 nets carry a non-default rule with twice the spacing on met3 and met4, the
 flow's clock layers.
 
