@@ -67,6 +67,7 @@ r33    global route          -0.125    -0.7      +0.085   0           --   --   
 r34    global route          -0.010    -0.0      +0.085   0           --   --                    --      9dc922c
 r34    detailed route        --        --        --       0           36   stopped               --      9dc922c
 r35    global route          +0.002    0.0       +0.080   14 (first)  --   --                    --      9dc922c and trial gates
+r36    clock tree            --        --        --       --          --   --                    --      006ea97, stopped
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -154,6 +155,9 @@ Records:
   slow edge at the SRAM pins.
 * ``r35_register_clock_gates.rst``: clock gates on wide hold registers,
   judged at the global route and left out for the clock tree's skew.
+* ``r36_wide_clock_gate.rst``: the first candidate of release 1.1 from an
+  empty build, stopped when the merge gate's tree delayed every tap over
+  the insertion budget, and the gate copies that fixed it.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.
@@ -170,3 +174,6 @@ Records:
   (``scripts/power_breakdown.py``, ``make power-report``) for both
   revisions, the clock leaves, and an estimate of what gating the SRAM
   port clocks takes off on the workload.
+* ``p02_data_buffers.rst``: release 1.0's placement repair buffer trees
+  (13.4 mW), which of them placement could shorten (about 1 mW in all),
+  and why release 1.1 leaves them.

@@ -44,6 +44,50 @@ integration notes and `runs/`.
 Records: `runs/r31_lending_closure.rst`, and the figures of
 `signoff run --record` in `runs/signoff.csv`.
 
+To build release 1.0, check out commit c0f8a1b (or d5976a3, which adds
+only these notes and records) and run `make signoff`. A later
+`NUM_CORES=14 SIGNOFF_JOBS=5 make signoff` from an empty build of a clean
+checkout of d5976a3 took 156 minutes and ended with exit status 0: both
+revisions gave SIGNOFF PASS (29 and 30 checks) with every figure as below,
+the project's scripts passed on both, and `runs/signoff.csv` was left
+unchanged.
+
+## Release 1.1, in progress
+
+Release 1.1 recovers power on the locked workload. Its goal is sign-off's
+`power_mw` at most 133.5 mW for both revisions, 10% below release 1.0's
+148.3 mW, with every other target kept; the goal is a `[[goal]]` of
+`signoff/orontes_tm.toml`. The design and flow for it stand at commit
+b03f7b4, and release 1.1 is not made yet: RUN37STATUS
+
+The changes, in the order of release 1.0's power report
+(`runs/p01_power_breakdown.rst`, made by `make power-report`):
+
+* SRAM port clocks (44.2 mW in release 1.0). The macros' Liberty charges
+  every clock edge, selected or not. Each port clock now goes through a
+  clock gate (`rtl/tm_sram_clocks.sv`) that opens at the port's accesses,
+  at the edge after each access and through reset and the table clear.
+  The edge after an access closes the macro's word line, which a stopped
+  clock would leave open (`doc/design_review.rst`, C1); an assertion
+  checks it in every bench run. From the bench's edge counts the port
+  clocks fall to about 27.5 mW (estimate).
+* The clock tree (17.8 mW in its buffers). The tree builder uses
+  `clkbuf_8` instead of `clkbuf_16`, 3.2 mW less in the tree stage's
+  estimate (`runs/r33_tree_buffers.rst`). A `clkbuf_8` after each SRAM
+  gate drives the pin, and a clock gate whose registers spread over
+  800 um is copied (`runs/r36_wide_clock_gate.rst`).
+* Register clocks (15.7 mW in the flops). Clock gates on wide hold
+  registers were judged at the global route and left out: timing held,
+  but the clk skew was 0.451 ns against the clocking section's 0.40 ns
+  (`runs/r35_register_clock_gates.rst`, about 7 mW estimated).
+* Data buffers (13.7 mW). Read but not changed: placement could take
+  about 1 mW off their nets, with timing and congestion risks
+  (`runs/p02_data_buffers.rst`).
+* The lending ECO's repeated code is folded into shared procedures
+  (`scripts/repair_common.tcl`) and one Makefile shape; on release 1.0's
+  build the folded scripts wrote the same databases and netlist, byte for
+  byte.
+
 ## Targets and results
 
 Timing is sign-off's, in both modes with scan flops, clock gates, 5% OCV,
@@ -149,9 +193,6 @@ Open items and known weaknesses:
 * The handed-off SDC names a reference register chosen with both corners
   loaded; one-corner runs on run 31's base gave the same mean arrivals,
   but not the same register (`runs/r31_lending_closure.rst`).
-* No single `make signoff` invocation from an empty build has run commit
-  c0f8a1b end to end: run 31 built everything at 2d39413 and run 32
-  added the closure round on that build.
 
 ## Using the repository
 
