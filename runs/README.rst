@@ -68,6 +68,8 @@ r34    global route          -0.010    -0.0      +0.085   0           --   --   
 r34    detailed route        --        --        --       0           36   stopped               --      9dc922c
 r35    global route          +0.002    0.0       +0.080   14 (first)  --   --                    --      9dc922c and trial gates
 r36    clock tree            --        --        --       --          --   --                    --      006ea97, stopped
+r37    global route          -0.119    -1.1      +0.081   95 (first)  --   --                    --      b03f7b4
+r37    detailed route        --        --        --       --          167  15th iteration        --      b03f7b4, stopped
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -158,6 +160,10 @@ Records:
 * ``r36_wide_clock_gate.rst``: the first candidate of release 1.1 from an
   empty build, stopped when the merge gate's tree delayed every tap over
   the insertion budget, and the gate copies that fixed it.
+* ``r37_release_candidate.rst``: release 1.1's candidate from an empty
+  build, through the global route (95 overflow at first) into a slow
+  detailed route at desc_mem1's north-west corner, where it ended when the
+  work landed.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.

@@ -29,8 +29,9 @@ make signoff` from an empty build of a clean clone of commit 2d39413) and
 run 32 (`make signoff` again on that build at commit c0f8a1b, which adds
 the lending revision's closure round; every stamp up to the routed repair
 matched, so only the closure round, the revision's finish and the two
-sign-offs ran). The commits after c0f8a1b change only this README, the
-integration notes and `runs/`.
+sign-offs ran). The commits after c0f8a1b up to d5976a3 change only this README,
+the integration notes and `runs/`; the later ones are release 1.1's work
+(below), and the targets table below stays release 1.0's.
 
 * Base: `SIGNOFF PASS orontes_tm-base: 29 passed` (runs 31 and 32), and
   `signoff run --release`: `SIGNOFF PASS orontes_tm-base: 30 passed`
@@ -58,7 +59,11 @@ Release 1.1 recovers power on the locked workload. Its goal is sign-off's
 `power_mw` at most 133.5 mW for both revisions, 10% below release 1.0's
 148.3 mW, with every other target kept; the goal is a `[[goal]]` of
 `signoff/orontes_tm.toml`. The design and flow for it stand at commit
-b03f7b4, and release 1.1 is not made yet: RUN37STATUS
+b03f7b4, and release 1.1 is not made yet. Run 37, `make signoff` from an empty
+build of that commit, reached the base's detailed route, which still held
+167 violations by desc_mem1's north-west corner at its 15th iteration
+when the work landed (`runs/r37_release_candidate.rst`). No sign-off has
+run on the release 1.1 design, so its power is known only from estimates.
 
 The changes, in the order of release 1.0's power report
 (`runs/p01_power_breakdown.rst`, made by `make power-report`):
@@ -127,7 +132,8 @@ level.
 
 ## Status
 
-Both revisions are signed off and release 1.0 is made (above). Closed:
+Both revisions are signed off and release 1.0 is made (above); release
+1.1 is in progress. Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
@@ -147,6 +153,35 @@ round of run 32 removed both with three cells resized.
 
 Open items and known weaknesses:
 
+* Release 1.1 is not signed off: run 37 did not reach sign-off, and its
+  detailed route was slow to clear the congestion by desc_mem1's
+  north-west corner, which its first global route already showed (95
+  overflow; release 1.0 had none). The flow's own setup estimate at the
+  global route was -0.119 ns, on a path between two shaper taps whose
+  leaves differ by 0.37 ns.
+* Release 1.1's power saving rests on estimates: the bench's edge counts
+  put the SRAM port clocks at about 27.5 mW (44.2 mW in release 1.0), and
+  the tree stage's estimate the `clkbuf_8` tree 3.2 mW below release
+  1.0's. Sign-off has not measured either.
+* The SRAM word line check runs only in the bench. Sign-off's mutants read
+  the RTL without assertions and the kit's SRAM model does not model a
+  word line, so a mutant that dropped the edge after an access would
+  survive; the draw has not landed there. The check covers port 0 writes
+  only, not a port 1 read of a row whose port 0 word line is open, and the
+  transistor-level simulation behind it is not in the repository.
+* The mutant check stands exactly at its bar on the gated RTL (26 of 30;
+  `runs/m03_mutants.rst`). Its two new survivors are in the clock gating
+  (a port 1 gate held open, which only adds deselected edges, and
+  `scan_en` stuck at 0 in the test enable, which shows only in a mode that
+  the interface forbids), and neither has a proof.
+* The four gates of the policer's unused port 1 get full clock feeds that
+  run in every cycle (about 0.3 mW; design review C3).
+* The `clkbuf_8` tree leaves the register clock pins 0.138 ns of slew at
+  tt at the tree stage, 12 ps inside sign-off's 0.15 ns.
+* Clock gates on wide hold registers (about 7 mW estimated) and placement
+  changes for the repair buffers' long nets (about 1 mW) were judged and
+  left out (`runs/r35_register_clock_gates.rst`,
+  `runs/p02_data_buffers.rst`).
 * The routed repair (`scripts/eco_repair.tcl`) times the nets of the
   buffers that it adds with no wire: OpenROAD here takes a read SPEF as
   the whole of a corner's parasitics. Its estimate read +0.102 ns in run
