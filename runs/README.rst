@@ -69,7 +69,7 @@ r34    detailed route        --        --        --       0           36   stopp
 r35    global route          +0.002    0.0       +0.080   14 (first)  --   --                    --      9dc922c and trial gates
 r36    clock tree            --        --        --       --          --   --                    --      006ea97, stopped
 r37    global route          -0.119    -1.1      +0.081   95 (first)  --   --                    --      b03f7b4
-r37    detailed route        --        --        --       --          167  15th iteration        --      b03f7b4, stopped
+r37    detailed route        --        --        --       --          481  17th iteration        --      b03f7b4, stopped
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

@@ -6,7 +6,7 @@ of a clean clone of commit b03f7b4: the gated SRAM port clocks with the
 edge after each access, the ``clkbuf_8`` tree with a ``clkbuf_8`` after each
 SRAM gate and copies of wide clock gates, and the lending ECO's folded
 scripts. It started at 00:24 and was still in the base's first detailed
-route when the work had to land, 2 h 15 min later, so it gives no
+route when the work had to land, 2 h 45 min later, so it gives no
 sign-off figure. A make stage that is cut off leaves no database, and the
 run stops with the rest.
 
@@ -24,11 +24,13 @@ global route after the flow's repair   setup -0.119 ns
                                        hold +0.081 ns
 detailed route, first pass             41,176 violations at the first iteration,
                                        then 1,720, 709, 600, 533, 511, 491, 420,
-                                       178, 171, 171, 167 by the 15th
+                                       178, 171, 171, 167, 139, then 481 at
+                                       the 17th
 =====================================  ============================================
 
 Release 1.0's first pass (run 31) was at 80 violations by its 8th
-iteration and clean after its 11th. Here 167 were left at the 15th. The
+iteration and clean after its 11th. Here 139 were left at the 16th and
+the 17th rose to 481. The
 router's report of its 5th iteration put 444 of its 709 violations,
 shorts and spacing on met1 and met2, just west of desc_mem1's north-west
 corner (x 1600 to 1740 um, y 1250 to 1280 um), where desc_mem1's

@@ -60,9 +60,9 @@ Release 1.1 recovers power on the locked workload. Its goal is sign-off's
 148.3 mW, with every other target kept; the goal is a `[[goal]]` of
 `signoff/orontes_tm.toml`. The design and flow for it stand at commit
 b03f7b4, and release 1.1 is not made yet. Run 37, `make signoff` from an empty
-build of that commit, reached the base's detailed route, which still held
-167 violations by desc_mem1's north-west corner at its 15th iteration
-when the work landed (`runs/r37_release_candidate.rst`). No sign-off has
+build of that commit, reached the base's detailed route, which was not
+converging by desc_mem1's north-west corner (139 violations at its 16th
+iteration, 481 at its 17th) when the work landed (`runs/r37_release_candidate.rst`). No sign-off has
 run on the release 1.1 design, so its power is known only from estimates.
 
 The changes, in the order of release 1.0's power report
