@@ -267,6 +267,34 @@ foreach row $rows {
   set y [expr {$row_y - $shaper_channel - $macro_height}]
 }
 
+# Soft placement blockage at the middle channel's pinch
+# Between pol_mem1's south-east corner and desc_mem1's north-west corner
+# the middle channel narrows to the gap between the two macros, and both
+# corners carry their macro's port 0 address and control pins. Every net
+# between the north and the south of the middle channel passes there, and
+# the register logic filled it. With release 1.1's port clock gates beside
+# those pins, run 37's first global route ended with 95 overflow, 149 of its
+# 159 congested tiles in that gap, and its detailed route did not converge
+# there. Keeping cells 60 um back from the gap on both sides (run 38: 25, 40
+# and 60 um tried on run 37's netlist) left the first global route with no
+# overflow and the least demand; buffers from repair may still go there.
+set pinch_macro [find_macro "*u_shaper*desc_mem1*"]
+set pinch_box [$pinch_macro getBBox]
+set pinch_x0 [expr {$policer_x1 + $macro_width}]
+set pinch_x1 [expr {[$pinch_box xMin] / double($dbu)}]
+set pinch_keepout 60.0
+set pinch_y0 [expr {$north_y - $pinch_keepout}]
+set pinch_y1 [expr {[$pinch_box yMax] / double($dbu) + $pinch_keepout}]
+if {$pinch_x1 <= $pinch_x0 || $pinch_y1 <= $pinch_y0} {
+  utl::error FLW 903 "macros: desc_mem1 does not face pol_mem1 across the middle channel"
+}
+set pinch [odb::dbBlockage_create $block \
+  [expr {round($pinch_x0 * $dbu)}] [expr {round($pinch_y0 * $dbu)}] \
+  [expr {round($pinch_x1 * $dbu)}] [expr {round($pinch_y1 * $dbu)}]]
+$pinch setSoft
+puts [format "macros: soft blockage %.1f to %.1f um by %.1f to %.1f um at the middle channel's pinch" \
+  $pinch_x0 $pinch_x1 $pinch_y0 $pinch_y1]
+
 # Nothing moves the macros from here on
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }

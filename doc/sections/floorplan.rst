@@ -85,6 +85,16 @@ wire (run 18's record). A soft placement
 blockage 40 um to either side of the mouth keeps the placer's cells out of
 the turn, so that their pins and rails leave met1 to the crossing wires;
 repair buffers may still go there.
+A second soft blockage covers the middle channel's pinch, the gap between
+pol_mem1's south-east corner and desc_mem1's north-west corner, from 60 um
+below pol_mem1's south edge to 60 um above desc_mem1's north edge. Both
+corners carry their macro's port 0 address and control pins, and every net
+between the north and south of the middle channel passes the gap. Run 37's
+first global route, with release 1.1's port clock gates beside those pins,
+ended with 95 units of overflow, 149 of its 159 congested tiles in the gap,
+and its detailed route did not converge there; on the same netlist, keep-outs
+of 25, 40 and 60 um were tried, and 60 um left the first global route with
+no overflow and the least demand (run 38's record).
 The shaper's logic needs 176 um of each shaper channel.
 The slot between the columns holds no rows, because the taps alternate
 between rows and a row shorter than two tap distances can be left without
