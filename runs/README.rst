@@ -25,7 +25,7 @@ lending rows are the flow's finish report (its constraints, with scan_en
 free, and its extraction); run 26's is the repair's own estimate before
 its route (pl), which was stopped. Runs 31 and 32's rows are sign-off's on the GDS (setup at ss
 in both modes, hold at ff); run 32 is run 31's build with the closure
-round added. Runs 33 to 35's global route rows are the flow's own
+round added. Runs 33 to 35's and run 38's global route rows are the flow's own
 figures after its repair at the global route. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
@@ -70,6 +70,7 @@ r35    global route          +0.002    0.0       +0.080   14 (first)  --   --   
 r36    clock tree            --        --        --       --          --   --                    --      006ea97, stopped
 r37    global route          -0.119    -1.1      +0.081   95 (first)  --   --                    --      b03f7b4
 r37    detailed route        --        --        --       --          481  17th iteration        --      b03f7b4, stopped
+r38    global route          -0.107    -0.87     +0.082   0 (first)   --   --                    --      b03f7b4 + 60 um pinch blockage
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -164,6 +165,9 @@ Records:
   build, through the global route (95 overflow at first) into a slow
   detailed route at desc_mem1's north-west corner, where it ended when the
   work landed.
+* ``r38_pinch_blockage.rst``: soft blockages of 25, 40 and 60 um at the
+  middle channel's pinch by desc_mem1's north-west corner, judged at the
+  first global route on run 37's netlist; 60 um kept.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.
