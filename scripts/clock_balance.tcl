@@ -8,17 +8,27 @@
 # earlier than the tree had estimated, the calendar's tap (clk_tap_shaper_0_1)
 # 0.15 ns before the mean, and the bank-rate clock gate's registers last.
 #
-# Here the delay cells are sized again against the kit's extraction of the
-# routed database (maximum RC at ss, minimum at ff, written by
-# scripts/extract_spef.tcl in runs of their own). Each delay cell may take
-# another clock buffer or delay cell that fits its footprint (same height,
-# no wider), at the same origin, so that no cell moves. Round by round, the
-# delay cells above the earliest and the latest clk sink are each tried two
-# steps slower and faster; the choice that narrows the skew most is kept if
-# neither the worst setup slack nor the worst hold slack falls below the
-# lesser of its value before and its margin. Rounds end at the target skew
-# or when no choice narrows it. The nets of the resized cells lose their
-# wires and are routed again (scripts/incremental_route.tcl).
+# Here the delay cells, and the clock cells of resizable() below, are sized
+# again against the kit's extraction of the routed database (maximum RC at
+# ss, minimum at ff, written by scripts/extract_spef.tcl in runs of their
+# own). Each may take another clock buffer or delay cell that fits its
+# footprint (same height, no wider), at the same origin, so that no cell
+# moves. Round by round, the cells above the first few sinks of the
+# earliest and the latest crowd (the sinks within crowd_window of either
+# extreme) are each tried two steps slower and faster; the choice that
+# narrows the skew most, or failing that leaves it and shrinks the crowds
+# most, is kept if neither the worst setup slack nor the worst hold slack
+# falls below the lesser of its value before and its margin. Rounds end at
+# the target skew or when no choice helps. The nets of the resized cells
+# lose their wires and are routed again (scripts/incremental_route.tcl).
+#
+# Run 39 (release 1.1, clkbuf_8 tree) came out of the route at 0.649 ns:
+# the taps with the longest ribs (shaper_0_1, release) 0.3 to 0.4 ns before
+# their estimate and shaper_1_0 late. Sizing the delay cells alone stopped
+# at 0.604 ns, since the only faster choice for shaper_1_0's delay cell took
+# a shift path's hold to 0.018 ns; sizing the tap buffers and tree roots as
+# well stopped at 0.417 ns, with several SRAM pins sharing the earliest
+# arrival, which the crowd rule then took apart (0.370 ns).
 #
 # Environment: BALANCE_SPEF_SLOW, BALANCE_SPEF_FAST (the parasitics of
 # 5_2_route_drt.odb). Writes 5_2_route.odb and REPORTS_DIR/5_2_clock_balance.txt.
@@ -45,9 +55,15 @@ set db [ord::get_db]
 set target_skew 0.33
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin $::env(HOLD_SLACK_MARGIN)
-set max_rounds 40
+set max_rounds 80
+# Sinks this close to the earliest or latest arrival count as its crowd, and
+# the clock paths of the first few of each are searched in every round
+set crowd_window 0.010
+set searched_sinks 4
 # Clock buffers and delay cells in order of their delay at ss, fastest first
 set ladder {
+  sky130_fd_sc_hd__clkbuf_16
+  sky130_fd_sc_hd__clkbuf_8
   sky130_fd_sc_hd__clkbuf_4
   sky130_fd_sc_hd__clkbuf_2
   sky130_fd_sc_hd__clkbuf_1
@@ -72,19 +88,32 @@ if {[llength $sinks] < 5000} { utl::error FLW 971 "clock_balance: only [llength 
 
 # Arrival spread of the clk sinks at ss, and the worst slacks of both corners
 proc measure {{with_slack 1}} {
-  global sinks
-  set least 1e9
-  set greatest -1e9
+  global sinks crowd_window
+  set arrivals {}
   foreach pin $sinks {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || $arrival > 1e10} {
       utl::error FLW 972 "clock_balance: no arrival at [get_full_name $pin]"
     }
-    if {$arrival < $least} { set least $arrival; set early $pin }
-    if {$arrival > $greatest} { set greatest $arrival; set late $pin }
+    lappend arrivals [list $arrival $pin]
+  }
+  set arrivals [lsort -real -index 0 $arrivals]
+  lassign [lindex $arrivals 0] least early
+  lassign [lindex $arrivals end] greatest late
+  # The sinks within the crowd window of either extreme, most extreme first
+  set early_pins {}
+  foreach entry $arrivals {
+    if {[lindex $entry 0] > $least + $crowd_window} break
+    lappend early_pins [lindex $entry 1]
+  }
+  set late_pins {}
+  foreach entry [lreverse $arrivals] {
+    if {[lindex $entry 0] < $greatest - $crowd_window} break
+    lappend late_pins [lindex $entry 1]
   }
   set result [dict create least $least greatest $greatest skew [expr {$greatest - $least}] \
-    early $early late $late]
+    early $early late $late early_pins $early_pins late_pins $late_pins \
+    crowd [expr {[llength $early_pins] + [llength $late_pins]}]]
   if {$with_slack} {
     dict set result setup [sta::worst_slack -max]
     dict set result hold [sta::worst_slack -min]
@@ -92,17 +121,52 @@ proc measure {{with_slack 1}} {
   return $result
 }
 
+# A change helps if it narrows the skew, or if it leaves the skew as it is
+# and takes sinks out of the crowd at either extreme, so that a later change
+# can narrow it where several sinks share the earliest or latest arrival
+proc helps {m current} {
+  if {[dict get $m skew] < [dict get $current skew] - 0.001} { return 1 }
+  return [expr {[dict get $m skew] <= [dict get $current skew] + 0.0005 &&
+    [dict get $m crowd] < [dict get $current crowd]}]
+}
+
 proc describe {m} {
-  set text [format "skew %.3f ns (%.3f to %.3f, earliest %s, latest %s)" [dict get $m skew] \
-    [dict get $m least] [dict get $m greatest] [get_full_name [dict get $m early]] \
-    [get_full_name [dict get $m late]]]
+  set text [format "skew %.3f ns (%.3f to %.3f, earliest %s, latest %s, %d sinks within %.3f ns of either)" \
+    [dict get $m skew] [dict get $m least] [dict get $m greatest] [get_full_name [dict get $m early]] \
+    [get_full_name [dict get $m late]] [dict get $m crowd] $::crowd_window]
   if {[dict exists $m setup]} {
     append text [format ", worst setup %.3f ns, worst hold %.3f ns" [dict get $m setup] [dict get $m hold]]
   }
   return $text
 }
 
-# Delay cells (clk_delay_*) on the clock path of a sink, from the sink up
+# Cells that may be resized: the tree's delay cells, and the tap buffers,
+# the roots of the tree builder's trees and the SRAM feed stages whose loads
+# are all clock buffers or delay cells (antenna diodes aside), so that no register, clock gate or
+# macro pin sees another clock edge. The tap balance (flow/post_cts.tcl)
+# sets the delay cells from the placement's estimate, and routing then moves
+# whole taps: in run 39 the taps with the longest ribs arrived up to 0.4 ns
+# earlier than estimated, which the delay cells alone could not take up.
+proc resizable {inst} {
+  set name [$inst getName]
+  if {[string match clk_delay_* $name]} { return 1 }
+  set kind 0
+  foreach pattern {clk_tap_* clkbuf_0_* sram_clkbuf_*_clk?_*} {
+    if {[string match $pattern $name]} { set kind 1 }
+  }
+  if {!$kind} { return 0 }
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  foreach iterm [[$output getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set load [[[$iterm getInst] getMaster] getName]
+    if {[string match sky130_fd_sc_hd__diode_* $load]} continue
+    if {![string match sky130_fd_sc_hd__clk*buf* $load]} { return 0 }
+  }
+  return 1
+}
+
+# Resizable cells on the clock path of a sink, from the sink up
 proc delay_cells_above {pin} {
   set found {}
   set iterm [sta::sta_to_db_pin $pin]
@@ -115,7 +179,7 @@ proc delay_cells_above {pin} {
     }
     if {$driver eq ""} break
     set inst [$driver getInst]
-    if {[string match clk_delay_* [$inst getName]]} { lappend found $inst }
+    if {[resizable $inst]} { lappend found $inst }
     set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} { set iterm [$inst findITerm CLK] }
     if {$iterm eq "NULL"} break
@@ -126,7 +190,7 @@ proc delay_cells_above {pin} {
 # The footprint each delay cell started with bounds the masters it may take
 set footprint [dict create]
 foreach inst [$block getInsts] {
-  if {![string match clk_delay_* [$inst getName]]} continue
+  if {![resizable $inst]} continue
   set master [$inst getMaster]
   if {[$master getName] ni $ladder} {
     utl::error FLW 973 "clock_balance: [$inst getName] is a [$master getName], not on the ladder"
@@ -154,23 +218,29 @@ say "routed: [describe $start]"
 set current $start
 set original [dict create]
 for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_skew} {incr round} {
-  # Every choice above the two extreme sinks, ranked by the skew it gives
+  # Every choice above the sinks at either extreme, ranked by the skew and
+  # then the crowd that it gives
   set trials {}
-  foreach inst [lsort -unique [concat [delay_cells_above [dict get $current early]] \
-      [delay_cells_above [dict get $current late]]]] {
+  set cells {}
+  foreach pin [concat [lrange [dict get $current early_pins] 0 $searched_sinks-1] \
+      [lrange [dict get $current late_pins] 0 $searched_sinks-1]] {
+    lappend cells {*}[delay_cells_above $pin]
+  }
+  foreach inst [lsort -unique $cells] {
     set was [$inst getMaster]
     foreach master [choices $inst] {
       $inst swapMaster $master
       set m [measure 0]
-      if {[dict get $m skew] < [dict get $current skew] - 0.001} {
-        lappend trials [list [dict get $m skew] $inst $master]
+      if {[helps $m $current]} {
+        lappend trials [list [format %.4f [dict get $m skew]] [dict get $m crowd] $inst $master]
       }
       $inst swapMaster $was
     }
   }
+  set trials [lsort -real -index 0 [lsort -integer -index 1 $trials]]
   set kept 0
-  foreach trial [lsort -real -index 0 $trials] {
-    lassign $trial - inst master
+  foreach trial $trials {
+    lassign $trial - - inst master
     set was [$inst getMaster]
     $inst swapMaster $master
     set m [measure]
@@ -188,7 +258,7 @@ for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_s
     $inst swapMaster $was
   }
   if {!$kept} {
-    say "round $round: no choice narrows the skew within the slack margins"
+    say "round $round: no choice narrows the skew or its crowd within the slack margins"
     break
   }
 }

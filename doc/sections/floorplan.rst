@@ -267,13 +267,22 @@ sinks within 0.2 ns at the tree stage, and after routing they spread over
 calendar's tap early and the bank-rate gate's registers last). So after
 detailed routing ``scripts/clock_balance.tcl`` sizes the delay cells again
 against the kit's extraction of the routed database (maximum RC at ss,
-minimum at ff). A delay cell may take another clock buffer or delay cell
-that fits its footprint, at the same origin, so that no cell moves. Round
-by round the delay cells above the earliest and the latest sink are tried
-two steps slower and faster, and the choice that narrows the skew most is
-kept unless the worst setup or hold slack falls below the lesser of its
-value before and the flow's margin. It stops at 0.33 ns at ss, or when no
-choice helps, and routes the nets of the resized cells again.
+minimum at ff). Besides the delay cells, it may size the tap buffers, the
+roots of the tree builder's trees and the SRAM feed stages whose loads are
+all clock buffers or delay cells, so that no register, clock gate or macro
+pin is driven by a resized cell. Each may take another clock buffer or
+delay cell that fits its footprint, at the same origin, so that no cell
+moves. Round by round the cells above the first few sinks at the earliest
+and the latest arrival (those within 10 ps of either) are tried two steps
+slower and faster, and the choice that narrows the skew most, or failing
+that leaves it and takes the most sinks out of those two crowds, is kept
+unless the worst setup or hold slack falls below the lesser of its value
+before and the flow's margin. It stops at 0.33 ns at ss, or when no choice
+helps, and routes the nets of the resized cells again. With release 1.1's
+``clkbuf_8`` tree, run 39 came out of the route at 0.649 ns, the taps with
+the longest ribs up to 0.4 ns before their estimate; the delay cells alone
+took it to 0.604 ns, and with the other cells and the crowds it reached
+0.370 ns on the same database.
 
 Sign-off holds every register on a port path to 0.5 ns from the mean
 arrival of those registers, at every corner. We hold the skew of each
