@@ -26,7 +26,8 @@ free, and its extraction); run 26's is the repair's own estimate before
 its route (pl), which was stopped. Runs 31 and 32's rows are sign-off's on the GDS (setup at ss
 in both modes, hold at ff); run 32 is run 31's build with the closure
 round added. Runs 33 to 35's and run 38's global route rows are the flow's own
-figures after its repair at the global route. Runs 11 and
+figures after its repair at the global route, and run 39's row the clock
+balance's figures on the routed database before it resized anything. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -71,6 +72,7 @@ r36    clock tree            --        --        --       --          --   --   
 r37    global route          -0.119    -1.1      +0.081   95 (first)  --   --                    --      b03f7b4
 r37    detailed route        --        --        --       --          481  17th iteration        --      b03f7b4, stopped
 r38    global route          -0.107    -0.87     +0.082   0 (first)   --   --                    --      b03f7b4 + 60 um pinch blockage
+r39    detailed route        -0.119    --        +0.071   0           0    --                    --      6410f47; clock skew 0.649 ns
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -168,6 +170,10 @@ Records:
 * ``r38_pinch_blockage.rst``: soft blockages of 25, 40 and 60 um at the
   middle channel's pinch by desc_mem1's north-west corner, judged at the
   first global route on run 37's netlist; 60 um kept.
+* ``r39_routed_clock_balance.rst``: the pinch blockage from an empty build
+  through a clean detailed route, the routed clock tree 0.649 ns wide, and
+  the clock balance that sizes tap buffers and tree roots as well (0.370 ns
+  on that database).
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run
   21's database, the simulated patch that sign-off's equivalence check
   refuted, and the lending select that replaced it.
