@@ -87,7 +87,62 @@ extraction at ss; sign-off's clock checks and ``scripts/clock_tree_report.tcl``
 on the final database decide.
 
 The run was stopped in the finish stage by a kill command aimed at run
-38's trials. Its build was continued at commit e43964b (``make signoff``, 4 threads, at low
-priority beside run 40): the stamps up to the detailed route matched, so it
-runs from the clock balance on. Run 40 is ``make signoff`` from an empty
-build of e43964b.
+38's trials. Its build was continued at commit e43964b (``make signoff``, 4
+threads, at low priority beside run 40): the stamps up to the detailed
+route matched, so it ran from the clock balance on.
+
+The base's sign-off at e43964b
+------------------------------
+
+The clock balance resized 11 cells (0.370 ns in its own figures), and the
+base went through the finish stage and sign-off. The lending revision's
+ECO placed 166 cells and moved 11 (23 of the base's cells resized), but
+its sign-off did not run, since make stopped when the base's failed.
+
+``SIGNOFF FAIL orontes_tm-base (not signed off): 27 passed; failed: slack,
+electrical``, with these figures:
+
+==========================  ==============================================
+figure                      value
+==========================  ==============================================
+``power_mw``                128.25 (release 1.0: 148.33); ``goals`` passed,
+                            4 of 4 (``runs/p03_power_release_1_1.rst``)
+setup                       -0.1205 ns at ss: ``u_clear.count[9]`` to the
+                            enable (GATE) of pol_mem1's port 0 clock gate;
+                            and -0.0246 ns, ``pos_index[1]`` to ``s1_read``
+                            in the calendar; 2 of 11,354 endpoints
+hold                        +0.079 ns at ff
+electrical                  slew at ss over 0.75 ns on 25 pins, worst
+                            ``clk_delay_57/A`` 1.047 ns and ``clk_delay_47/A``
+                            1.045 ns
+clock skew (sign-off)       0.373 ns; port skew 0.185 ns; clock-pin slew
+                            145.9 ps (limit 150 ps)
+project's clock report      clk skew 0.390 ns at ss (3.355 to 3.745 ns),
+                            0.228 ns at ff (1.288 to 1.516 ns); passes
+scan shift, utilization     pass; 9 chains, 5,407 flops; 48.38%
+mutants                     26 of 30 and 16 of 20 (passes, at the bar)
+==========================  ==============================================
+
+The project's clock report is ``scripts/clock_tree_report.tcl`` on the
+final database and the flow's extraction.
+
+The slew misses are the clock balance's: the release tap's buffer, sized
+down from ``clkbuf_16`` to ``clkbuf_8``, drives the long feeds to
+desc_mem0's and calendar_mem's port 0 gates, and the delay cells at their
+far ends saw over 1 ns. The balance now refuses a change that takes the
+worst slew on the resized cell's loads over the greater of its value
+before and 0.70 ns, or that adds a slew violation anywhere; on run 39's
+routed database it still reaches 0.370 ns (19 rounds), with the release
+tap left as it was and the release registers' root, delay cells at the
+SRAM feeds and other taps resized instead.
+
+The gate enable path is new in release 1.1: ``clear_active`` leaves the
+table clear for all twenty port clock gates across the die, through 24
+cells and 10.8 ns, and a gate's clock pin is clocked about 0.8 ns before
+the registers (its own delay and the pin buffer's follow). The flow's
+repair before the detailed route had passed it on the global routes' wires
+(setup margin 0); the route cost it 0.12 ns. Run 41 tries a margin of 0.15
+ns in that repair. Run 40 (``make signoff`` from an empty build of
+e43964b) repeated run 39 exactly through the detailed route and the clock
+balance's first figures, and was stopped in the finish stage once the
+continued run had failed, to free its cores.

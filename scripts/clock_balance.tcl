@@ -199,6 +199,21 @@ foreach inst [$block getInsts] {
 }
 say "[dict size $footprint] delay cells, [llength $sinks] clk sinks"
 
+# Worst slew at ss on the inputs that a cell drives. A smaller tap buffer
+# on a net that also runs to distant SRAM feeds left 1.05 ns at their delay
+# cells in run 39 (sign-off's limit is 0.75 ns), so a change may not take
+# it over the greater of its value before and slew_limit.
+set slew_limit 0.70
+proc load_slew {inst} {
+  set worst 0.0
+  set net [get_nets -of_objects [get_pins [$inst getName]/X]]
+  foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
 proc choices {inst} {
   global ladder footprint db
   lassign [dict get $footprint [$inst getName]] width height
@@ -242,10 +257,15 @@ for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_s
   foreach trial $trials {
     lassign $trial - - inst master
     set was [$inst getMaster]
+    set slew_before [load_slew $inst]
+    set violations_before [sta::max_slew_violation_count]
     $inst swapMaster $master
     set m [measure]
+    set slew [load_slew $inst]
     if {[dict get $m setup] >= min([dict get $current setup], $setup_margin)
-        && [dict get $m hold] >= min([dict get $current hold], $hold_margin)} {
+        && [dict get $m hold] >= min([dict get $current hold], $hold_margin)
+        && $slew <= max($slew_before, $slew_limit)
+        && [sta::max_slew_violation_count] <= $violations_before} {
       if {![dict exists $original [$inst getName]]} { dict set original [$inst getName] [$was getName] }
       say [format "round %d: %s %s -> %s: %s" $round [$inst getName] [$was getName] \
         [$master getName] [describe $m]]
@@ -253,8 +273,8 @@ for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_s
       set kept 1
       break
     }
-    say [format "round %d: %s %s -> %s refused, worst setup %.3f ns, worst hold %.3f ns" \
-      $round [$inst getName] [$was getName] [$master getName] [dict get $m setup] [dict get $m hold]]
+    say [format "round %d: %s %s -> %s refused, worst setup %.3f ns, worst hold %.3f ns, load slew %.3f ns (%.3f before)" \
+      $round [$inst getName] [$was getName] [$master getName] [dict get $m setup] [dict get $m hold] $slew $slew_before]
     $inst swapMaster $was
   }
   if {!$kept} {
