@@ -26,8 +26,10 @@ free, and its extraction); run 26's is the repair's own estimate before
 its route (pl), which was stopped. Runs 31 and 32's rows are sign-off's on the GDS (setup at ss
 in both modes, hold at ff); run 32 is run 31's build with the closure
 round added. Runs 33 to 35's and run 38's global route rows are the flow's own
-figures after its repair at the global route, and run 39's row the clock
-balance's figures on the routed database before it resized anything. Runs 11 and
+figures after its repair at the global route, and run 39's first row the clock
+balance's figures on the routed database before it resized anything; its
+second row is sign-off's on the base after the build was continued at
+commit e43964b (it fails on slack and electrical). Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -73,6 +75,7 @@ r37    global route          -0.119    -1.1      +0.081   95 (first)  --   --   
 r37    detailed route        --        --        --       --          481  17th iteration        --      b03f7b4, stopped
 r38    global route          -0.107    -0.87     +0.082   0 (first)   --   --                    --      b03f7b4 + 60 um pinch blockage
 r39    detailed route        -0.119    --        +0.071   0           0    --                    --      6410f47; clock skew 0.649 ns
+r39    sign-off (GDS)        -0.121    -0.145    +0.079   0           0    451,438, 48.38%       56,374  continued at e43964b; fails
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

@@ -58,12 +58,52 @@ unchanged.
 Release 1.1 recovers power on the locked workload. Its goal is sign-off's
 `power_mw` at most 133.5 mW for both revisions, 10% below release 1.0's
 148.3 mW, with every other target kept; the goal is a `[[goal]]` of
-`signoff/orontes_tm.toml`. The design and flow for it stand at commit
-b03f7b4, and release 1.1 is not made yet. Run 37, `make signoff` from an empty
-build of that commit, reached the base's detailed route, which was not
-converging by desc_mem1's north-west corner (139 violations at its 16th
-iteration, 481 at its 17th) when the work landed (`runs/r37_release_candidate.rst`). No sign-off has
-run on the release 1.1 design, so its power is known only from estimates.
+`signoff/orontes_tm.toml`. Release 1.1 is not made yet: no sign-off of its
+design has passed.
+
+Where it stands:
+
+* Sign-off has measured the design once, on run 39's base (an empty build
+  of commit 6410f47 through the detailed route, continued at commit
+  e43964b): `power_mw` 128.25 mW, 20.1 mW (13.5%) below release 1.0, and
+  the `goals` check passed. That sign-off failed (`SIGNOFF FAIL
+  orontes_tm-base: 27 passed; failed: slack, electrical`): setup -0.121 ns
+  at the enable of pol_mem1's port 0 clock gate, fed by the table clear
+  across the middle channel, and -0.025 ns on the calendar's search; and
+  the slew at 25 delay-cell inputs after the clock balance had sized a tap
+  buffer down. The lending revision has not reached sign-off on the new
+  base. Records: `runs/r39_routed_clock_balance.rst`,
+  `runs/p03_power_release_1_1.rst` (power by part, before and after).
+* Fixed since, and judged on run 39's databases only: the clock balance
+  refuses a resize that takes its loads' slew over 0.70 ns (0.370 ns of
+  skew on that database, as before).
+* Open: the setup miss at the gate enable. Run 41 is repairing the global
+  routes to a setup margin of 0.15 ns ahead of the detailed route
+  (`flow/pre_drt.tcl`); see the status below.
+* Earlier in release 1.1: run 37's detailed route did not converge by
+  desc_mem1's north-west corner; a soft placement blockage over the middle
+  channel's pinch (commit 6410f47, `runs/r38_pinch_blockage.rst`) took the
+  first global route from 95 overflow to none and the detailed route to
+  clean after 12 iterations (run 39). The routed clock tree was 0.649 ns
+  wide, and the clock balance now sizes tap buffers, tree roots and SRAM
+  feed stages as well as delay cells (commit e43964b): 0.390 ns at ss on
+  run 39's final database in `scripts/clock_tree_report.tcl`, 0.373 ns in
+  sign-off.
+
+Power by part, release 1.0's base (run 31) against release 1.1's base (run
+39 at e43964b, a failing sign-off), in mW; every SRAM figure rests on the
+macros' typical-only views and is an estimate:
+
+| part | release 1.0 | release 1.1 |
+|---|---|---|
+| SRAM fixed share (5 mW per macro) | 50.000 | 50.000 |
+| SRAM clock pins | 44.173 | 27.473 |
+| SRAM other | 0.293 | 0.295 |
+| clock tree buffers, gates, loads and delay cells | 19.037 | 15.282 |
+| scan flops | 15.755 | 15.820 |
+| data buffers | 14.113 | 14.421 |
+| logic | 4.956 | 4.962 |
+| total | 148.327 | 128.252 |
 
 The changes, in the order of release 1.0's power report
 (`runs/p01_power_breakdown.rst`, made by `make power-report`):
@@ -75,7 +115,8 @@ The changes, in the order of release 1.0's power report
   The edge after an access closes the macro's word line, which a stopped
   clock would leave open (`doc/design_review.rst`, C1); an assertion
   checks it in every bench run. From the bench's edge counts the port
-  clocks fall to about 27.5 mW (estimate).
+  clocks fall to about 27.5 mW; sign-off read 27.47 mW on run 39's base
+  (estimates, on the macros' typical-only views).
 * The clock tree (17.8 mW in its buffers). The tree builder uses
   `clkbuf_8` instead of `clkbuf_16`, 3.2 mW less in the tree stage's
   estimate (`runs/r33_tree_buffers.rst`). A `clkbuf_8` after each SRAM
@@ -153,16 +194,22 @@ round of run 32 removed both with three cells resized.
 
 Open items and known weaknesses:
 
-* Release 1.1 is not signed off: run 37 did not reach sign-off, and its
-  detailed route was slow to clear the congestion by desc_mem1's
-  north-west corner, which its first global route already showed (95
-  overflow; release 1.0 had none). The flow's own setup estimate at the
-  global route was -0.119 ns, on a path between two shaper taps whose
-  leaves differ by 0.37 ns.
-* Release 1.1's power saving rests on estimates: the bench's edge counts
-  put the SRAM port clocks at about 27.5 mW (44.2 mW in release 1.0), and
-  the tree stage's estimate the `clkbuf_8` tree 3.2 mW below release
-  1.0's. Sign-off has not measured either.
+* Release 1.1 is not signed off. Run 39's base failed sign-off on setup
+  (-0.121 ns at the enable of pol_mem1's port 0 clock gate, from the table
+  clear, and -0.025 ns on the calendar's search) and on the slew that the
+  clock balance left at 25 delay-cell inputs (fixed in commit 05df78c, and
+  judged on run 39's database only). The lending revision has not been
+  signed off on the new base. No `make signoff` from an empty build of
+  release 1.1's final commit has run.
+* The routed clock tree stands close to its limits: 0.390 ns of clk skew
+  at ss in `scripts/clock_tree_report.tcl` against the clocking section's
+  0.40 ns, and 145.9 ps of clock-pin slew in sign-off against 150 ps (run
+  39). The tap balance at the tree stage misses the routed arrivals of the
+  taps with long ribs by up to 0.4 ns, and the routed clock balance takes
+  that up by sizing cells in place.
+* Release 1.1's power is measured on one failing sign-off of the base
+  (128.25 mW, run 39); the SRAM part rests on the macros' typical-only
+  views.
 * The SRAM word line check runs only in the bench. Sign-off's mutants read
   the RTL without assertions and the kit's SRAM model does not model a
   word line, so a mutant that dropped the edge after an access would
@@ -176,8 +223,6 @@ Open items and known weaknesses:
   the interface forbids), and neither has a proof.
 * The four gates of the policer's unused port 1 get full clock feeds that
   run in every cycle (about 0.3 mW; design review C3).
-* The `clkbuf_8` tree leaves the register clock pins 0.138 ns of slew at
-  tt at the tree stage, 12 ps inside sign-off's 0.15 ns.
 * Clock gates on wide hold registers (about 7 mW estimated) and placement
   changes for the repair buffers' long nets (about 1 mW) were judged and
   left out (`runs/r35_register_clock_gates.rst`,
