@@ -143,6 +143,8 @@ the registers (its own delay and the pin buffer's follow). The flow's
 repair before the detailed route had passed it on the global routes' wires
 (setup margin 0); the route cost it 0.12 ns. Run 41 tries a margin of 0.15
 ns in that repair. Run 40 (``make signoff`` from an empty build of
-e43964b) repeated run 39 exactly through the detailed route and the clock
-balance's first figures, and was stopped in the finish stage once the
-continued run had failed, to free its cores.
+e43964b, 14 threads) repeated run 39's violation counts through the
+detailed route and its routed skew of 0.649 ns, and its clock balance
+also reached 0.370 ns (13 cells resized, against 11 in the continued run
+at 4 threads). It was stopped in the finish stage once the continued run
+had failed, to free its cores.

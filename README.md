@@ -77,9 +77,14 @@ Where it stands:
 * Fixed since, and judged on run 39's databases only: the clock balance
   refuses a resize that takes its loads' slew over 0.70 ns (0.370 ns of
   skew on that database, as before).
-* Open: the setup miss at the gate enable. Run 41 is repairing the global
-  routes to a setup margin of 0.15 ns ahead of the detailed route
-  (`flow/pre_drt.tcl`); see the status below.
+* Open: the setup miss at the gate enable. Run 41 repaired the global
+  routes to a setup margin of 0.15 ns ahead of the detailed route; the
+  repair reached +0.028 ns there, the route was slower to clear, and the
+  run was stopped in the route, so the margin is not on main
+  (`runs/r41_pre_route_setup_margin.rst`). Not yet tried through routing:
+  a stronger gate (`sdlclkp_4`) driving the SRAM pin in place of the gate
+  and its `clkbuf_8`, which clocks the gate about 0.2 to 0.3 ns later, or
+  a local register of `clear_active` at each SRAM wrapper (an RTL change).
 * Earlier in release 1.1: run 37's detailed route did not converge by
   desc_mem1's north-west corner; a soft placement blockage over the middle
   channel's pinch (commit 6410f47, `runs/r38_pinch_blockage.rst`) took the
