@@ -30,7 +30,7 @@ repair                                 iteration of the second pass; a third pas
                                        passes each ended clean after 12)
 =====================================  ============================================
 
-The run was stopped in that third pass when the work landed, so it gives
+The run was stopped in that third pass, so it gives
 no routed timing: whether the margin keeps the clock gate's enable above
 zero after the route is not known.
 
