@@ -30,9 +30,8 @@ figures after its repair at the global route, and run 39's first row the clock
 balance's figures on the routed database before it resized anything; its
 second row is sign-off's on the base after the build was continued at
 commit e43964b (it fails on slack and electrical). Run 40's row is its
-clock balance's figures before resizing, and run 41's the flow's figures
-after the repair ahead of the detailed route, with the router's count
-when it was stopped. Runs 11 and
+clock balance's figures before resizing, and run 41's the same on its
+routed database, with the router's final count. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -80,7 +79,7 @@ r38    global route          -0.107    -0.87     +0.082   0 (first)   --   --   
 r39    detailed route        -0.119    --        +0.071   0           0    --                    --      6410f47; clock skew 0.649 ns
 r39    sign-off (GDS)        -0.121    -0.145    +0.079   0           0    451,438, 48.38%       56,374  continued at e43964b; fails
 r40    detailed route        -0.119    --        +0.071   0           0    --                    --      e43964b, as r39; stopped
-r41    global route          -0.00     --        +0.08    --          64   3rd route pass        --      r40's build, margin 0.15; stopped
+r41    detailed route        -0.005    --        +0.068   --          3    --                    --      r40's build, margin 0.15; stopped
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -183,7 +182,8 @@ Records:
   the clock balance that sizes tap buffers and tree roots as well (0.370 ns
   on that database).
 * ``r41_pre_route_setup_margin.rst``: a setup margin of 0.15 ns in the
-  repair ahead of the detailed route, stopped in the route; not on main.
+  repair ahead of the detailed route (routed setup -0.005 ns, 3 route
+  violations left); not on main.
 * ``p03_power_release_1_1.rst``: release 1.1's base at sign-off (run 39),
   128.25 mW against 148.33 mW, by part.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run

@@ -25,15 +25,18 @@ repair on the final global routes      final worst slack +0.028 ns on the global
 detailed route, first pass             clean after 17 iterations (run 39: 12)
 detailed route after the antenna       3 violations left after the 20th and last
 repair                                 iteration of the second pass; a third pass
-                                       began at 602 and stood at 64 after its
-                                       7th iteration (run 39's second and third
-                                       passes each ended clean after 12)
+                                       began at 602 and ended with 3 violations
+                                       (run 39's second and third passes each
+                                       ended clean after 12 iterations)
+routed, before the clock balance       worst setup -0.005 ns and hold +0.068 ns in
+                                       the flow's figures on the kit's extraction
+                                       (run 39: -0.119 and +0.071 ns); clk skew
+                                       0.655 ns at ss
 =====================================  ============================================
 
-The run was stopped in that third pass, so it gives
-no routed timing: whether the margin keeps the clock gate's enable above
-zero after the route is not known.
-
-The margin is not on main: the repair could not reach it on the global
-routes' wires, and the route that followed was slower to clear than run
-39's.
+The margin took the routed setup from -0.119 to -0.005 ns in the flow's
+figures, which matched sign-off within 2 ps on run 39, but the route then
+ended with 3 violations, and the run was stopped in its clock balance, so
+it gives no sign-off figure. The margin is not on main: the repair could
+not reach it on the global routes' wires, and the route that followed did
+not end clean.

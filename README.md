@@ -78,9 +78,9 @@ Where it stands:
   refuses a resize that takes its loads' slew over 0.70 ns (0.370 ns of
   skew on that database, as before).
 * Open: the setup miss at the gate enable. Run 41 repaired the global
-  routes to a setup margin of 0.15 ns ahead of the detailed route; the
-  repair reached +0.028 ns there, the route was slower to clear, and the
-  run was stopped in the route, so the margin is not on main
+  routes to a setup margin of 0.15 ns ahead of the detailed route: the
+  routed setup came to -0.005 ns in the flow's figures (-0.119 ns in run
+  39), but the route ended with 3 violations, so the margin is not on main
   (`runs/r41_pre_route_setup_margin.rst`). Not yet tried through routing:
   a stronger gate (`sdlclkp_4`) driving the SRAM pin in place of the gate
   and its `clkbuf_8`, which clocks the gate about 0.2 to 0.3 ns later, or
