@@ -1,7 +1,7 @@
 # Orontes-TM sign-off limits, from the specification's targets
 kind = "block"
 kit = "sky130hd"
-cells = 72000                      # ceiling on the planned cell count
+cells = 36000                      # about 36,000 standard cells planned
 
 [limits]
 ir_drop_pct = 3.0                  # static drop per rail

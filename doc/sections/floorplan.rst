@@ -22,6 +22,14 @@ macros and one 479.78 x 397.50 um macro), that gives a die of about
 6,817,800 um2 from then on. Cells that closure adds raise the utilization
 and never move the die.
 
+Sign-off holds the routed block to 48% within one point (47.0 to 49.0%) and
+the die's width over its height to 1.5 within 1% (``scripts/utilization.py``).
+One point is about 67,500 um2 of cells, a sixth of the standard-cell area,
+which leaves room for the repair buffers, diodes and ECO cells that closure
+adds and still catches a netlist that has grown or shrunk by a large step.
+Rounding the core to whole rows and sites moves the ratio by less than 0.2%,
+so 1% admits the fixed outline and rejects a square or a 2:1 one of its area.
+
 The core keeps two rows of margin (5.44 um) above and below it and 5.52 um
 (12 sites) at the sides, for the pins and the ends of the rails. Its height
 is a whole number of rows, 780 rows of 2.72 um (2121.60 um), so the die is
