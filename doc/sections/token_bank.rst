@@ -8,7 +8,8 @@ It is 0 after reset. Each cycle it takes one of two updates:
 1               ``sat(bank_base + 2 * BANK_RATE)``
 ==============  ============================================
 
-``sat`` limits to ``+cap`` and ``-cap``, with ``cap = BANK_CAP << 8``.
+``sat`` limits the refill to ``+cap`` and the debit to ``+cap`` and
+``-cap``, with ``cap = BANK_CAP << 8``.
 ``BANK_RATE`` is 8.8 bytes per cycle, so it adds to the 24.8 bank with no
 shift.
 
