@@ -222,6 +222,8 @@ queue count ``n``           inverse rate
 
 ``inv = M * 2^X / 2^14`` clk cycles per byte, with the two mantissas sharing the
 exponent ``X``. ``TH1 = 1 << T1`` and ``TH2 = 1 << T2`` descriptors. The
+rows are taken in order, so with ``T1`` above ``T2`` the rate is committed
+below ``TH1`` and maximum from ``TH1`` on. The
 delta ``L * inv`` is rounded down to 1/8 cycle and limited to 2^19 - 1/8
 cycles. A released head leaves no earlier than the start of the calendar slot
 that holds its departure time, and so at most ``2^SHIFT - 1`` cycles before
