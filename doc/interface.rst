@@ -238,7 +238,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. A read of an address that is not
-listed returns 0, and a write to it does nothing. Only the ID register is
+listed returns 0, and a write to it does nothing. Bits outside a register's
+listed fields read 0, and writes to them are ignored. Only the ID register is
 answered by the register side itself. All others are core addresses: they are
 answered from the clk domain, and a request to them is held while the core is
 in reset or clearing its tables.
