@@ -173,7 +173,9 @@ color-aware    pre-color yellow, else; or pre-color red      red, none
 Buckets hold 16 integer and 8 fractional bits; the refill is truncated to
 1/256 byte. A refresh (below) refills the buckets exactly as an arrival does,
 marks nothing and leaves the bank alone. ``t`` is the value of the block's
-24-bit time counter, and ``t - t0`` is taken modulo 2^24.
+24-bit time counter ``now``, which is 0 in the cycle after the second clk
+edge that follows the rise of ``rst_n`` and adds one in every cycle. ``t - t0``
+is taken modulo 2^24.
 
 Rates are 16-bit floating values, ``rate = M * 2^X / 2^22`` bytes per clk cycle
 with the mantissa ``M`` in bits 11:0 and the exponent ``X`` in bits 15:12. For

@@ -50,10 +50,11 @@ Slots and time
 --------------
 
 The core works in slots of two clk cycles. ``tm_timebase`` keeps the 24-bit
-time counter ``now``, which counts clk cycles from the end of the core reset,
-and the slot phase. ``slot_end`` is 1 in the second cycle of each slot, so a
-register that moves once a slot loads when ``slot_end`` is 1. We call the
-edge that ends a slot an even edge and the one in the middle an odd edge.
+time counter ``now``, which counts clk cycles from the synchronized release
+of the core reset, and the slot phase. ``slot_end`` is 1 in the second cycle
+of each slot, so a register that moves once a slot loads when ``slot_end``
+is 1. We call the edge that ends a slot an even edge and the one in the
+middle an odd edge.
 Edges are numbered from the even edge at which a descriptor is accepted from
 its FIFO, so that a descriptor transferred at edge 0 reaches the merge register
 at edge 2 when nothing waits ahead of it.

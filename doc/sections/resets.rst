@@ -30,8 +30,8 @@ after ``clear_active`` has fallen, and the margin keeps the first descriptor
 and the first table access clear of them.
 
 The done flag opens ``in_ready`` and lets the register core capture
-requests. The time counter starts at the release and is not held by the
-clear.
+requests. The time counter starts from 0 at the synchronized release and is
+not held by the clear.
 
 Core reset alone
 ~~~~~~~~~~~~~~~~
