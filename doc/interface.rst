@@ -137,8 +137,9 @@ A descriptor transferred at the start of a slot reaches the shaper 7 cycles
 later when nothing waits ahead of it in the merge, and a drop is reported on
 ``drop_desc`` 9 cycles after the transfer. A register access to a shaper
 table delays that report by one slot, and a descriptor that waits in the
-merge, behind other streams or the refresh slot, is later by its wait. A released descriptor appears on ``out_desc`` no
-earlier than its departure time (see the shaper rules).
+merge, behind other streams or the refresh slot, is later by its wait. A
+released descriptor appears on ``out_desc`` no earlier than the start of the
+calendar slot that holds its departure time (see `Shaping`_).
 
 Policing
 --------
