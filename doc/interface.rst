@@ -423,4 +423,5 @@ stable and holds them until it sees ``reg_ack``. The block raises ``reg_ack``,
 with ``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls.
 The master drops ``reg_req``, and the block then drops ``reg_ack``. The master
 raises ``reg_req`` again only after ``reg_ack`` has fallen. A core access
-takes about 12 cfg_clk cycles, and a table access a few clk cycles more.
+raises ``reg_ack`` three or four cfg_clk cycles after the first cfg_clk edge
+that sees ``reg_req``, and a table access takes a few clk cycles more.
