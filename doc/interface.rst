@@ -424,4 +424,6 @@ with ``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls.
 The master drops ``reg_req``, and the block then drops ``reg_ack``. The master
 raises ``reg_req`` again only after ``reg_ack`` has fallen. A core access
 raises ``reg_ack`` three or four cfg_clk cycles after the first cfg_clk edge
-that sees ``reg_req``, and a table access takes a few clk cycles more.
+that sees ``reg_req``, and a table access takes a few clk cycles more. Under
+full load an access to tables 1 to 3 can also wait up to 256 slots (512 clk
+cycles) for a slot without an arrival, which the refresh slot gives.
