@@ -206,8 +206,10 @@ Queue limit is checked before the store.
 Each queue head gets a departure time, in clk cycles with 3 fractional bits:
 
 * When a descriptor joins an empty queue, the head departs at
-  ``max(now, last) + L * inv``, where ``last`` is the departure time of the
-  flow's previous head.
+  ``max(now, last) + L * inv``, where ``now`` is taken in the cycle before
+  the 14th clk edge after a transfer at the start of a slot (the 13th after
+  one in its middle), later by any wait, and ``last`` is the departure time
+  of the flow's previous head.
 * When a head is released and another descriptor follows it, the new head
   departs at ``D + L * inv``, where ``D`` is the departure time that the released
   head had. A flow that was kept waiting by other flows therefore catches up.
