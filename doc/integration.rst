@@ -107,7 +107,9 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps in both
 modes. Every signal between the two clocks passes a two-flop synchronizer,
 or is held stable while a synchronized level qualifies it, inside the block.
 Those paths carry a maximum delay of 12 ns and no hold check. The chip needs
-no phase or frequency relation between ``clk`` and ``cfg_clk``.
+no phase relation between ``clk`` and ``cfg_clk``, and their frequencies need
+only the ratio that the interface document, section Clocks and resets, gives
+for a register-side reset.
 
 Resets
 ------

@@ -20,7 +20,10 @@ cfg_rst_n    --           active low, asynchronous assert, resets the register s
 ===========  ===========  ==================================================
 
 Both resets are released through a two-flop synchronizer of their own clock.
-A reset of one domain alone leaves the other running.
+A reset of one domain alone leaves the other running. A ``cfg_rst_n`` pulse
+during a register request needs a clk period below two thirds of the cfg_clk
+period (clk faster than 37.5 MHz at a 25 MHz cfg_clk), because with a slower
+clk an acknowledge may answer the wrong request.
 
 While ``rst_n`` is low, and until the table clear that follows it has
 finished, ``in_ready``, ``out_valid`` and ``drop_valid`` are 0 and a register
