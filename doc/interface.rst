@@ -20,7 +20,10 @@ cfg_rst_n    --           active low, asynchronous assert, resets the register s
 ===========  ===========  ==================================================
 
 Both resets are released through a two-flop synchronizer of their own clock.
-A reset of one domain alone leaves the other running.
+A reset of one domain alone leaves the other running. A ``cfg_rst_n`` pulse
+during a register request needs a clk period below two thirds of the cfg_clk
+period (clk faster than 37.5 MHz at a 25 MHz cfg_clk), because with a slower
+clk an acknowledge may answer the wrong request.
 
 While ``rst_n`` is low, and until the table clear that follows it has
 finished, ``in_ready``, ``out_valid`` and ``drop_valid`` are 0 and a register
@@ -137,8 +140,9 @@ A descriptor transferred at the start of a slot reaches the shaper 7 cycles
 later when nothing waits ahead of it in the merge, and a drop is reported on
 ``drop_desc`` 9 cycles after the transfer. A register access to a shaper
 table delays that report by one slot, and a descriptor that waits in the
-merge, behind other streams or the refresh slot, is later by its wait. A released descriptor appears on ``out_desc`` no
-earlier than its departure time (see the shaper rules).
+merge, behind other streams or the refresh slot, is later by its wait. A
+released descriptor appears on ``out_desc`` no earlier than the start of the
+calendar slot that holds its departure time (see `Shaping`_).
 
 Policing
 --------
@@ -173,7 +177,9 @@ color-aware    pre-color yellow, else; or pre-color red      red, none
 Buckets hold 16 integer and 8 fractional bits; the refill is truncated to
 1/256 byte. A refresh (below) refills the buckets exactly as an arrival does,
 marks nothing and leaves the bank alone. ``t`` is the value of the block's
-24-bit time counter, and ``t - t0`` is taken modulo 2^24.
+24-bit time counter ``now``, which is 0 in the cycle after the second clk
+edge that follows the rise of ``rst_n`` and adds one in every cycle. ``t - t0``
+is taken modulo 2^24.
 
 Rates are 16-bit floating values, ``rate = M * 2^X / 2^22`` bytes per clk cycle
 with the mantissa ``M`` in bits 11:0 and the exponent ``X`` in bits 15:12. For
@@ -203,8 +209,10 @@ Queue limit is checked before the store.
 Each queue head gets a departure time, in clk cycles with 3 fractional bits:
 
 * When a descriptor joins an empty queue, the head departs at
-  ``max(now, last) + L * inv``, where ``last`` is the departure time of the
-  flow's previous head.
+  ``max(now, last) + L * inv``, where ``now`` is taken in the cycle before
+  the 14th clk edge after a transfer at the start of a slot (the 13th after
+  one in its middle), later by any wait, and ``last`` is the departure time
+  of the flow's previous head.
 * When a head is released and another descriptor follows it, the new head
   departs at ``D + L * inv``, where ``D`` is the departure time that the released
   head had. A flow that was kept waiting by other flows therefore catches up.
@@ -222,6 +230,8 @@ queue count ``n``           inverse rate
 
 ``inv = M * 2^X / 2^14`` clk cycles per byte, with the two mantissas sharing the
 exponent ``X``. ``TH1 = 1 << T1`` and ``TH2 = 1 << T2`` descriptors. The
+rows are taken in order, so with ``T1`` above ``T2`` the rate is committed
+below ``TH1`` and maximum from ``TH1`` on. The
 delta ``L * inv`` is rounded down to 1/8 cycle and limited to 2^19 - 1/8
 cycles. A released head leaves no earlier than the start of the calendar slot
 that holds its departure time, and so at most ``2^SHIFT - 1`` cycles before
@@ -236,7 +246,8 @@ Registers
 ---------
 
 Addresses are word addresses on ``reg_addr``. A read of an address that is not
-listed returns 0, and a write to it does nothing. Only the ID register is
+listed returns 0, and a write to it does nothing. Bits outside a register's
+listed fields read 0, and writes to them are ignored. Only the ID register is
 answered by the register side itself. All others are core addresses: they are
 answered from the clk domain, and a request to them is held while the core is
 in reset or clearing its tables.
@@ -417,4 +428,7 @@ stable and holds them until it sees ``reg_ack``. The block raises ``reg_ack``,
 with ``reg_rdata`` valid for a read, and holds both until ``reg_req`` falls.
 The master drops ``reg_req``, and the block then drops ``reg_ack``. The master
 raises ``reg_req`` again only after ``reg_ack`` has fallen. A core access
-takes about 12 cfg_clk cycles, and a table access a few clk cycles more.
+raises ``reg_ack`` three or four cfg_clk cycles after the first cfg_clk edge
+that sees ``reg_req``, and a table access takes a few clk cycles more. Under
+full load an access to tables 1 to 3 can also wait up to 256 slots (512 clk
+cycles) for a slot without an arrival, which the refresh slot gives.
