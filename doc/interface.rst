@@ -178,7 +178,9 @@ marks nothing and leaves the bank alone. ``t`` is the value of the block's
 Rates are 16-bit floating values, ``rate = M * 2^X / 2^22`` bytes per clk cycle
 with the mantissa ``M`` in bits 11:0 and the exponent ``X`` in bits 15:12. For
 example 1 Gb/s at 82.5 MHz is 1.51515 bytes per cycle, or X = 11, M = 3103.
-The refill is the exact product truncated to 1/256 byte, and saturates at
+The refill is the exact product truncated to 1/256 byte. ``rc`` saturates at
+2^25 - 1 units (131,072 bytes), above the largest ``CBS + EBS`` of 130,944
+bytes, so a gap long enough fills both buckets. ``rl`` saturates at
 2^24 - 1 units.
 
 Token bank

@@ -168,7 +168,8 @@ bucket C, E        24      bytes, 16.8 fixed point                              
 CBS, EBS           10      units of 64 bytes                                    0 to 65472 bytes
 CIR, EIR           16      ``M[11:0] * 2^X[15:12] / 2^22`` bytes per cycle      0 to 32 B/cycle
 elapsed time       24      ``now - T0`` modulo 2^24                             up to 2^23 kept by refresh
-refill product     24      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte units
+committed refill   25      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte, to 131,072 bytes
+lending refill     24      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte, to 65,536 bytes
 bank               32      signed bytes, 24.8 fixed point                       +-BANK_CAP
 BANK_RATE          16      bytes per cycle, 8.8 fixed point                     up to 256 B/cycle
 BANK_CAP           24      bytes                                                up to 16 MB
@@ -185,10 +186,14 @@ frames has ``X = 3``, ``M = 1352`` and a delta of 42.25 cycles, or 338 units of
 1/8 cycle.
 
 The elapsed time is exact up to 2^23 cycles because the refresh visits every
-flow at least once in 512 x 256 slots (262,144 cycles). The refill product is
+flow at least once in 512 x 256 slots (262,144 cycles). Each refill product is
 formed as the 36-bit product of the elapsed time and the mantissa, shifted by
-``X - 14`` and saturated to 24 bits, so a refill of a full bucket is never
-lost. The truncation loses less than 1/256 byte per arrival.
+``X - 14`` and saturated. The committed refill fills C and then E, so it is
+saturated to 25 bits, above the largest CBS plus EBS (130,944 bytes). The
+lending refill fills C alone and is saturated to 24 bits. A refill that fills
+both buckets is therefore never lost. For example, a flow at 32 bytes a cycle
+with CBS = EBS = 1023 fills both buckets from empty in 4,093 cycles. The
+truncation loses less than 1/256 byte per arrival.
 
 Policer pipeline
 ----------------

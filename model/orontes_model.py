@@ -1,7 +1,9 @@
 """Reference model of the Orontes-TM behaviour seen at the ports and registers."""
 
 MASK24 = (1 << 24) - 1
-REFILL_MAX = (1 << 24) - 1
+# The committed refill fills C and then E, so it saturates above CBS + EBS
+COMMITTED_REFILL_MAX = (1 << 25) - 1
+LEND_REFILL_MAX = (1 << 24) - 1
 DELTA_MAX = (1 << 22) - 1
 
 GREEN, YELLOW, RED = 0, 1, 2
@@ -45,7 +47,7 @@ def float_rate(mantissa, exponent):
     return exponent << 12 | mantissa
 
 
-def refill(elapsed, rate):
+def refill(elapsed, rate, limit):
     """Refill in 1/256 byte for `elapsed` cycles at a 16-bit floating rate."""
     mantissa = rate & 0xFFF
     exponent = rate >> 12
@@ -54,7 +56,7 @@ def refill(elapsed, rate):
         units = product << (exponent - 14)
     else:
         units = product >> (14 - exponent)
-    return min(units, REFILL_MAX)
+    return min(units, limit)
 
 
 class Profile:
@@ -103,8 +105,8 @@ class FlowState:
 
 def bucket_refill(state, profile, now, may_lend):
     elapsed = (now - state.last) & MASK24
-    committed_refill = refill(elapsed, profile.cir)
-    lend_refill = refill(elapsed, profile.eir)
+    committed_refill = refill(elapsed, profile.cir, COMMITTED_REFILL_MAX)
+    lend_refill = refill(elapsed, profile.eir, LEND_REFILL_MAX)
     cbs = profile.cbs * 64 * 256
     ebs = profile.ebs * 64 * 256
     filled = state.committed + committed_refill

@@ -236,11 +236,11 @@ module tm_bucket_update (
   assign bank_less_length = {bank_value[31], bank_value} - {11'd0, p2_length, 8'd0};
   assign bank_less_limited = (bank_less_length[32] != bank_less_length[31]) ? 32'h8000_0000 : bank_less_length[31:0];
 
-  // P2: refill products
-  logic [23:0] committed_refill_next;
+  // P2: refill products, the committed one wide enough for CBS plus EBS
+  logic [24:0] committed_refill_next;
   logic [23:0] lend_refill_next;
 
-  tm_refill u_committed_refill (
+  tm_refill #(.WIDTH (25)) u_committed_refill (
     .elapsed (p1_elapsed),
     .rate    (p1_word[111:96]),
     .refill  (committed_refill_next)
@@ -255,7 +255,7 @@ module tm_bucket_update (
   // P2 register
   logic [23:0] p2_committed;
   logic [23:0] p2_excess;
-  logic [23:0] p2_committed_refill;
+  logic [24:0] p2_committed_refill;
   logic [23:0] p2_lend_refill;
   logic [9:0]  p2_committed_burst;
   logic [9:0]  p2_excess_burst;
@@ -305,7 +305,7 @@ module tm_bucket_update (
   logic [39:0] committed_limit;
   logic [39:0] excess_limit;
 
-  assign committed_refill = {16'd0, p2_committed_refill};
+  assign committed_refill = {15'd0, p2_committed_refill};
   assign lend_refill = {16'd0, p2_lend_refill};
   assign length_units = {18'd0, p3_length, 8'd0};
   assign committed_limit = {16'd0, p2_committed_burst, 14'd0};

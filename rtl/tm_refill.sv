@@ -1,11 +1,13 @@
-// Bucket refill: elapsed cycles times a 16-bit floating rate, saturated.
-// The mantissa's twelve partial products pass a carry-save tree, a
-// Kogge-Stone adder forms the product, and the exponent shift and the
-// saturation follow in the same cycle.
-module tm_refill (
-  input  logic [23:0] elapsed,
-  input  logic [15:0] rate,
-  output logic [23:0] refill
+// Bucket refill: elapsed cycles times a 16-bit floating rate, saturated
+// to WIDTH bits of 1/256 byte. The mantissa's twelve partial products pass a
+// carry-save tree, a Kogge-Stone adder forms the product, and the exponent
+// shift and the saturation follow in the same cycle.
+module tm_refill #(
+  parameter int WIDTH = 24
+) (
+  input  logic [23:0]      elapsed,
+  input  logic [15:0]      rate,
+  output logic [WIDTH-1:0] refill
 );
 
   // carry-save rows
@@ -94,6 +96,6 @@ module tm_refill (
 
   assign product = propagate_bits[0] ^ {generate_bits[6][34:0], 1'b0};
   assign scaled = {16'd0, product} << rate[15:12];
-  assign refill = (|scaled[51:38]) ? 24'hff_ffff : scaled[37:14];
+  assign refill = (|scaled[51:WIDTH + 14]) ? '1 : scaled[WIDTH + 13:14];
 
 endmodule
