@@ -585,6 +585,7 @@ module orontes_tm_tb;
   `include "tb_program.svh"
   `include "tb_runs.svh"
   `include "mutant_cases.svh"
+  `include "tb_refill.svh"
 `ifdef LENDING_RULE
   `include "eco_runs.svh"
 `endif
@@ -660,7 +661,10 @@ module orontes_tm_tb;
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
       "idle_wrap": run_program("tests/cases/idle_wrap.hex");
-      "policer_state": run_policer_state();
+      "policer_state": begin
+        run_policer_state();
+        run_refill_gap();
+      end
       "time_wrap": run_time_wrap();
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": run_eco(test_name);
