@@ -110,7 +110,7 @@
    localparam logic [11:0] AddrClassThr  = 12'h010;
    localparam logic [11:0] AddrTableData = 12'h020;
    localparam logic [11:0] AddrTableCmd  = 12'h024;
-@@ -149,6 +152,7 @@
+@@ -157,6 +160,7 @@
        AddrBankRate:          read_value = {16'd0, bank_rate};
        AddrBankCap:           read_value = {8'd0, bank_cap};
        AddrBank:              read_value = {{8{bank_bytes[23]}}, bank_bytes};
@@ -118,7 +118,7 @@
        AddrClassThr:          read_value = {8'd0, class_thr_reg[0]};
        AddrClassThr + 12'd1:  read_value = {8'd0, class_thr_reg[1]};
        AddrClassThr + 12'd2:  read_value = {8'd0, class_thr_reg[2]};
-@@ -220,6 +224,30 @@
+@@ -228,6 +232,30 @@
      end
    end
  

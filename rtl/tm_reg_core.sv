@@ -58,6 +58,7 @@ module tm_reg_core (
   logic        write;
   logic        command_write;
   logic        unit_table;
+  logic        held_by_reset;
   logic        local_done;
   logic        table_wait;
   logic        table_done;
@@ -111,6 +112,7 @@ module tm_reg_core (
     if (!rst_n) begin
       core_busy <= 1'b0;
       core_ack <= 1'b0;
+      held_by_reset <= 1'b1;
       decode <= 1'b0;
       table_wait <= 1'b0;
       tbl_req <= 1'b0;
@@ -119,6 +121,12 @@ module tm_reg_core (
       decode <= capture;
       tbl_req <= command_write && unit_table;
       local_done <= command_write && !unit_table;
+
+      // Marks a request captured in the first cycle after the clear, which
+      // has waited through the reset
+      if (clear_done && !capture) begin
+        held_by_reset <= 1'b0;
+      end
 
       if (command_write) begin
         table_wait <= 1'b1;
@@ -244,7 +252,8 @@ module tm_reg_core (
     assign class_thr[24*class_id +: 24] = threshold;
   end
 
-  // Table command
+  // Table command. A table write held by a core reset runs as a read,
+  // because the reset has cleared the TBL_DATA words that it would write.
   logic command_clk;
 
   tm_clock_gate u_command_gate (
@@ -260,7 +269,7 @@ module tm_reg_core (
       tbl_table <= '0;
       tbl_index <= '0;
     end else begin
-      tbl_write <= request_wdata[15];
+      tbl_write <= request_wdata[15] && !held_by_reset;
       tbl_table <= request_wdata[14:12];
       tbl_index <= request_wdata[8:0];
     end

@@ -584,6 +584,7 @@ module orontes_tm_tb;
 
   `include "tb_program.svh"
   `include "tb_runs.svh"
+  `include "tb_table_rerun.svh"
   `include "mutant_cases.svh"
 `ifdef LENDING_RULE
   `include "eco_runs.svh"

@@ -238,6 +238,8 @@ task automatic run_reset_core();
   drain(200);
   check_counters();
 
+  run_table_rerun();
+
   // Traffic after the resets
   open_reset_flows();
   traffic_on = 1'b1;
