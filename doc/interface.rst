@@ -398,7 +398,10 @@ the outcome is as follows.
    * - A CAL_SHIFT write while a calendar holds a flow
      - The write is ignored; a read shows the value in use.
    * - A register request to a core address and a core reset
-     - The request is held and runs once the table clear has finished.
+     - The request is held and runs once the table clear has finished. A
+       held TBL_CMD write runs as a read, because the reset has cleared
+       TBL_DATA. The table keeps its reset word, which the read loads into
+       TBL_DATA.
    * - A register request and a register-side reset
      - A request that the core has captured completes there. The register
        side takes no new request until the core reports that it holds none.

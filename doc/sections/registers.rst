@@ -95,6 +95,8 @@ TBL_DATA0, so they hold until the done pulse without further logic (no
 other register access can start meanwhile). The policer answers table 0 and
 the shaper tables 1 to 4, each with one done pulse. For tables 5 to 7 no
 ``tbl_req`` is sent and the core makes its own done pulse in that cycle.
+A table write captured in the first cycle after the clear has waited
+through a core reset, which cleared TBL_DATA, so it is stored as a read.
 
 At the done pulse of a read, all four TBL_DATA words are loaded. Table 0
 gives the policer's 128 bits, tables 1 to 4 give the shaper's 32 bits in

@@ -49,7 +49,9 @@ captured once the clear is done. The holding registers keep their contents
 through the core reset, so the capture finds the request intact. This also
 covers a request that the core had captured, or even acknowledged, before
 its acknowledge reached the register side. Such a request runs again after
-the clear, which is harmless because the reset has undone the first run.
+the clear, which is harmless because the reset has undone the first run. A
+table write runs again as a read, since the reset has also cleared the
+TBL_DATA words that it would write.
 
 Once the register side has seen the acknowledge, it has already dropped
 ``core_req``, so a core reset after that point cannot run the request a
