@@ -171,7 +171,7 @@ CIR, EIR           16      ``M[11:0] * 2^X[15:12] / 2^22`` bytes per cycle      
 elapsed time       24      ``now - T0`` modulo 2^24                             up to 2^23 kept by refresh
 committed refill   25      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte, to 131,072 bytes
 lending refill     24      ``elapsed * M * 2^X / 2^14``, saturated              1/256 byte, to 65,536 bytes
-bank               32      signed bytes, 24.8 fixed point                       +-BANK_CAP
+bank               32      signed bytes, 24.8 fixed point                       +-BANK_CAP [#]_
 BANK_RATE          16      bytes per cycle, 8.8 fixed point                     up to 256 B/cycle
 BANK_CAP           24      bytes                                                up to 16 MB
 class threshold    24      signed bytes, compared with the bank's whole bytes
@@ -181,6 +181,9 @@ departure delta    22      cycles, 19.3 fixed point, ``L * M * 2^X >> 11``      
 departure time     23      cycles, 20.3 fixed point, modulo 2^20 cycles
 queue count        10      descriptors                                          0 to 512
 =================  ======  ===================================================  =================
+
+.. [#] A bank left below ``-BANK_CAP`` when ``BANK_CAP`` is lowered stays
+   there until refills or a debit bring it back (see `Token bank`_).
 
 For example a flow shaped at 1 Gb/s (0.66 cycles per byte) with 64-byte
 frames has ``X = 3``, ``M = 1352`` and a delta of 42.25 cycles, or 338 units of

@@ -246,6 +246,89 @@ foreach entry $::orontes_sram_clock_pins {
 }
 global_connect
 
+# Shared gate enables
+# Synthesis merges the enable logic of ports that are always used together,
+# and once the gates stand at their pins one OR can drive gates up to
+# 1.4 mm apart (run 42: pol_mem1's enable ran 1.3 mm west to the OR beside
+# pol_mem0 and 1.3 mm back). Every gate but the one nearest the shared
+# driver gets its own copy of the driver beside it, unless repair has
+# already split the net with buffers. An inverter in front of
+# the driver is copied too, and each copy takes its input from the net
+# ahead of any repair buffers, so that the copy hears the logic directly.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc ahead_of_buffers {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc copy_cell {original name x y} {
+  upvar 1 block block
+  set copy [odb::dbInst_create $block [$original getMaster] $name]
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+  foreach iterm [$original getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [ahead_of_buffers [$iterm getNet]]
+    set driver [net_driver $net]
+    set master [expr {$driver eq "" ? "" : [[[$driver getInst] getMaster] getName]}]
+    if {[string match sky130_fd_sc_hd__inv_* $master]} {
+      set inverter [copy_cell [$driver getInst] ${name}_inv_[[$iterm getMTerm] getName] $x $y]
+      set net [odb::dbNet_create $block [$inverter getName]_net]
+      [$inverter findITerm Y] connect $net
+    }
+    [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+  }
+  return $copy
+}
+
+set copies 0
+set shared [dict create]
+foreach entry $::orontes_sram_clock_pins {
+  set gate [$block findInst [lindex $entry 2]]
+  dict lappend shared [[[$gate findITerm GATE] getNet] getName] $gate
+}
+dict for {net_name gates} $shared {
+  if {[llength $gates] < 2} continue
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isSequential]} {
+    utl::error FLW 924 "post_cts: shared gate enable $net_name has no logic driver"
+  }
+  if {[string match sky130_fd_sc_hd__buf_* [[[$driver getInst] getMaster] getName]]} continue
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  set by_distance {}
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    lappend by_distance [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $gate]
+  }
+  foreach item [lrange [lsort -integer -index 0 $by_distance] 1 end] {
+    set gate [lindex $item 1]
+    lassign [$gate getLocation] x y
+    set copy [copy_cell [$driver getInst] gate_enable_copy_$copies {*}[free_spot $x $y]]
+    set copy_net [odb::dbNet_create $block [$copy getName]_net]
+    [$copy findITerm [[$driver getMTerm] getName]] connect $copy_net
+    [$gate findITerm GATE] disconnect
+    [$gate findITerm GATE] connect $copy_net
+    puts [format "post_cts: %s enabled by a copy of %s (%s), %.0f um from it" [$gate getName] \
+      [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] [expr {[lindex $item 0] / double($dbu)}]]
+    incr copies
+  }
+}
+puts "post_cts: $copies gate enable drivers copied"
+global_connect
+
 # Tap balance
 # The tree builder balances the registers below each tap, but not one tap
 # against another, nor the gated registers against the free ones, nor the

@@ -258,6 +258,12 @@ tree:
   buffer's sharp edge and not the gate's. The SRAMs thus stay on the
   register tree, where the builder would have given each gate a tree of
   its own (run 8).
+* Synthesis merges the enable logic of ports that are always used together
+  (port 0 of pol_mem0, pol_mem1 and pol_mem2 share one OR), so once the
+  gates stand at their pins one driver would feed gates up to 1.4 mm
+  apart. Each gate but the one nearest that driver gets a copy of it, and
+  of an inverter in front of it, placed beside the gate and fed from the
+  net ahead of the repair buffers.
 * The mean arrival below each tap and each clock gate, and the arrival at
   each SRAM pin, are measured at ss, and clock delay cells go in front of
   the early ones until each is as close to the latest tap as a cell allows.

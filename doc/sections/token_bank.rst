@@ -9,7 +9,9 @@ It is 0 after reset. Each cycle it takes one of two updates:
 ==============  ============================================
 
 ``sat`` limits the refill to ``+cap`` and the debit to ``+cap`` and
-``-cap``, with ``cap = BANK_CAP << 8``.
+``-cap``, with ``cap = BANK_CAP << 8``. The refill has no floor, so a bank
+left below ``-cap`` when ``BANK_CAP`` is lowered stays there until refills
+or a debit bring it back.
 ``BANK_RATE`` is 8.8 bytes per cycle, so it adds to the 24.8 bank with no
 shift.
 
