@@ -513,6 +513,24 @@ module tm_calendar (
     end
   end
 
+  // calendar_mem port 0 writes a head two edges after its operation is
+  // issued, and port 1 reads one edge after, so an operation that reads the
+  // word that the operation just before is writing would read it at the
+  // write's own edge. It waits one cycle instead. A read of the same half is
+  // not needed, because the head is forwarded, so only a table read and an
+  // operation on the other half wait. The join's test covers every slot it
+  // may read, whatever its class.
+  logic table_hold;
+  logic join_hold;
+  logic detach_hold;
+  logic far_detach_hold;
+
+  assign table_hold = s1_head_write && s1_index == tbl_index;
+  assign join_hold = s1_head_write && (s1_far ? (s1_index == jb_fine_index || s1_index == pos_index)
+                                              : s1_index == jb_far_index);
+  assign detach_hold = s1_head_write && s1_far && s1_index == pos_index;
+  assign far_detach_hold = s1_head_write && !s1_far && s1_index == far_index;
+
   always_comb begin
     op = OP_NONE;
     op_far = 1'b0;
@@ -529,13 +547,15 @@ module tm_calendar (
     if (clear_q) begin
       op = OP_NONE;
     end else if (table_pending) begin
-      op = OP_TABLE;
-      op_index = tbl_index;
+      if (!table_hold) begin
+        op = OP_TABLE;
+        op_index = tbl_index;
+      end
     end else if (refresh_pending && !refresh_dirty) begin
       op = OP_REFRESH;
       op_flow = refresh_flow;
       op_time = refresh_time;
-    end else if (jb_valid) begin
+    end else if (jb_valid && !join_hold) begin
       op = OP_JOIN;
       join_issue = 1'b1;
       if (join_class == CLASS_DUE && due_space) begin
@@ -555,11 +575,11 @@ module tm_calendar (
         end
       end
       op_bit = join_bit;
-    end else if (fine_step && fine_bit_here) begin
+    end else if (fine_step && fine_bit_here && !detach_hold) begin
       pos_advance = 1'b1;
       op = OP_DETACH;
       op_bit = 1'b1;
-    end else if (far_pos_due && !(far_bit_here && far_busy)) begin
+    end else if (far_pos_due && !(far_bit_here && far_busy) && !far_detach_hold) begin
       far_advance = 1'b1;
       op_far = 1'b1;
       op_index = far_index;

@@ -585,6 +585,7 @@ module orontes_tm_tb;
   `include "tb_program.svh"
   `include "tb_runs.svh"
   `include "mutant_cases.svh"
+  `include "tb_calendar.svh"
 `ifdef LENDING_RULE
   `include "eco_runs.svh"
 `endif
@@ -632,6 +633,7 @@ module orontes_tm_tb;
       "idle_wrap": watchdog_cycles = 160000;
       "policer_state": watchdog_cycles = 40000;
       "time_wrap": watchdog_cycles = 280000;
+      "calendar": watchdog_cycles = 40000;
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": watchdog_cycles = 60000;
 `endif
@@ -662,6 +664,7 @@ module orontes_tm_tb;
       "idle_wrap": run_program("tests/cases/idle_wrap.hex");
       "policer_state": run_policer_state();
       "time_wrap": run_time_wrap();
+      "calendar": run_calendar();
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": run_eco(test_name);
 `endif

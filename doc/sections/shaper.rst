@@ -149,7 +149,14 @@ Two ports of one macro may still meet on one address. A queue record read
 that meets the write of the same record is left out, because forwarding
 (below) supplies the record. A time_mem read that meets a write of the same
 word is left out, and the written word is captured in place of the read
-data. The macro's result for such a read is not defined.
+data. The macro's result for such a read is not defined. A calendar
+operation that reads the calendar word into which the operation issued in
+the cycle before writes a head would read it at the write's own edge, where
+the write can fail (see `Port clocks`_). A join or detach of the same half
+of the word skips the read and takes the written head, so only a table 4
+read and an operation on the other half of the word meet the write, and
+these wait one cycle. A fine detach of slot i, for example, waits one cycle
+after a join into far slot i.
 
 What waits in the worst slot is work that is queued rather than lost:
 
