@@ -122,10 +122,12 @@ module tm_calendar (
 
   logic [19:0] pos;
   logic [7:0]  pos_index;
+  logic [7:0]  pos_index_next;
   logic [7:0]  pos_rev_index;
   logic [19:0] far_pos;
   logic [7:0]  far_index;
   logic        pos_advance;
+  logic        pos_double;
   logic        far_advance;
   logic [19:0] slot_cycles;
   logic [19:0] rev_cycles;
@@ -144,23 +146,35 @@ module tm_calendar (
   assign now_slot = shift_right(now, {1'b0, cal_shift});
   assign now_rev = shift_right(now, {1'b0, cal_shift} + 4'd8);
 
+  // pos_index_next is pos_index + 1, kept in a register so that the bitmap
+  // lookup of the next slot is as shallow as the one of pos
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pos <= '0;
       pos_index <= '0;
+      pos_index_next <= 8'd1;
       pos_rev_index <= '0;
       far_pos <= 20'd1024;
       far_index <= 8'd1;
     end else if (!busy) begin
       pos <= now_slot << cal_shift;
       pos_index <= now_slot[7:0];
+      pos_index_next <= now_slot[7:0] + 8'd1;
       pos_rev_index <= now_rev[7:0];
       far_pos <= (now_rev + 20'd1) << ({1'b0, cal_shift} + 4'd8);
       far_index <= (now_rev[7:0] + 8'd1) & cal_rev_mask;
     end else begin
-      if (pos_advance) begin
+      if (pos_double) begin
+        pos <= pos + (slot_cycles << 1);
+        pos_index <= pos_index + 8'd2;
+        pos_index_next <= pos_index + 8'd3;
+        if (pos_index[7:1] == 7'h7F) begin
+          pos_rev_index <= (pos_rev_index + 8'd1) & rev_mask;
+        end
+      end else if (pos_advance) begin
         pos <= pos + slot_cycles;
-        pos_index <= pos_index + 8'd1;
+        pos_index <= pos_index_next;
+        pos_index_next <= pos_index_next + 8'd1;
         if (pos_index == 8'hFF) begin
           pos_rev_index <= (pos_rev_index + 8'd1) & rev_mask;
         end
@@ -172,45 +186,64 @@ module tm_calendar (
     end
   end
 
-  // Due flags are a cycle old, so we keep one for pos and one for pos + slot.
-  // The far flag only grows as pos advances, so only a far step makes it stale.
+  // Due flags are a cycle old. pos moves by up to two slots, and both pos
+  // and the slot after it are looked up, so we keep flags for pos to
+  // pos + 3 slots. The far flag only grows as pos advances, so only a far
+  // step makes it stale.
   // verilator lint_off UNUSEDSIGNAL
   logic [19:0] pos_age;
-  logic [19:0] next_age;
+  logic [19:0] age_one;
+  logic [19:0] age_two;
+  logic [19:0] age_three;
   logic [19:0] far_age;
   // verilator lint_on UNUSEDSIGNAL
-  logic        due_here;
-  logic        due_next;
+  logic [3:0]  due_flags;
   logic        far_due;
   logic        flags_valid;
   logic        advanced;
+  logic        advanced_two;
   logic        far_flag_valid;
   logic        pos_due;
+  logic        next_due;
   logic        far_pos_due;
 
   assign pos_age = now - pos;
-  assign next_age = now - pos - slot_cycles;
+  assign age_one = pos_age - slot_cycles;
+  assign age_two = pos_age - (slot_cycles << 1);
+  assign age_three = age_one - (slot_cycles << 1);
   assign far_age = pos - far_pos;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      due_here <= 1'b0;
-      due_next <= 1'b0;
+      due_flags <= '0;
       far_due <= 1'b0;
       flags_valid <= 1'b0;
       advanced <= 1'b0;
+      advanced_two <= 1'b0;
       far_flag_valid <= 1'b0;
     end else begin
-      due_here <= !pos_age[19];
-      due_next <= !next_age[19];
+      due_flags <= {!age_three[19], !age_two[19], !age_one[19], !pos_age[19]};
       far_due <= !far_age[19];
       flags_valid <= busy;
       advanced <= pos_advance;
+      advanced_two <= pos_double;
       far_flag_valid <= busy && !far_advance;
     end
   end
 
-  assign pos_due = flags_valid && (advanced ? due_next : due_here);
+  always_comb begin
+    if (advanced_two) begin
+      pos_due = flags_valid && due_flags[2];
+      next_due = flags_valid && due_flags[3];
+    end else if (advanced) begin
+      pos_due = flags_valid && due_flags[1];
+      next_due = flags_valid && due_flags[2];
+    end else begin
+      pos_due = flags_valid && due_flags[0];
+      next_due = flags_valid && due_flags[1];
+    end
+  end
+
   assign far_pos_due = far_flag_valid && far_due;
 
   // -------------------------------------------------------------------------
@@ -258,6 +291,7 @@ module tm_calendar (
   logic [19:0] ja_fine_dist;
   logic [19:0] ja_far_dist;
   logic        ja_advanced;
+  logic        ja_two;
 
   logic        jb_valid;
   logic [8:0]  jb_flow;
@@ -267,6 +301,7 @@ module tm_calendar (
   logic [7:0]  jb_far_index;
   logic        jb_farthest;
   logic        jb_advanced;
+  logic        jb_two;
 
   logic        join_issue;
   logic        jb_load;
@@ -317,20 +352,31 @@ module tm_calendar (
   assign is_fine = fine_field == 20'd0;
   assign is_farthest = far_field[19:8] != 12'd0 || far_field[7:0] == 8'hFF;
 
+  // A join sees at most one advance between its classification and its
+  // issue (see block), of one or two slots
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ja_advanced <= 1'b0;
+      ja_two <= 1'b0;
       jb_advanced <= 1'b0;
+      jb_two <= 1'b0;
     end else begin
       if (ja_load) begin
         ja_advanced <= pos_advance;
       end else begin
         ja_advanced <= ja_advanced || pos_advance;
       end
+      if (ja_load || pos_advance) begin
+        ja_two <= pos_double;
+      end
       if (jb_load) begin
         jb_advanced <= ja_advanced || pos_advance;
+        jb_two <= ja_advanced ? ja_two : pos_double;
       end else begin
         jb_advanced <= jb_advanced || pos_advance;
+        if (pos_advance) begin
+          jb_two <= pos_double;
+        end
       end
     end
   end
@@ -502,10 +548,14 @@ module tm_calendar (
   // that has just been passed means due, and a far slot whose revolution
   // has just begun means the fine slot. The farthest slot is exempt, since
   // it is the current revolution's index on purpose.
+  logic fine_passed;
+
+  assign fine_passed = jb_fine_index == pos_index - 8'd1 || (jb_two && jb_fine_index == pos_index - 8'd2);
+
   always_comb begin
     join_class = jb_class;
     if (jb_advanced) begin
-      if (jb_class == CLASS_FINE && jb_fine_index == pos_index - 8'd1) begin
+      if (jb_class == CLASS_FINE && fine_passed) begin
         join_class = CLASS_DUE;
       end else if (jb_class == CLASS_FAR && !jb_farthest && jb_far_index == pos_rev_index) begin
         join_class = CLASS_FINE;
@@ -595,6 +645,11 @@ module tm_calendar (
       pos_advance = 1'b1;
     end
   end
+
+  // A step also passes the next slot when it is due and empty. With slots of
+  // one cycle pos can then make up a cycle lost to a join, and otherwise it
+  // would fall behind now for good.
+  assign pos_double = pos_advance && next_due && !fine_slot_full(pos_index_next);
 
   assign engine_push = op_due;
   assign engine_push_flow = jb_flow;

@@ -113,6 +113,40 @@ task automatic cal_far_join_then_detach();
   wait_clear_done();
 endtask
 
+// Rate word of `spacing` cycles for 64 bytes: M * 2^X = 256 * spacing
+function automatic logic [31:0] spacing_rate(input int spacing);
+  int exponent;
+  exponent = 0;
+  while ((256 * spacing >> exponent) > 2047)
+    exponent++;
+  return rate_word(256 * spacing >> exponent, 256 * spacing >> exponent, exponent);
+endfunction
+
+// A flow alone at SHIFT 0 with a backlog, so that its departures are
+// `spacing` cycles apart. The specification's shaper section (Calendar) has
+// each head leave 15 to 18 cycles after its departure at this slot width, so
+// each release lies within 3 cycles of a whole number of spacings after the
+// first. The first departure is one spacing and 13 or 14 cycles, by the
+// phase of the transfer, after the first transfer.
+task automatic cal_flow_alone(input int flow, input int spacing, input int count);
+  int first;
+  int index;
+  open_cal_flows(flow, 1, spacing_rate(spacing));
+  for (int n = 0; n < count; n++) begin
+    index = new_desc(make_desc(flow, 64, 0, 0), 0, 0);
+    expect_fate(index, FATE_RELEASE, 1'b1, 2'd0);
+    if (n == 0)
+      first = index;
+    d_ref[index] = first;
+    d_offset[index] = spacing * n;
+    d_tol_low[index] = 3;
+    d_tol_high[index] = 3;
+  end
+  d_min_latency[first] = spacing + 13;
+  d_max_latency[first] = spacing + 14 + 18;
+  drain(spacing * count + 2000);
+endtask
+
 // SHIFT = 4: a near flow takes one cycle a byte, a far flow 2048
 task automatic run_calendar();
   set_cal_shift(4);
@@ -122,4 +156,9 @@ task automatic run_calendar();
   cal_head_write_then_table();
   $display("calendar: far joins before fine detaches of one word");
   cal_far_join_then_detach();
+  $display("calendar: flows alone at SHIFT 0");
+  set_cal_shift(0);
+  cal_flow_alone(CAL_NEAR_BASE, 200, 24);
+  cal_flow_alone(CAL_NEAR_BASE + 1, 1000, 8);
+  cal_flow_alone(CAL_NEAR_BASE + 2, 3000, 4);
 endtask

@@ -273,22 +273,26 @@ so time_mem always holds the time of the flow's latest head. That is the
 Joins wait in an eight-entry join queue. The class is computed in two
 register stages from the queue's head. If ``pos`` advances while a join is
 in those stages, the join is corrected when it is issued: a fine slot that
-has just been detached becomes the departure queue, and a far slot whose
+``pos`` has just passed becomes the departure queue, and a far slot whose
 revolution has just begun becomes the fine slot. ``pos`` does not advance a
 second time until such a join has been issued.
 
 Fine slot ``pos`` is due once ``now`` has reached ``pos``. If its bitmap bit
 is clear, ``pos`` simply advances by one slot, in any cycle in which no join
 is issued. If it is set and the queue of detached heads has room, a fine
-detach clears the bit, puts the head into that four-entry queue, and advances
-``pos``. The fine walk reads the time word of one flow of the current list at
-each even edge, puts the flow and its time into the departure queue, and
-follows the link. At the end of the list it continues with the next detached
-head, so detaching and walking overlap.
-The departure queue holds eight flows in registers. The walk reserves its
-place before it reads, and a join that finds the departure queue full goes to
-the fine slot at ``pos``, which is due but not yet detached, while its time
-word keeps its true time.
+detach clears the bit, puts the head into that four-entry queue, and
+advances ``pos``. Either step also passes the next slot when that slot is
+due too and its bit is clear, so ``pos`` can advance by two slots in a
+cycle. With slots of one cycle this is how ``pos`` makes up the cycles in
+which a join is issued, and ``pos`` keeps up with ``now`` under a light load
+at any ``SHIFT``. The fine walk reads the time word of one flow of the
+current list at each even edge, puts the flow and its time into the
+departure queue, and follows the link. At the end of the list it continues
+with the next detached head, so detaching and walking overlap. The departure
+queue holds eight flows in registers. The walk reserves its place before it
+reads, and a join that finds the departure queue full goes to the fine slot
+at ``pos``, which is due but not yet detached, while its time word keeps its
+true time.
 
 The far pointer is the start of the next revolution whose far slot is to be
 detached. Once ``pos`` has reached it, that far slot is detached (or passed,
@@ -320,12 +324,19 @@ detach is in flight, a refresh read).
 A released descriptor leaves no earlier than the start of the fine slot that
 holds its time, because a slot is detached only after ``now`` has reached
 its start and a join only puts into the departure queue a flow whose slot
-has already been detached. ``pos`` runs behind ``now`` while detaches wait.
-With ``SHIFT`` = 0 or 1 a full load needs more calendar operations than one
-per cycle, so releases run late and fall below one per slot (about 0.6 and
-0.9 per slot in the unit testbench). The sustained release rate needs
-``SHIFT`` of 2 or more. Flows are never lost, as long as ``pos`` stays within
-2^17 cycles of ``now``.
+has already been detached. When no other flow is due, a head leaves on
+``out_desc`` 15 to 18 cycles after the start of that slot: the detach is
+issued a cycle after the start, since the due flag is a cycle old, the head
+takes three stages to the queue of detached heads, the walk reads its time
+word at the next even edge and puts it into the departure queue at the one
+after, the release takes it at the next odd edge, and ``out_valid`` follows
+six cycles later. The phase of the slot can add a cycle, and the refresh's
+walk step a slot. ``pos`` runs behind ``now`` while detaches wait. With
+``SHIFT`` = 0 or 1 a full load needs more calendar operations than one per
+cycle, so releases run late and fall below one per slot (about 0.6 and 0.9
+per slot in the unit testbench). The sustained release rate needs ``SHIFT``
+of 2 or more. Flows are never lost, as long as ``pos`` stays within 2^17
+cycles of ``now``.
 
 Before the first join after an empty calendar, ``pos`` follows the start of
 the slot that holds ``now``, the far pointer follows the start of the next
