@@ -581,6 +581,25 @@ module tm_calendar (
   assign detach_hold = s1_head_write && s1_far && s1_index == pos_index;
   assign far_detach_hold = s1_head_write && !s1_far && s1_index == far_index;
 
+  // A due join that finds the departure queue full waits for a place there,
+  // since the fine slot at pos can start up to a slot after now, and the
+  // walk leaves it the next place. The release frees one within a slot
+  // unless it waits for the join queue, which holds five or more, and only
+  // then does the join go to the slot at pos, so the two never wait for
+  // each other.
+  logic due_wait;
+  logic due_waited;
+
+  assign due_wait = join_class == CLASS_DUE && !due_space && join_count < 4'd5;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      due_waited <= 1'b0;
+    end else begin
+      due_waited <= jb_valid && due_wait;
+    end
+  end
+
   always_comb begin
     op = OP_NONE;
     op_far = 1'b0;
@@ -605,7 +624,7 @@ module tm_calendar (
       op = OP_REFRESH;
       op_flow = refresh_flow;
       op_time = refresh_time;
-    end else if (jb_valid && !join_hold) begin
+    end else if (jb_valid && !join_hold && !due_wait) begin
       op = OP_JOIN;
       join_issue = 1'b1;
       if (join_class == CLASS_DUE && due_space) begin
@@ -809,7 +828,7 @@ module tm_calendar (
   assign walk_push = slot_end && walk_inflight;
   assign walk_push_flow = walk_flow;
   assign walk_push_time = odd_raw[22:0];
-  assign walk_issue = slot_end && walk_candidate_valid && !refresh_slot && !clear_q
+  assign walk_issue = slot_end && walk_candidate_valid && !refresh_slot && !clear_q && !due_waited
                       && ({1'b0, due_count} + {4'd0, walk_reserved} + {4'd0, engine_push}) < 5'd8;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -634,6 +634,7 @@ module orontes_tm_tb;
       "policer_state": watchdog_cycles = 40000;
       "time_wrap": watchdog_cycles = 280000;
       "calendar": watchdog_cycles = 40000;
+      "calendar_rate": watchdog_cycles = 120000;
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": watchdog_cycles = 60000;
 `endif
@@ -665,6 +666,7 @@ module orontes_tm_tb;
       "policer_state": run_policer_state();
       "time_wrap": run_time_wrap();
       "calendar": run_calendar();
+      "calendar_rate": run_calendar_rate();
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": run_eco(test_name);
 `endif

@@ -162,3 +162,149 @@ task automatic run_calendar();
   cal_flow_alone(CAL_NEAR_BASE + 1, 1000, 8);
   cal_flow_alone(CAL_NEAR_BASE + 2, 3000, 4);
 endtask
+
+// Full load at wide slots: four streams at full rate with 64-byte
+// descriptors, 32 fast flows each chosen four times as often as each of 64
+// slow ones. The slow flows are over their rate and are held to a queue
+// limit of four, so the store never fills.
+localparam int CAL_LOAD_BASE = 128;
+localparam int CAL_FAST_FLOWS = 32;
+localparam int CAL_SLOW_FLOWS = 64;
+localparam int CAL_FAST_SPACING = 16;
+localparam int CAL_SLOW_SPACING = 400;
+
+// A descriptor waits behind at most three others in its ingress FIFO, and
+// the merge serves each stream at least once in four slots
+localparam int CAL_MERGE_WAIT = 32;
+
+bit cal_load_on = 1'b0;
+logic [31:0] cal_noise = 32'h0BAD_CA1E;
+int cal_unsent [4][$];
+int cal_queued [512][$];
+int cal_departure [512];
+int cal_last_out [512];
+
+function automatic int cal_spacing(input int flow);
+  return flow < CAL_LOAD_BASE + CAL_FAST_FLOWS ? CAL_FAST_SPACING : CAL_SLOW_SPACING;
+endfunction
+
+// The bench keeps a late bound on each flow's head departure: the later of
+// the last departure and the head's latest arrival at the departure unit,
+// plus the spacing. It is at or after the departure of a head that found an
+// empty queue, and of one that was queued behind the released head.
+function automatic void cal_new_head(input int flow);
+  int arrival;
+  arrival = d_tx[cal_queued[flow][0]] + CAL_ENQUEUE_LATENCY + CAL_MERGE_WAIT;
+  if (cal_departure[flow] < arrival)
+    cal_departure[flow] = arrival;
+  cal_departure[flow] += cal_spacing(flow);
+endfunction
+
+always @(negedge clk) begin
+  if (checking && !core_quiet) begin
+    // A transfer shows here at the negedge after it or the one after that
+    for (int s = 0; s < 4; s++)
+      while (cal_unsent[s].size() != 0 && d_state[cal_unsent[s][0]] >= 2) begin
+        int index;
+        int flow;
+        index = cal_unsent[s].pop_front();
+        flow = int'(d_desc[index][8:0]);
+        cal_queued[flow].push_back(index);
+        if (cal_queued[flow].size() == 1)
+          cal_new_head(flow);
+      end
+
+    if (out_valid && cal_queued[out_desc[8:0]].size() != 0) begin
+      int flow;
+      flow = int'(out_desc[8:0]);
+      cal_last_out[flow] = int'(cycle);
+      void'(cal_queued[flow].pop_front());
+      if (cal_queued[flow].size() != 0)
+        cal_new_head(flow);
+    end
+
+    if (drop_valid) begin
+      int flow;
+      int index;
+      flow = int'(drop_desc[8:0]);
+      index = int'(drop_desc[38:23]);
+      foreach (cal_queued[flow][i])
+        if (cal_queued[flow][i] == index) begin
+          cal_queued[flow].delete(i);
+          if (i == 0 && cal_queued[flow].size() != 0)
+            cal_new_head(flow);
+          break;
+        end
+    end
+  end
+
+  if (cal_load_on && !core_quiet) begin
+    for (int s = 0; s < 4; s++)
+      while (tx_queue[s].size() < 2) begin
+        int flow;
+        int index;
+        cal_noise = next_noise(cal_noise);
+        if (cal_noise[23:16] % 3 != 0)
+          flow = CAL_LOAD_BASE + int'(cal_noise[4:0]);
+        else
+          flow = CAL_LOAD_BASE + CAL_FAST_FLOWS + int'(cal_noise[10:5]);
+        index = new_desc(make_desc(flow, 64, 0, 0), s, 0);
+        expect_fate(index, FATE_RELEASE | 5'b01000, 1'b1, 2'd0);
+        cal_unsent[s].push_back(index);
+      end
+  end
+end
+
+// Slots without a release while some flow's head has been due for 24 cycles
+// and the flow has not left for 40, in `periods` of 256 slots after 4000
+// cycles of load. The shaper's release rate allows one in 256.
+task automatic cal_release_slots(input int shift, input int periods);
+  int lost;
+  int released;
+  int slots;
+
+  set_cal_shift(shift);
+  for (int f = 0; f < 512; f++) begin
+    cal_departure[f] = 0;
+    cal_last_out[f] = 0;
+  end
+  cal_load_on = 1'b1;
+  wait_cycles(4000);
+  lost = 0;
+  released = 0;
+  slots = 256 * periods;
+  for (int k = 0; k < slots; k++) begin
+    bit out;
+    bit waiting;
+    out = 1'b0;
+    waiting = 1'b0;
+    for (int c = 0; c < 2; c++) begin
+      @(negedge clk);
+      out |= out_valid;
+    end
+    for (int f = CAL_LOAD_BASE; f < CAL_LOAD_BASE + CAL_FAST_FLOWS + CAL_SLOW_FLOWS; f++)
+      if (cal_queued[f].size() != 0 && int'(cycle) >= cal_departure[f] + 24 &&
+          int'(cycle) - cal_last_out[f] >= 40)
+        waiting = 1'b1;
+    if (out)
+      released++;
+    else if (waiting)
+      lost++;
+  end
+  cal_load_on = 1'b0;
+  $display("calendar_rate: SHIFT %0d, %0d of %0d slots without a release while a flow was due, %0.2f M/s released",
+           shift, lost, slots, real'(released) * 1000.0 / (real'(2 * slots) * clk_period_ns));
+  if (lost > periods)
+    fail($sformatf("SHIFT %0d: %0d of %0d slots without a release while a flow was due",
+                   shift, lost, slots));
+  drain(4000);
+endtask
+
+task automatic run_calendar_rate();
+  open_cal_flows(CAL_LOAD_BASE, CAL_FAST_FLOWS, spacing_rate(CAL_FAST_SPACING));
+  open_cal_flows(CAL_LOAD_BASE + CAL_FAST_FLOWS, CAL_SLOW_FLOWS, spacing_rate(CAL_SLOW_SPACING));
+  for (int f = 0; f < CAL_SLOW_FLOWS; f++)
+    table_write(2, CAL_LOAD_BASE + CAL_FAST_FLOWS + f, 128'd0);
+  for (int shift = 7; shift >= 2; shift--)
+    cal_release_slots(shift, 8);
+endtask

@@ -258,8 +258,8 @@ The slot's head becomes f and its bitmap bit is set. A join classifies
 ==============================================  ==========================================
 ``d``                                           the flow goes to
 ==============================================  ==========================================
-2^19 + 2^17 or more (already due)               the departure queue; if it is full, the
-                                                fine slot at ``pos``
+2^19 + 2^17 or more (already due)               the departure queue (see below for a
+                                                full one)
 below ``256 << SHIFT``                          fine slot ``(t >> SHIFT) mod 256``
 below ``255 << (SHIFT + 8)``                    far slot ``(t >> (SHIFT + 8)) mod 256``
 otherwise (beyond the far horizon)              far slot of the revolution before ``pos``'s,
@@ -290,9 +290,17 @@ current list at each even edge, puts the flow and its time into the
 departure queue, and follows the link. At the end of the list it continues
 with the next detached head, so detaching and walking overlap. The departure
 queue holds eight flows in registers. The walk reserves its place before it
-reads, and a join that finds the departure queue full goes to the fine slot
-at ``pos``, which is due but not yet detached, while its time word keeps its
-true time.
+reads.
+
+A due join that finds the departure queue full waits at the issue, and the
+walk leaves it the next place. The fine slot at ``pos`` is no place for it,
+because once ``pos`` has caught up that slot starts up to ``2^SHIFT`` cycles
+after ``now``, and with wide slots the departure queue would run dry while
+the flow waits there. A release frees a place within a slot, unless it waits
+for the join queue (five or more joins, below). The waiting join therefore
+goes to the fine slot at ``pos`` only while the join queue holds five or
+more, with its time word keeping its true time, so the release and the join
+never wait for each other. Other operations are issued while the join waits.
 
 The far pointer is the start of the next revolution whose far slot is to be
 detached. Once ``pos`` has reached it, that far slot is detached (or passed,
