@@ -361,7 +361,7 @@ the fine walk (one flow a slot) and by joins that are already due, so while
 a backlog lasts it holds enough flows to cover the few slots in which the
 walk waits for a detach in flight. In the testbench's workload run (32 fast
 and 64 slow flows, all four streams at full rate, ``SHIFT`` = 2) the shaper
-releases 41.07 M descriptors a second against 41.09 M accepted.
+releases 41.10 M descriptors a second against 41.09 M accepted.
 
 One flow is released at most once in seven slots (14 cycles), or 5.89 M
 times a second. Its next departure leaves the queue manager at E(k+2) and
