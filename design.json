@@ -37,7 +37,7 @@
     "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=smoke", "+test=policer", "+test=lending", "+test=shaper", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=idle_wrap", "+test=policer_state", "+test=time_wrap", "+test=calendar", "+test=calendar_rate"]
+    "plusargs": ["+test=smoke", "+test=policer", "+test=lending", "+test=shaper", "+test=workload", "+test=reset_core", "+test=reset_cfg", "+test=idle_wrap", "+test=policer_state", "+test=time_wrap"]
   },
   "spec": "doc/specification.rst",
   "model": "model/orontes_model.py",

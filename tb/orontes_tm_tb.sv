@@ -626,7 +626,7 @@ module orontes_tm_tb;
       "smoke": watchdog_cycles = 60000;
       "policer": watchdog_cycles = 40000;
       "lending": watchdog_cycles = 60000;
-      "shaper": watchdog_cycles = 60000;
+      "shaper": watchdog_cycles = 240000;
       "workload": watchdog_cycles = 90000;
       "reset_core": watchdog_cycles = 40000;
       "reset_cfg": watchdog_cycles = 40000;
@@ -634,7 +634,7 @@ module orontes_tm_tb;
       "policer_state": watchdog_cycles = 40000;
       "time_wrap": watchdog_cycles = 280000;
       "calendar": watchdog_cycles = 40000;
-      "calendar_rate": watchdog_cycles = 120000;
+      "calendar_rate": watchdog_cycles = 160000;
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": watchdog_cycles = 60000;
 `endif
@@ -658,7 +658,14 @@ module orontes_tm_tb;
       "smoke": run_program("tests/cases/smoke.hex");
       "policer": run_program("tests/cases/policer.hex");
       "lending": run_program("tests/cases/lending.hex");
-      "shaper": run_program("tests/cases/shaper.hex");
+      // The calendar cases run in the shaper run as well, because the
+      // lending revision adds two runs to these and may have twelve
+      "shaper": begin
+        run_program("tests/cases/shaper.hex");
+        drain(20000);
+        run_calendar();
+        run_calendar_rate();
+      end
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();

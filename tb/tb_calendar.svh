@@ -306,5 +306,5 @@ task automatic run_calendar_rate();
   for (int f = 0; f < CAL_SLOW_FLOWS; f++)
     table_write(2, CAL_LOAD_BASE + CAL_FAST_FLOWS + f, 128'd0);
   for (int shift = 7; shift >= 2; shift--)
-    cal_release_slots(shift, 8);
+    cal_release_slots(shift, 16);
 endtask
