@@ -1,4 +1,4 @@
-// Calendar runs
+// Calendar cases: port meetings on calendar_mem, one-cycle slots, release slots at wide slots
 
 localparam int CAL_NEAR_BASE = 64;
 localparam int CAL_FAR_BASE = 96;
