@@ -587,6 +587,7 @@ module orontes_tm_tb;
   `include "tb_table_rerun.svh"
   `include "mutant_cases.svh"
   `include "tb_refill.svh"
+  `include "tb_calendar.svh"
 `ifdef LENDING_RULE
   `include "eco_runs.svh"
 `endif
@@ -627,13 +628,15 @@ module orontes_tm_tb;
       "smoke": watchdog_cycles = 60000;
       "policer": watchdog_cycles = 40000;
       "lending": watchdog_cycles = 60000;
-      "shaper": watchdog_cycles = 60000;
+      "shaper": watchdog_cycles = 240000;
       "workload": watchdog_cycles = 90000;
       "reset_core": watchdog_cycles = 40000;
       "reset_cfg": watchdog_cycles = 40000;
       "idle_wrap": watchdog_cycles = 160000;
       "policer_state": watchdog_cycles = 40000;
       "time_wrap": watchdog_cycles = 280000;
+      "calendar": watchdog_cycles = 40000;
+      "calendar_rate": watchdog_cycles = 160000;
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": watchdog_cycles = 60000;
 `endif
@@ -657,7 +660,14 @@ module orontes_tm_tb;
       "smoke": run_program("tests/cases/smoke.hex");
       "policer": run_program("tests/cases/policer.hex");
       "lending": run_program("tests/cases/lending.hex");
-      "shaper": run_program("tests/cases/shaper.hex");
+      // The calendar cases run in the shaper run as well, because the
+      // lending revision adds two runs to these and may have twelve
+      "shaper": begin
+        run_program("tests/cases/shaper.hex");
+        drain(20000);
+        run_calendar();
+        run_calendar_rate();
+      end
       "workload": run_workload();
       "reset_core": run_reset_core();
       "reset_cfg": run_reset_cfg();
@@ -667,6 +677,8 @@ module orontes_tm_tb;
         run_refill_gap();
       end
       "time_wrap": run_time_wrap();
+      "calendar": run_calendar();
+      "calendar_rate": run_calendar_rate();
 `ifdef LENDING_RULE
       "eco_smoke", "eco_lending", "eco_reset": run_eco(test_name);
 `endif

@@ -149,7 +149,14 @@ Two ports of one macro may still meet on one address. A queue record read
 that meets the write of the same record is left out, because forwarding
 (below) supplies the record. A time_mem read that meets a write of the same
 word is left out, and the written word is captured in place of the read
-data. The macro's result for such a read is not defined.
+data. The macro's result for such a read is not defined. A calendar
+operation that reads the calendar word into which the operation issued in
+the cycle before writes a head would read it at the write's own edge, where
+the write can fail (see `Port clocks`_). A join or detach of the same half
+of the word skips the read and takes the written head, so only a table 4
+read and an operation on the other half of the word meet the write, and
+these wait one cycle. A fine detach of slot i, for example, waits one cycle
+after a join into far slot i.
 
 What waits in the worst slot is work that is queued rather than lost:
 
@@ -251,8 +258,8 @@ The slot's head becomes f and its bitmap bit is set. A join classifies
 ==============================================  ==========================================
 ``d``                                           the flow goes to
 ==============================================  ==========================================
-2^19 + 2^17 or more (already due)               the departure queue; if it is full, the
-                                                fine slot at ``pos``
+2^19 + 2^17 or more (already due)               the departure queue (see below for a
+                                                full one)
 below ``256 << SHIFT``                          fine slot ``(t >> SHIFT) mod 256``
 below ``255 << (SHIFT + 8)``                    far slot ``(t >> (SHIFT + 8)) mod 256``
 otherwise (beyond the far horizon)              far slot of the revolution before ``pos``'s,
@@ -266,22 +273,34 @@ so time_mem always holds the time of the flow's latest head. That is the
 Joins wait in an eight-entry join queue. The class is computed in two
 register stages from the queue's head. If ``pos`` advances while a join is
 in those stages, the join is corrected when it is issued: a fine slot that
-has just been detached becomes the departure queue, and a far slot whose
+``pos`` has just passed becomes the departure queue, and a far slot whose
 revolution has just begun becomes the fine slot. ``pos`` does not advance a
 second time until such a join has been issued.
 
 Fine slot ``pos`` is due once ``now`` has reached ``pos``. If its bitmap bit
 is clear, ``pos`` simply advances by one slot, in any cycle in which no join
 is issued. If it is set and the queue of detached heads has room, a fine
-detach clears the bit, puts the head into that four-entry queue, and advances
-``pos``. The fine walk reads the time word of one flow of the current list at
-each even edge, puts the flow and its time into the departure queue, and
-follows the link. At the end of the list it continues with the next detached
-head, so detaching and walking overlap.
-The departure queue holds eight flows in registers. The walk reserves its
-place before it reads, and a join that finds the departure queue full goes to
-the fine slot at ``pos``, which is due but not yet detached, while its time
-word keeps its true time.
+detach clears the bit, puts the head into that four-entry queue, and
+advances ``pos``. Either step also passes the next slot when that slot is
+due too and its bit is clear, so ``pos`` can advance by two slots in a
+cycle. With slots of one cycle this is how ``pos`` makes up the cycles in
+which a join is issued, and ``pos`` keeps up with ``now`` under a light load
+at any ``SHIFT``. The fine walk reads the time word of one flow of the
+current list at each even edge, puts the flow and its time into the
+departure queue, and follows the link. At the end of the list it continues
+with the next detached head, so detaching and walking overlap. The departure
+queue holds eight flows in registers. The walk reserves its place before it
+reads.
+
+A due join that finds the departure queue full waits at the issue, and the
+walk leaves it the next place. The fine slot at ``pos`` is no place for it,
+because once ``pos`` has caught up that slot starts up to ``2^SHIFT`` cycles
+after ``now``, and with wide slots the departure queue would run dry while
+the flow waits there. A release frees a place within a slot, unless it waits
+for the join queue (five or more joins, below). The waiting join therefore
+goes to the fine slot at ``pos`` only while the join queue holds five or
+more, with its time word keeping its true time, so the release and the join
+never wait for each other. Other operations are issued while the join waits.
 
 The far pointer is the start of the next revolution whose far slot is to be
 detached. Once ``pos`` has reached it, that far slot is detached (or passed,
@@ -313,12 +332,19 @@ detach is in flight, a refresh read).
 A released descriptor leaves no earlier than the start of the fine slot that
 holds its time, because a slot is detached only after ``now`` has reached
 its start and a join only puts into the departure queue a flow whose slot
-has already been detached. ``pos`` runs behind ``now`` while detaches wait.
-With ``SHIFT`` = 0 or 1 a full load needs more calendar operations than one
-per cycle, so releases run late and fall below one per slot (about 0.6 and
-0.9 per slot in the unit testbench). The sustained release rate needs
-``SHIFT`` of 2 or more. Flows are never lost, as long as ``pos`` stays within
-2^17 cycles of ``now``.
+has already been detached. When no other flow is due, a head leaves on
+``out_desc`` 15 to 18 cycles after the start of that slot: the detach is
+issued a cycle after the start, since the due flag is a cycle old, the head
+takes three stages to the queue of detached heads, the walk reads its time
+word at the next even edge and puts it into the departure queue at the one
+after, the release takes it at the next odd edge, and ``out_valid`` follows
+six cycles later. The phase of the slot can add a cycle, and the refresh's
+walk step a slot. ``pos`` runs behind ``now`` while detaches wait. With
+``SHIFT`` = 0 or 1 a full load needs more calendar operations than one per
+cycle, so releases run late and fall below one per slot (about 0.6 and 0.9
+per slot in the unit testbench). The sustained release rate needs ``SHIFT``
+of 2 or more. Flows are never lost, as long as ``pos`` stays within 2^17
+cycles of ``now``.
 
 Before the first join after an empty calendar, ``pos`` follows the start of
 the slot that holds ``now``, the far pointer follows the start of the next
@@ -335,7 +361,7 @@ the fine walk (one flow a slot) and by joins that are already due, so while
 a backlog lasts it holds enough flows to cover the few slots in which the
 walk waits for a detach in flight. In the testbench's workload run (32 fast
 and 64 slow flows, all four streams at full rate, ``SHIFT`` = 2) the shaper
-releases 41.07 M descriptors a second against 41.09 M accepted.
+releases 41.10 M descriptors a second against 41.09 M accepted.
 
 One flow is released at most once in seven slots (14 cycles), or 5.89 M
 times a second. Its next departure leaves the queue manager at E(k+2) and
