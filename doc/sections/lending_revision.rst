@@ -265,7 +265,7 @@ second descriptor is green exactly when the flow may lend.
 
 Every run of the revision passes on its RTL (``signoff run
 signoff/orontes_tm.toml -D variant=eco --only lock,design,bench``), and the
-workload gives 41.09 M descriptors per second accepted and 41.07 M released,
+workload gives 41.09 M descriptors per second accepted and 41.10 M released,
 the same as the base, with every bit clear. The base RTL fails all three
 new runs. Each fault below was put by hand into a copy of the revision's
 RTL, and the revision's three runs were run on it:

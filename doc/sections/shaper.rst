@@ -158,6 +158,13 @@ read and an operation on the other half of the word meet the write, and
 these wait one cycle. A fine detach of slot i, for example, waits one cycle
 after a join into far slot i.
 
+The other macros need no such guard. desc_mem0 and desc_mem1 are read at an
+even edge only for the head of release k-1 and written then only for the
+entry of slot k-2, which is free or belongs to another flow, because a flow
+is never released in two adjacent slots. rate_mem's port 0 writes only for a
+table 1 write, which takes the place of the enqueue's rate read, and the
+policer macros are used through port 0 alone.
+
 What waits in the worst slot is work that is queued rather than lost:
 
 * The worst slot asks for six calendar operations (two joins, a fine detach,
