@@ -65,7 +65,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # Global placement and scan stitching
 # The placement stages read the floorplan's SDC, which the database leaves out.
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/post_global_place.tcl flow/scan_stitch.tcl flow/sram_buffers.tcl flow/config.mk))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/pre_global_place.tcl flow/post_global_place.tcl flow/scan_stitch.tcl flow/sram_buffers.tcl flow/config.mk))
 $(RESULTS)/3_3_place_gp.odb: $(STAMPS)/global_place.sum
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 global_place: $(RESULTS)/3_3_place_gp.odb

@@ -72,7 +72,9 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Port buffers: the resizer's own pick is a delay cell (clkdlybuf4s15)
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
-# Scan chains and the SRAM pin buffers, after global placement
+# Departure product registers fixed before global placement; scan chains
+# and the SRAM pin buffers after it
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_TCL)/pre_global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_TCL)/post_global_place.tcl
 # Timing repair removes no buffer, so that the SRAM pins keep theirs
 export SKIP_BUFFER_REMOVAL = 1
