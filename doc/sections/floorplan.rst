@@ -153,6 +153,14 @@ channel where marked descriptors arrive. The calendar macro, the smaller
 one, is aligned to the east edge and to the read edge of its row. The write
 edges of the north and south rows face the outer channels.
 
+The departure's datapath runs from the rate reads on the upper channel to
+the calendar on the lower one, so it must cross the middle row. Placement
+estimates wires as if the row were not there and can split the multiplier
+across it (run 44). The 25 product registers are therefore fixed before
+global placement in five rows on the upper channel, centred over desc_mem1
+and ten rows above its halo (``flow/pre_global_place.tcl``), so that the
+crossing falls on the delta shift after them.
+
 Pins
 ~~~~
 
