@@ -290,7 +290,36 @@ dict for {name was} $original {
   if {[[$inst getMaster] getName] ne $was} { lappend resized $inst }
 }
 say "[llength $resized] delay cells resized: [describe $current]"
-if {[llength $resized]} {
+
+# Tie cells keep a free site on either side (flow/tie_padding.tcl), but the
+# detailed route's antenna repair can put a diode against one (run 42), and
+# a larger master can grow into one.
+proc crowded_ties {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set gap [$site getWidth]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap} {
+        lappend crowded $inst
+        break
+      }
+    }
+  }
+  return $crowded
+}
+
+if {[llength $resized] || [llength [crowded_ties]]} {
   # The new masters' pins differ from the old ones', so the global router
   # starts from the old masters, and their nets lose their wires
   set final [dict create]
@@ -301,9 +330,34 @@ if {[llength $resized]} {
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
   global_route -start_incremental
-  set rerouted 0
   foreach inst $resized {
     $inst swapMaster [dict get $final [$inst getName]]
+  }
+
+  # The resized cells and the crowded tie cells alone are legalized, with
+  # every other cell locked where it is
+  set movable [dict create]
+  foreach inst [concat $resized [crowded_ties]] {
+    dict set movable [$inst getName] [$inst getLocation]
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set rerouted 0
+  dict for {name location} $movable {
+    set inst [$block findInst $name]
+    if {![dict exists $final $name] && [$inst getLocation] eq $location} continue
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net eq "NULL" || [$net isSpecial]} continue
