@@ -123,7 +123,7 @@ $(RESULTS)/5_2_route_drt.odb: $(STAMPS)/route.sum
 # was written.
 RCX_KIT = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 ROUTE_THREADS = $(or $(NUM_CORES),8)
-$(eval $(call stamp,clock_balance,$(RESULTS)/5_2_route_drt.odb $(SDC) scripts/clock_balance.tcl scripts/incremental_route.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call stamp,clock_balance,$(RESULTS)/5_2_route_drt.odb $(SDC) scripts/clock_balance.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_route.odb: $(STAMPS)/clock_balance.sum
 	rm -f $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_clock_balance_*.spef
 	for corner in max min; do \

@@ -31,7 +31,9 @@ balance's figures on the routed database before it resized anything; its
 second row is sign-off's on the base after the build was continued at
 commit e43964b (it fails on slack and electrical). Run 40's row is its
 clock balance's figures before resizing, and run 41's the same on its
-routed database, with the router's final count. Runs 11 and
+routed database, with the router's final count. Runs 42 to 44's global
+route rows are the flow's report after its repair at the global route, and
+run 42's second row its clock balance's figures before resizing. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -80,6 +82,10 @@ r39    detailed route        -0.119    --        +0.071   0           0    --   
 r39    sign-off (GDS)        -0.121    -0.145    +0.079   0           0    451,438, 48.38%       56,374  continued at e43964b; fails
 r40    detailed route        -0.119    --        +0.071   0           0    --                    --      e43964b, as r39; stopped
 r41    detailed route        -0.005    --        +0.068   --          3    --                    --      r40's build, margin 0.15; stopped
+r42    global route          -0.21     -1.32     --       0           --   --                    42,548  9d7aaa3 + gate enable copies
+r42    detailed route        -0.114    --        +0.054   0           0    --                    --      as above; clock skew 0.702 ns
+r43    global route          -0.35     -2.48     --       --          --   --                    43,605  c928730 + first two calendar mends
+r44    global route          -1.52     -8.37     --       --          --   --                    43,515  26ea36f; stopped at the route
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -184,6 +190,12 @@ Records:
 * ``r41_pre_route_setup_margin.rst``: a setup margin of 0.15 ns in the
   repair ahead of the detailed route (routed setup -0.005 ns, 3 route
   violations left); not on main.
+* ``r42_shared_gate_enable.rst``: one OR that drove three SRAM port clock
+  gates up to 1.4 mm apart, and its copies beside each gate; the clock
+  balance's legalization of resized and crowded tie cells.
+* ``r44_departure_split.rst``: the mended calendar at the global route
+  (run 43), and run 44's departure multiplier split across the middle
+  macro row, answered by fixing its product registers before placement.
 * ``p03_power_release_1_1.rst``: release 1.1's base at sign-off (run 39),
   128.25 mW against 148.33 mW, by part.
 * ``e01_lending_eco.rst``: the lending revision as a physical ECO on run

@@ -10,14 +10,14 @@ route on 6 threads, to see what the calendar's extra logic costs. Run 44 is
 ===============================  ===========  ===========  ===========
 figure                           run 42       run 43       run 44
 ===============================  ===========  ===========  ===========
-synthesized cells                42,548       43,605       --
+synthesized cells                42,548       43,605       43,515
 worst setup after the repair at  -0.21 ns     -0.35 ns     -1.52 ns
 the global route (flow report)
 total negative slack there       -1.32 ns     -2.48 ns     -8.37 ns
 worst endpoint                   bank value   s2_product   s2_product
 ===============================  ===========  ===========  ===========
 
-The calendar's mends add about 1,060 cells (the second slot's bitmap
+The calendar's mends add about 1,000 cells (the second slot's bitmap
 lookup above all), and the calendar bitmaps moved from x = 2,324 um in run
 42 to x = 1,641 um in run 44, into the middle channel's south end.
 

@@ -37,6 +37,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] incremental_route.tcl]
+source [file join [file dirname [info script]] eco_ripup.tcl]
 
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
@@ -319,7 +320,13 @@ proc crowded_ties {} {
   return $crowded
 }
 
-if {[llength $resized] || [llength [crowded_ties]]} {
+# Violations that the detailed route left (run 45 ended its passes with a
+# met2 short at desc_mem1's north-west corner): their nets and the nets on
+# the cells within 2 um lose their wires here and are routed again below
+set route_violations [eco_ripup::violations $::env(REPORTS_DIR)/5_route_drc.rpt]
+say "[llength $route_violations] violations left by the detailed route"
+
+if {[llength $resized] || [llength [crowded_ties]] || [llength $route_violations]} {
   # The new masters' pins differ from the old ones', so the global router
   # starts from the old masters, and their nets lose their wires
   set final [dict create]
@@ -369,7 +376,11 @@ if {[llength $resized] || [llength [crowded_ties]]} {
     }
   }
   say "wires of $rerouted nets removed"
+  if {[llength $route_violations]} {
+    say "wires of [eco_ripup::clear $route_violations 2.0] nets at the route's violations removed"
+  }
   incremental_route::finish 5_2_clock_balance
+  eco_ripup::clean 5_2_clock_balance
 }
 check_placement -verbose
 close $report
