@@ -55,6 +55,7 @@ NAME_RULES = [
     (r"(input|output)\d*|scan_(in|out)_buffer_?\d*", "port buffers (input, output, scan)"),
     (r"(rebuffer|split)\d*", "other (rebuffer, split, clone)"),
     (r"clone\d*", "clone"),
+    (r"gate_enable_copy_\w+", "gate clones (clone)"),
     (r"eco_\w+", "ECO cells (eco)"),
     (r"_\d+_|u_\w+\..+", "synthesized logic and ties"),
 ]
