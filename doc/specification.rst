@@ -291,13 +291,21 @@ and its reason are recorded in ``runs/``. Coverage (90% of lines and
 branches, as the sign-off command counts them) is part of CI from the
 freeze on.
 
-Release 1.1 makes the one change since the freeze. The SRAM wrappers gate
+Two changes followed the freeze. First, the SRAM wrappers gate
 each port's clock (see `Port clocks`_), and ``tm_policer`` and
 ``tm_shaper`` pass ``test_en`` and ``clear_active`` to them, because
 release 1.0's sign-off gave the macros' clock pins 44.2 mW on the bench's
 workload (run 31, estimate). A gate on the port's enable alone left word
 lines open after an access, so each gate also opens at the edge after an
 access and through reset and the clear.
+
+Second, five defects found against this specification, the interface and
+RFC 2697 were mended, each with a bench test that fails before its mend: a
+calendar operation that read calendar_mem at the edge of a head write to
+the same word (see `Port clocks`_), the calendar position falling behind at
+``SHIFT`` 0, release slots lost at ``SHIFT`` 5 to 7, a table write re-run
+with cleared data after a core reset, and a committed refill that could
+not fill both buckets. Their runs are recorded from run 43 on.
 
 Lending revision
 ----------------

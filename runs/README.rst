@@ -31,9 +31,10 @@ balance's figures on the routed database before it resized anything; its
 second row is sign-off's on the base after the build was continued at
 commit e43964b (it fails on slack and electrical). Run 40's row is its
 clock balance's figures before resizing, and run 41's the same on its
-routed database, with the router's final count. Runs 42 to 44's global
+routed database, with the router's final count. Runs 42 to 45's global
 route rows are the flow's report after its repair at the global route, and
-run 42's second row its clock balance's figures before resizing. Runs 11 and
+run 42's second row its clock balance's figures before resizing. Run 45's
+second row is sign-off's on the base's GDS, as for runs 31 and 32. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -86,6 +87,8 @@ r42    global route          -0.21     -1.32     --       0           --   --   
 r42    detailed route        -0.114    --        +0.054   0           0    --                    --      as above; clock skew 0.702 ns
 r43    global route          -0.35     -2.48     --       --          --   --                    43,605  c928730 + first two calendar mends
 r44    global route          -1.52     -8.37     --       --          --   --                    43,515  26ea36f; stopped at the route
+r45    global route          -0.05     -0.06     --       0           --   --                    43,515  91b6ba7
+r45    sign-off (GDS)        -0.244    -0.244    +0.062   0           0    449,879, 48.36%       55,459  91b6ba7, finished at 4076f0d; fails
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -193,6 +196,10 @@ Records:
 * ``r42_shared_gate_enable.rst``: one OR that drove three SRAM port clock
   gates up to 1.4 mm apart, and its copies beside each gate; the clock
   balance's legalization of resized and crowded tie cells.
+* ``r45_mended_rtl_layout.rst``: the five RTL mends laid out from an empty
+  build; the base fails sign-off on one endpoint (time_mem's port 1 gate
+  enable, -0.244 ns), and run 46's attempts at a setup sizing step in the
+  clock balance.
 * ``r44_departure_split.rst``: the mended calendar at the global route
   (run 43), and run 44's departure multiplier split across the middle
   macro row, answered by fixing its product registers before placement.

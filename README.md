@@ -11,15 +11,14 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed lending revision of run 32 (release 1.0; built from an empty
-build of commit 2d39413 in run 31, with the closure round of commit
-c0f8a1b added in run 32): the four policer macros west of centre around
-the 366 um policer channel, the six shaper macros east of it, the ingress
-band on the west edge and the release logic on the east edge, with the
-clock trunk up the middle channel. The base looks the same at this scale.
-Macros, cell outlines and signal wiring are drawn; the dotted background
-is the tap cells. Drawn by `scripts/layout_picture.py --routing` from the
-revision's final DEF.
+The routed base of run 45 (the design on main, from an empty build of
+commit 91b6ba7, finished at commit 4076f0d; not signed off, one setup
+endpoint short): the four policer macros west of centre around the
+policer channel, the six shaper macros east of it in three rows, the
+ingress band on the west edge and the release logic on the east edge,
+with the clock trunk up the middle channel. Macros, cell outlines and
+signal wiring are drawn; the dotted background is the tap cells. Drawn by
+`scripts/layout_picture.py --routing` from the base's final DEF.
 
 ## Release 1.0
 
@@ -30,8 +29,8 @@ run 32 (`make signoff` again on that build at commit c0f8a1b, which adds
 the lending revision's closure round; every stamp up to the routed repair
 matched, so only the closure round, the revision's finish and the two
 sign-offs ran). The commits after c0f8a1b up to d5976a3 change only this README,
-the integration notes and `runs/`; the later ones are release 1.1's work
-(below), and the targets table below stays release 1.0's.
+the integration notes and `runs/`; the later ones are the work described
+under Since release 1.0, and the targets table below stays release 1.0's.
 
 * Base: `SIGNOFF PASS orontes_tm-base: 29 passed` (runs 31 and 32), and
   `signoff run --release`: `SIGNOFF PASS orontes_tm-base: 30 passed`
@@ -53,62 +52,94 @@ revisions gave SIGNOFF PASS (29 and 30 checks) with every figure as below,
 the project's scripts passed on both, and `runs/signoff.csv` was left
 unchanged.
 
-## Release 1.1, in progress
+## Since release 1.0
 
-Release 1.1 recovers power on the locked workload. Its goal is sign-off's
-`power_mw` at most 133.5 mW for both revisions, 10% below release 1.0's
-148.3 mW, with every other target kept; the goal is a `[[goal]]` of
-`signoff/orontes_tm.toml`. Release 1.1 is not made yet: no sign-off of its
-design has passed.
+The design on main has changed in two ways since release 1.0, and no
+release has been made of it:
 
-Where it stands:
+* Power recovery on the locked workload, with the goal of sign-off's
+  `power_mw` at most 133.5 mW on both revisions (a `[[goal]]` of
+  `signoff/orontes_tm.toml`): gated SRAM port clocks and a lighter clock
+  tree (below).
+* Five RTL mends, each with a bench test that fails on the RTL before it
+  and passes now:
+  1. calendar_mem was read and written on one row at one edge when a fine
+     and a far operation, or a table 4 read, followed a head write of the
+     same word. Such an operation now waits one cycle (shaper section of
+     the specification). The other nine macros' port pairs were checked
+     for the same meeting by reading their units and in stress runs
+     outside the bench (96 runs of a million cycles over every
+     `CAL_SHIFT`, with table accesses and core resets): none met, where
+     calendar_mem met in 58 of the 96 before its mend and in none after.
+  2. At `CAL_SHIFT` 0 the calendar position fell behind `now` for good. A
+     step now also passes the next slot when that slot is due and empty.
+  3. A table write held across a core reset ran again with TBL_DATA
+     cleared. It now runs as a read, so the record keeps its reset value.
+  4. At `CAL_SHIFT` 5 to 7 release slots were lost while flows were due. A
+     due join that finds the departure queue full now waits for a place,
+     unless the join queue holds five or more.
+  5. The committed refill saturated at 65,536 bytes, so the excess bucket
+     was not refilled after a gap. It now saturates at 2^25 - 1 units
+     (131,072 bytes), above the largest CBS + EBS.
 
-* Sign-off has measured the design once, on run 39's base (an empty build
-  of commit 6410f47 through the detailed route, continued at commit
-  e43964b): `power_mw` 128.25 mW, 20.1 mW (13.5%) below release 1.0, and
-  the `goals` check passed. That sign-off failed (`SIGNOFF FAIL
-  orontes_tm-base: 27 passed; failed: slack, electrical`): setup -0.121 ns
-  at the enable of pol_mem1's port 0 clock gate, fed by the table clear
-  across the middle channel, and -0.025 ns on the calendar's search; and
-  the slew at 25 delay-cell inputs after the clock balance had sized a tap
-  buffer down. The lending revision has not reached sign-off on the new
-  base. Records: `runs/r39_routed_clock_balance.rst`,
-  `runs/p03_power_release_1_1.rst` (power by part, before and after).
-* Fixed since, and judged on run 39's databases only: the clock balance
-  refuses a resize that takes its loads' slew over 0.70 ns (0.370 ns of
-  skew on that database, as before).
-* Open: the setup miss at the gate enable. Run 41 repaired the global
-  routes to a setup margin of 0.15 ns ahead of the detailed route: the
-  routed setup came to -0.005 ns in the flow's figures (-0.119 ns in run
-  39), but the route ended with 3 violations, so the margin is not on main
-  (`runs/r41_pre_route_setup_margin.rst`). Not yet tried through routing:
-  a stronger gate (`sdlclkp_4`) driving the SRAM pin in place of the gate
-  and its `clkbuf_8`, which clocks the gate about 0.2 to 0.3 ns later, or
-  a local register of `clear_active` at each SRAM wrapper (an RTL change).
-* Earlier in release 1.1: run 37's detailed route did not converge by
-  desc_mem1's north-west corner; a soft placement blockage over the middle
-  channel's pinch (commit 6410f47, `runs/r38_pinch_blockage.rst`) took the
-  first global route from 95 overflow to none and the detailed route to
-  clean after 12 iterations (run 39). The routed clock tree was 0.649 ns
-  wide, and the clock balance now sizes tap buffers, tree roots and SRAM
-  feed stages as well as delay cells (commit e43964b): 0.390 ns at ss on
-  run 39's final database in `scripts/clock_tree_report.tcl`, 0.373 ns in
-  sign-off.
+  The tests run inside the bench's `shaper`, `reset_core` and
+  `policer_state` runs (the lending revision's design file adds two runs
+  to the base's ten, and the bench allows twelve).
 
-Power by part, release 1.0's base (run 31) against release 1.1's base (run
-39 at e43964b, a failing sign-off), in mW; every SRAM figure rests on the
-macros' typical-only views and is an estimate:
+The new layout of both revisions is run 45 (`NUM_CORES=14
+SIGNOFF_JOBS=5 make signoff` from an empty build of commit 91b6ba7, its
+clone brought to commit 4076f0d before the clock balance stage, which that
+commit alone changes; `runs/r45_mended_rtl_layout.rst`). It needed three
+physical changes on the way, each found by reading the paths of a run
+that was stopped:
 
-| part | release 1.0 | release 1.1 |
-|---|---|---|
-| SRAM fixed share (5 mW per macro) | 50.000 | 50.000 |
-| SRAM clock pins | 44.173 | 27.473 |
-| SRAM other | 0.293 | 0.295 |
-| clock tree buffers, gates, loads and delay cells | 19.037 | 15.282 |
-| scan flops | 15.755 | 15.820 |
-| data buffers | 14.113 | 14.421 |
-| logic | 4.956 | 4.962 |
-| total | 148.327 | 128.252 |
+* Synthesis merged the port 0 enable logic of three policer macros, and
+  once their clock gates stood at the pins one OR fed gates 1.4 mm apart.
+  Each such gate now gets its own copy of the driver
+  (`flow/post_cts.tcl`, `runs/r42_shared_gate_enable.rst`). This was the
+  -0.121 ns of run 39's sign-off.
+* The departure's multiplier was split across the middle shaper macro
+  row (-1.52 ns at the global route in run 44). Its product registers are
+  now fixed on the operands' side before placement
+  (`flow/pre_global_place.tcl`, `runs/r44_departure_split.rst`).
+* The clock balance legalizes the cells it resizes and tie cells that a
+  diode crowds, and rips up and reroutes the violations that the detailed
+  route leaves (run 45 ended its passes with a met2 short at desc_mem1's
+  north-west corner).
+
+Base, run 45, sign-off on its GDS:
+
+    SIGNOFF FAIL orontes_tm-base (not signed off): 28 passed; failed: slack
+    fail setup/func/ss_100C_1v60: -0.24371 ns, u_timebase.now[0] to
+    u_shaper.time_mem.u_clocks.u_clk1_gate.gate/GATE; 1 of 11386 endpoints miss
+
+Every other check of the base passed, and `power_mw` is 128.31 mW against
+the goal of 133.5 mW (estimate). Of the project's scripts, scan shift
+(9 chains, 5,423 flops) and utilization (48.36%, outline 1.4984) passed,
+and the clock tree report failed at ss with 0.441 ns of clk skew against
+the clocking section's 0.40 ns (0.173 ns at ff).
+
+The lending revision's ECO on run 45's base was still in its detailed
+route when this was written (303 violations after its 5th iteration), so
+it has no sign-off on the new base. Its patch applies to the mended RTL
+(`make eco-rtl`) and its bench passes (16 of 16).
+
+Power by part of the base in sign-off (`scripts/power_breakdown.py`),
+release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
+mends) and run 45, in mW. Every SRAM figure rests on the macros'
+typical-only views and is an estimate, and neither later run passed
+sign-off:
+
+| part | release 1.0 | run 39 | run 45 |
+|---|---|---|---|
+| SRAM fixed share (5 mW per macro) | 50.000 | 50.000 | 50.000 |
+| SRAM clock pins | 44.173 | 27.473 | 27.516 |
+| SRAM other | 0.293 | 0.295 | 0.285 |
+| clock tree buffers, gates, loads and delay cells | 19.037 | 15.282 | 16.154 |
+| scan flops | 15.755 | 15.820 | 15.876 |
+| data buffers | 14.113 | 14.421 | 13.585 |
+| logic | 4.956 | 4.962 | 4.895 |
+| total | 148.327 | 128.252 | 128.311 |
 
 The changes, in the order of release 1.0's power report
 (`runs/p01_power_breakdown.rst`, made by `make power-report`):
@@ -148,8 +179,11 @@ typical view, so every timing, power and IR figure that involves them is
 an estimate. The base's figures from run 31 equal run 23's at 10 threads
 in every recorded figure (`signoff run --record` left the base's rows of
 `runs/signoff.csv` unchanged).
+The table is release 1.0's, and `runs/signoff.csv` holds its figures;
+the design on main has no passing sign-off, and run 45's figures are given
+under Since release 1.0.
 
-| target | specification | base, runs 31 and 32 (commit 2d39413) | lending revision, run 32 (commit c0f8a1b) |
+| target | specification | base, release 1.0, runs 31 and 32 (commit 2d39413) | lending revision, release 1.0, run 32 (commit c0f8a1b) |
 |---|---|---|---|
 | core clock | 82.5 MHz (12.121 ns) | setup met in both modes; worst +0.107 ns at ss (estimate) | setup met in both modes; worst +0.073 ns at ss (estimate) |
 | hold | not negative at ss and ff | met; worst +0.082 ns at ff (estimate) | met; worst +0.083 ns at ff (estimate) |
@@ -178,16 +212,17 @@ level.
 
 ## Status
 
-Both revisions are signed off and release 1.0 is made (above); release
-1.1 is in progress. Closed:
+Release 1.0 is signed off and made (above). The design on main is not
+signed off (see Since release 1.0). Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
 sign-off from a clean checkout, the lending revision's RTL patch,
 specification, model option, bench runs and sign-off variant, its
 physical ECO with its repair and closure rounds, and the hand-off views
-and integration notes (`doc/integration.rst`). The RTL is frozen
-(specification, section RTL freeze). `make ci` passes.
+and integration notes (`doc/integration.rst`). The RTL was frozen
+(specification, section RTL freeze) and has changed since by the gated SRAM
+port clocks and the five mends above. `make ci` passes.
 
 How the lending revision closed, in short (`runs/`): run 24's ECO routed
 nets of new cells round a macro and failed by 12.7 ns; direct guides for
@@ -199,22 +234,20 @@ round of run 32 removed both with three cells resized.
 
 Open items and known weaknesses:
 
-* Release 1.1 is not signed off. Run 39's base failed sign-off on setup
-  (-0.121 ns at the enable of pol_mem1's port 0 clock gate, from the table
-  clear, and -0.025 ns on the calendar's search) and on the slew that the
-  clock balance left at 25 delay-cell inputs (fixed in commit 05df78c, and
-  judged on run 39's database only). The lending revision has not been
-  signed off on the new base. No `make signoff` from an empty build of
-  release 1.1's final commit has run.
-* The routed clock tree stands close to its limits: 0.390 ns of clk skew
-  at ss in `scripts/clock_tree_report.tcl` against the clocking section's
-  0.40 ns, and 145.9 ps of clock-pin slew in sign-off against 150 ps (run
-  39). The tap balance at the tree stage misses the routed arrivals of the
+* The design on main is not signed off. Run 45's base misses setup by
+  0.244 ns on one endpoint, the enable of time_mem's port 1 clock gate,
+  which the calendar computes from `now` through an `or4_1` of 1.38 ns,
+  while the gate's clock arrives 0.6 ns before the registers'. Like the
+  policer gates of run 39, every SRAM port gate's enable has 0.6 to 0.8 ns
+  less than a register's path, and the repair ahead of the detailed route
+  passes such a path on estimated wires that the route then lengthens.
+* The routed clock tree is over its budget on run 45: 0.441 ns of clk
+  skew at ss in `scripts/clock_tree_report.tcl` against the clocking
+  section's 0.40 ns, where the clock balance had measured 0.365 ns before
+  it routed its resized cells again. Clock-pin slew is 135.9 ps in
+  sign-off against 150 ps. The tap balance at the tree stage misses the routed arrivals of the
   taps with long ribs by up to 0.4 ns, and the routed clock balance takes
   that up by sizing cells in place.
-* Release 1.1's power is measured on one failing sign-off of the base
-  (128.25 mW, run 39); the SRAM part rests on the macros' typical-only
-  views.
 * The SRAM word line check runs only in the bench. Sign-off's mutants read
   the RTL without assertions and the kit's SRAM model does not model a
   word line, so a mutant that dropped the edge after an access would
@@ -256,14 +289,32 @@ Open items and known weaknesses:
   on a small test database.
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
-* The synthesized cell count is 18% above the planned 36,000 at the
-  smallest legal ingress depth. The difference comes from the 512 calendar
+* The synthesized cell count (43,515 on main, run 45) is 21% above the
+  planned 36,000 at the smallest legal ingress depth, inside sign-off's
+  size bar of 54,000 (1.5 times the plan). The calendar's mends added
+  about 1,000 cells. The difference comes from the 512 calendar
   bitmap flops and their decode, the two refill multipliers, enable
   registers built from a multiplexer in front of a plain scan flop (enable
   flops are barred because their scan versions are slower), and the
   counters of the register map. Nothing was padded or cut.
 * One flow can be released at most once in seven slots (5.89 M/s); the
   interface states this limit.
+* A table write that reaches the core during a core reset's table clear,
+  and not only one caught in flight, runs as a read: the record keeps its
+  reset value, not TBL_DATA's cleared zeros (the registers section states
+  the rule). A TBL_DATA write, a core reset and then the TBL_CMD write
+  still writes the cleared TBL_DATA.
+* The bench's check of release slots lost at `CAL_SHIFT` 7 (at most 16 of
+  4,096) reads 13 when it runs after the shaper case; over 40 periods the
+  rate is 7 to 18 of 10,240.
+* desc_mem0 and desc_mem1 have no guard against a read and a write of one
+  row at one edge; they rely on a flow never being released in two
+  adjacent slots (the shaper section). In scan shift every port clock
+  runs with enables from scan data, so such meetings can occur there,
+  where memory contents do not matter.
+* The departure's product registers stand at fixed places chosen from the
+  floorplan (`flow/pre_global_place.tcl`); a change of the shaper's macro
+  rows must move them too.
 * At a calendar slot width of one or two cycles (`CAL_SHIFT` 0 or 1) the
   calendar cannot keep up with a full load; the reset value is 2.
 * Mutants 0 and 99 are proved equivalent only under rules of the release
