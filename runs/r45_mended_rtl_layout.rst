@@ -45,6 +45,22 @@ at 48.36% with the outline at 1.4984, and ``scripts/clock_tree_report.tcl``
 failed at ss with 0.441 ns of clk skew (3.185 to 3.626 ns) against the
 clocking section's 0.40 ns, with 0.173 ns at ff.
 
+The lending revision
+--------------------
+
+The revision's ECO ran on run 45's routed base (``scripts/eco_lending.tcl``):
+204 cells added, 12 moved and 19 removed, 24 cells of the base resized by
+its repair, 389 nets of new cells on their own guides with no detour. Its
+detailed route ended clean (53 violations, then none), and the antenna
+check that follows found 11 violations. ``repair_antennas`` then stopped
+OpenROAD::
+
+   [INFO GRT-0012] Found 11 antenna violations.
+   Signal 11 received
+    4# grt::RepairAntennas::insertDiode(odb::dbNet*, odb::dbMTerm*, odb::dbITerm*, ...)
+
+so the revision was not finished and has no sign-off on the new base.
+
 The miss
 --------
 

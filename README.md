@@ -119,10 +119,11 @@ the goal of 133.5 mW (estimate). Of the project's scripts, scan shift
 and the clock tree report failed at ss with 0.441 ns of clk skew against
 the clocking section's 0.40 ns (0.173 ns at ff).
 
-The lending revision's ECO on run 45's base was still in its detailed
-route when this was written (303 violations after its 5th iteration), so
-it has no sign-off on the new base. Its patch applies to the mended RTL
-(`make eco-rtl`) and its bench passes (16 of 16).
+The lending revision has no sign-off on the new base. Its patch applies
+to the mended RTL (`make eco-rtl`) and its bench passes (16 of 16), and
+its ECO on run 45's base placed 204 cells, moved 12 and routed clean, but
+OpenROAD then stopped with signal 11 in the ECO's antenna repair
+(`grt::RepairAntennas::insertDiode`), so the revision was not finished.
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
