@@ -86,7 +86,7 @@ release has been made of it:
   `policer_state` runs (the lending revision's design file adds two runs
   to the base's ten, and the bench allows twelve).
 
-The new layout of both revisions is run 45 (`NUM_CORES=14
+The new layout is run 45 (`NUM_CORES=14
 SIGNOFF_JOBS=5 make signoff` from an empty build of commit 91b6ba7, its
 clone brought to commit 4076f0d before the clock balance stage, which that
 commit alone changes; `runs/r45_mended_rtl_layout.rst`). It needed three
