@@ -190,12 +190,9 @@ signoff-eco: $(ECO_FINAL)/6_final.gds $(RESULTS)/6_final.gds
 	  > $(ECO_SIGNOFF_LOGS)/signoff.log 2>&1 || failed=$$((failed + 1)); \
 	bash scripts/scan_shift.sh $(ECO_FINAL)/6_final.odb > $(ECO_SIGNOFF_LOGS)/scan_shift.log 2>&1 || failed=$$((failed + 1)); \
 	tail -n 1 $(ECO_SIGNOFF_LOGS)/scan_shift.log; \
-	for corner in slow fast; do \
-	  CLOCK_ODB=$(ECO_FINAL)/6_final.odb CLOCK_SPEF=$(ECO_FINAL)/6_final.spef CLOCK_CORNER=$$corner \
-	  CLOCK_LIB_DIR=$(ECO_FLOW)/lib openroad -no_init -no_splash -exit -threads 4 \
-	    scripts/clock_tree_report.tcl > $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log 2>&1 || failed=$$((failed + 1)); \
-	  grep -E '^(clock|  sram)' $(ECO_SIGNOFF_LOGS)/clock_tree_$$corner.log | head -n 3; \
-	done; \
+	bash scripts/clock_tree_check.sh $(ECO_FINAL)/6_final.odb $(ECO_FLOW)/lib $(ECO_SIGNOFF_LOGS) \
+	  > $(ECO_SIGNOFF_LOGS)/clock_tree.log 2>&1 || failed=$$((failed + 1)); \
+	grep -v '^clock_tree_check.sh' $(ECO_SIGNOFF_LOGS)/clock_tree.log; \
 	openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $(ECO_FINAL)/6_final.odb \
 	  > $(ECO_SIGNOFF_LOGS)/utilization.log 2>&1 || failed=$$((failed + 1)); \
 	grep '^utilization:' $(ECO_SIGNOFF_LOGS)/utilization.log; \
@@ -248,8 +245,9 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
 # Physical ECO (scripts/eco_lending.tcl, scripts/eco_patch.tcl) on the base's
 # routed database, which is copied in as 5_0_base.odb: the functional patch,
 # the new flops on clock leaves and scan chains, placement of the new cells
-# alone, repair of their nets on placement parasitics, incremental routing
-# and fill, written as the revision's 5_route.odb. The flow's finishing
+# alone, repair of their nets on placement parasitics and incremental
+# routing, then in a run of its own (scripts/eco_antennas.tcl) the antenna
+# repair and fill, written as the revision's 5_route.odb. The flow's finishing
 # stages then run in the same folder and write 6_final.odb, .gds, .v, .spef
 # and .sdc. The run target pipes the log through tee, so the stage checks
 # that the database was written.
@@ -267,7 +265,7 @@ $(ECO_LEND_NETLIST): eco/lend_select.v eco/lend_select.tcl flow/config.mk
 	OUT=$@ yosys -q -l $(ECO_HOME)/lend_select.log -c eco/lend_select.tcl
 	! grep -q '^ *assign' $@
 
-$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_antennas.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)
@@ -276,6 +274,8 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
 	ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_LEND_NETLIST=$(abspath $(ECO_LEND_NETLIST)) \
 	  $(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
+	test -s $(ECO_LAYOUT)/5_eco_routed.odb
+	$(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_antennas.tcl) RUN_LOG_NAME_STEM=5_eco_antennas
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc
 $(ECO_LAYOUT)/5_route.sdc: $(ECO_LAYOUT)/5_route.odb ;
 $(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;

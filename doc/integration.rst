@@ -209,7 +209,12 @@ inserted on the global routes, after the repair before detailed routing,
 and in up to two rounds after detailed routing; the base's diode count is
 given under `Sign-off figures`_. The lending revision's routes add their
 own diodes in each incremental route's antenna round (19, 8 and none in
-run 31's ECO, its routed repair and run 32's closure round).
+run 31's ECO, its routed repair and run 32's closure round). The ECO's own
+antenna round and its fill run in an OpenROAD run of their own
+(``scripts/eco_antennas.tcl``), which reads the routed ECO afresh as the
+flow's detailed routing stage reads its database: in the ECO's run, where
+the global router was started incrementally before the fill and the
+swept cells were destroyed, the repair stopped OpenROAD with signal 11.
 
 Sign-off's antenna check covers the block's own wiring only. A chip net into
 an input pin ends inside the block on the input of a port buffer, inserted
@@ -291,7 +296,8 @@ target                  result
                         and its design file
 ``make eco-synth``      the revision's synthesis in ``build/eco/flow``
 ``make eco``            the revision's physical ECO on the base's routed database
-                        (``scripts/eco_lending.tcl``, ``scripts/eco_patch.tcl``)
+                        (``scripts/eco_lending.tcl``, ``scripts/eco_patch.tcl``,
+                        then ``scripts/eco_antennas.tcl``)
                         in ``build/eco/layout``, the repair on the routed
                         revision's extraction (``scripts/eco_repair.tcl``) in
                         ``build/eco/final``, then the closure round
@@ -366,7 +372,9 @@ revision from run 32, ``make signoff`` on run 31's build at commit
 c0f8a1b, which added the closure round (``runs/r31_lending_closure.rst``).
 Timing is sign-off's, with the kit's extraction (maximum RC at ss,
 minimum RC at ff) and 5% OCV. Clock insertion is from
-``scripts/clock_tree_report.tcl`` with the flow's extraction.
+``scripts/clock_tree_report.tcl`` with the flow's extraction (nominal RC);
+the project's sign-off script now reads it with the corner's own
+extraction (``scripts/clock_tree_check.sh``).
 
 =====================================  ============================  ============================
 figure                                 base, run 31                  lending revision, run 32

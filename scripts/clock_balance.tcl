@@ -284,41 +284,124 @@ for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_s
   }
 }
 
+# Setup sizing
+# The skew rounds keep the worst setup slack where the route left it, and
+# run 45's route left one endpoint at -0.244 ns in sign-off (-0.339 ns here):
+# time_mem's port 1 clock gate enable, behind an or4_1 of 1.38 ns. A clock
+# gate's own clock leaves the tree 0.6 to 0.8 ns before the registers', so
+# every gate enable has that much less of the period than a register path,
+# and the flow's repair, on the global routes' and then the flow's own
+# nominal extraction, saw this one at +0.13 ns. Each endpoint under
+# setup_target here (the gate enables are named, since find_timing_paths
+# returns no gating check among the worst paths), worst first, has each
+# logic cell on its worst path tried at the next drive strength of its own
+# function; the change that gains most there is kept if the worst setup and
+# hold slacks stay at or above the lesser of their value before and their
+# margin and no slew or capacitance limit is broken, until the endpoint
+# reaches setup_target or no change gains. The flow's constraints let
+# scan_en switch (constraints/flow.sdc), which sign-off holds in each mode,
+# so scan enable endpoints are left out.
+set setup_target 0.10
+set max_sizing_steps 40
+proc next_size {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] - base drive]} { return "" }
+  foreach size {1 2 4 6 8 12 16} {
+    if {$size <= $drive} continue
+    set bigger [[ord::get_db] findMaster ${base}_$size]
+    if {$bigger ne "NULL"} { return $bigger }
+  }
+  return ""
+}
+proc endpoint_slack {pin} {
+  set paths [find_timing_paths -to $pin -path_delay max]
+  if {$paths eq {}} { return 1e30 }
+  return [get_property [lindex $paths 0] slack]
+}
+# Endpoints are collected first: a size change leaves path objects found
+# before it stale (reading one stopped OpenROAD with signal 11 in run 46)
+set gate_pins [get_pins -quiet *u_clk?_gate.gate/GATE]
+if {[llength $gate_pins] != 20} {
+  utl::error FLW 974 "clock_balance: [llength $gate_pins] SRAM port clock gate enables, expected 20"
+}
+set candidates {}
+foreach pin $gate_pins {
+  lappend candidates [list [endpoint_slack $pin] [get_full_name $pin]]
+}
+foreach path [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 -sort_by_slack] {
+  set name [get_full_name [get_property $path endpoint]]
+  if {[string match */SCE $name]} continue
+  lappend candidates [list [get_property $path slack] $name]
+}
+set endpoints {}
+foreach entry [lsort -real -index 0 -unique $candidates] {
+  lassign $entry slack name
+  if {$slack < $setup_target && $name ni $endpoints} { lappend endpoints $name }
+}
+say "setup sizing: [llength $endpoints] endpoints under [format %.3f $setup_target] ns"
+set step 0
+foreach name $endpoints {
+  set endpoint [get_pins $name]
+  while {$step < $max_sizing_steps} {
+    set slack [endpoint_slack $endpoint]
+    if {$slack >= $setup_target} break
+    set cells {}
+    foreach point [get_property [lindex [find_timing_paths -to $endpoint -path_delay max] 0] points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      if {[catch {get_cells -of_objects $pin} cell] || $cell eq ""} continue
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst eq "NULL"} continue
+      set master [$inst getMaster]
+      if {[$master isSequential] || [$master isBlock] || [string match *clk* [$master getName]]} continue
+      lappend cells $inst
+    }
+    set best ""
+    set best_slack $slack
+    foreach inst $cells {
+      set was [$inst getMaster]
+      set bigger [next_size $was]
+      if {$bigger eq ""} continue
+      set slew_before [sta::max_slew_violation_count]
+      set cap_before [sta::max_capacitance_violation_count]
+      $inst swapMaster $bigger
+      set gained [endpoint_slack $endpoint]
+      if {$gained > $best_slack + 0.001} {
+        set worst_setup [sta::worst_slack -max]
+        set worst_hold [sta::worst_slack -min]
+        if {$worst_setup >= min([dict get $current setup], $setup_margin) \
+            && $worst_hold >= min([dict get $current hold], $hold_margin) \
+            && [sta::max_slew_violation_count] <= $slew_before \
+            && [sta::max_capacitance_violation_count] <= $cap_before} {
+          set best $inst
+          set best_master $bigger
+          set best_slack $gained
+        }
+      }
+      $inst swapMaster $was
+    }
+    if {$best eq ""} {
+      say [format "setup sizing: %s stays at %.3f ns, no size step gains within the margins" $name $slack]
+      break
+    }
+    incr step
+    if {![dict exists $original [$best getName]]} {
+      dict set original [$best getName] [[$best getMaster] getName]
+    }
+    say [format "setup sizing %d: %s %s -> %s, %s at %.3f ns" $step [$best getName] \
+      [[$best getMaster] getName] [$best_master getName] $name $best_slack]
+    $best swapMaster $best_master
+    set current [measure]
+  }
+}
+say "setup sizing: $step size steps: [describe $current]"
+
 # The resized cells, with their nets routed again
 set resized {}
 dict for {name was} $original {
   set inst [$block findInst $name]
   if {[[$inst getMaster] getName] ne $was} { lappend resized $inst }
 }
-say "[llength $resized] delay cells resized: [describe $current]"
-
-# Tie cells keep a free site on either side (flow/tie_padding.tcl), but the
-# detailed route's antenna repair can put a diode against one (run 42), and
-# a larger master can grow into one.
-proc crowded_ties {} {
-  set block [ord::get_db_block]
-  set site [[lindex [$block getRows] 0] getSite]
-  set gap [$site getWidth]
-  set rows [dict create]
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set crowded {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
-    set box [$inst getBBox]
-    foreach entry [dict get $rows [$box yMin]] {
-      lassign $entry x0 x1 other
-      if {$other ne $inst && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap} {
-        lappend crowded $inst
-        break
-      }
-    }
-  }
-  return $crowded
-}
+say "[llength $resized] cells resized: [describe $current]"
 
 # Violations that the detailed route left (run 45 ended its passes with a
 # met2 short at desc_mem1's north-west corner): their nets and the nets on
@@ -326,7 +409,7 @@ proc crowded_ties {} {
 set route_violations [eco_ripup::violations $::env(REPORTS_DIR)/5_route_drc.rpt]
 say "[llength $route_violations] violations left by the detailed route"
 
-if {[llength $resized] || [llength [crowded_ties]] || [llength $route_violations]} {
+if {[llength $resized] || [llength [incremental_route::crowded_ties]] || [llength $route_violations]} {
   # The new masters' pins differ from the old ones', so the global router
   # starts from the old masters, and their nets lose their wires
   set final [dict create]
@@ -344,36 +427,20 @@ if {[llength $resized] || [llength [crowded_ties]] || [llength $route_violations
   # The resized cells and the crowded tie cells alone are legalized, with
   # every other cell locked where it is
   set movable [dict create]
-  foreach inst [concat $resized [crowded_ties]] {
+  foreach inst [concat $resized [incremental_route::crowded_ties]] {
     dict set movable [$inst getName] [$inst getLocation]
   }
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {[dict exists $movable [$inst getName]]} {
-      $inst setPlacementStatus PLACED
-    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
+  set moving {}
+  dict for {name -} $movable {
+    lappend moving [$block findInst $name]
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  incremental_route::legalize_alone $moving
 
   set rerouted 0
   dict for {name location} $movable {
     set inst [$block findInst $name]
     if {![dict exists $final $name] && [$inst getLocation] eq $location} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
-      }
-    }
+    incr rerouted [incremental_route::clear_cell_wires $inst]
   }
   say "wires of $rerouted nets removed"
   if {[llength $route_violations]} {

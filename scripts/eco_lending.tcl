@@ -728,33 +728,32 @@ if {$added + $moved > 250} {
 set changed [clear_changed_wires $nets_before]
 puts "eco: wires of $changed changed nets removed"
 
-# Incremental global and detailed route, antenna repair
-# (scripts/incremental_route.tcl), with the database before the detailed
-# route kept as 5_eco_grt.odb; then rip-up and reroute of what violations
-# remain (scripts/eco_ripup.tcl), which fails the stage if any are left
+# Incremental global and detailed route (scripts/incremental_route.tcl),
+# with the database before the detailed route kept as 5_eco_grt.odb; then
+# rip-up and reroute of what violations remain (scripts/eco_ripup.tcl),
+# which fails the stage if any are left. The antenna repair and the fill
+# follow in an OpenROAD run of their own (scripts/eco_antennas.tcl): on run
+# 45's base the repair here stopped OpenROAD with signal 11
+# (RepairAntennas::setDiodeLoc) on the 11 nets that the route left over the
+# antenna rule, in this run, where the global router had been started
+# incrementally before the fill and the swept cells were destroyed.
+set ::incremental_route::defer_antennas 1
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
 eco_ripup::clean 5_eco
 
-# Fill again. In run 23 the base's fill put back in its places broke the new
-# cells' padding (27 cells), and the filler then filled those gaps a second
-# time. The padding only kept the old neighbours' pins reachable while
-# routing, so it goes first. With the tie cells' padding the filler
-# reproduces the base's fill by name and place wherever the gaps are the same.
-foreach inst $created {
-  dpl::set_padding_inst $inst 0 0
-}
-filler_placement $fill_masters
-set fill_same 0
+# The fill of the base, for the antenna run's count of the fill cells that
+# come back in their places
+set state [open $::env(RESULTS_DIR)/5_eco_fill.tcl w]
+puts $state "# Written by scripts/eco_lending.tcl: the base's fill cells, name, master and place"
+puts $state "set ::eco_fill_saved {"
 foreach item $fill_saved {
   lassign $item name master x y
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [[$inst getMaster] getName] eq [$master getName] && [$inst getLocation] eq [list $x $y]} { incr fill_same }
+  puts $state "  [list $name [$master getName] $x $y]"
 }
-puts "eco: $fill_same of [llength $fill_saved] fill cells of the base again in their places"
-global_connect
-check_placement -verbose
+puts $state "}"
+close $state
 
 puts $report "summary added $added moved $moved removed [llength $removed]"
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_eco_routed.sdc

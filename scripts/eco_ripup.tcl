@@ -91,12 +91,10 @@ proc eco_ripup::clear {violations reach} {
 
 proc eco_ripup::route {label round} {
   set path $::env(REPORTS_DIR)/${label}_drc.rpt
-  set route_arguments [list -output_drc $path -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set route_arguments [incremental_route::route_arguments $label]
   file delete $path
   detailed_route {*}$route_arguments
+  if {$::incremental_route::defer_antennas} return
   set rounds 0
   while {[check_antennas -report_file $::env(REPORTS_DIR)/${label}_ripup${round}_antennas.log] && $rounds < 1} {
     repair_antennas

@@ -10,7 +10,100 @@
 # on the cells within 5 um of that pin then lose their wires too (clock and
 # supply nets aside), and the route runs again, up to four times in all.
 
-namespace eval incremental_route {}
+namespace eval incremental_route {
+  # Set by a caller whose antenna repair runs in an OpenROAD run of its own
+  # (scripts/eco_antennas.tcl): finish then leaves the antenna rounds out
+  variable defer_antennas 0
+}
+
+proc incremental_route::route_arguments {label} {
+  set arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -verbose 1]
+  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
+    lappend arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  return $arguments
+}
+
+# Rerouted nets can break the antenna rule again: the flow's repair and a
+# detailed route, up to MAX_REPAIR_ANTENNAS_ITER_DRT times. Returns the
+# number of rounds.
+proc incremental_route::antenna_rounds {label} {
+  set rounds 0
+  while {[check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log] \
+      && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    detailed_route {*}[route_arguments $label]
+    incr rounds
+  }
+  return $rounds
+}
+
+# Tie cells keep a free site on either side (flow/tie_padding.tcl), but an
+# antenna repair can put a diode against one (run 42), and a larger master
+# can grow into one
+proc incremental_route::crowded_ties {} {
+  set block [ord::get_db_block]
+  set site [[lindex [$block getRows] 0] getSite]
+  set gap [$site getWidth]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} continue
+    set box [$inst getBBox]
+    foreach entry [dict get $rows [$box yMin]] {
+      lassign $entry x0 x1 other
+      if {$other ne $inst && $x0 < [$box xMax] + $gap && $x1 > [$box xMin] - $gap} {
+        lappend crowded $inst
+        break
+      }
+    }
+  }
+  return $crowded
+}
+
+# The wires of a cell's nets (supply nets aside) go, so that the detailed
+# route connects them again; returns the number of nets
+proc incremental_route::clear_cell_wires {inst} {
+  set cleared 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+# The given cells alone are legalized, with every other placed cell locked
+# where it is
+proc incremental_route::legalize_alone {insts} {
+  set block [ord::get_db_block]
+  set movable [dict create]
+  foreach inst $insts {
+    dict set movable [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $movable [$inst getName]]} {
+      $inst setPlacementStatus PLACED
+    } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 proc incremental_route::clear_around {inst reach} {
   set box [$inst getBBox]
@@ -43,10 +136,7 @@ proc incremental_route::finish {label {checkpoint ""}} {
   if {$checkpoint ne ""} {
     orfs_write_db $checkpoint
   }
-  set route_arguments [list -output_drc $::env(REPORTS_DIR)/${label}_drc.rpt -verbose 1]
-  if {[env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION]} {
-    lappend route_arguments -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-  }
+  set route_arguments [route_arguments $label]
   foreach attempt {1 2 3 4} {
     utl::teeStringBegin
     set failed [catch {detailed_route {*}$route_arguments} message]
@@ -63,13 +153,10 @@ proc incremental_route::finish {label {checkpoint ""}} {
         [clear_around $inst [expr {5 * $dbu}]] nets around it removed"
     }
   }
-  # Rerouted nets can break the antenna rule again
-  set rounds 0
-  while {[check_antennas -report_file $::env(REPORTS_DIR)/${label}_antennas.log] \
-      && $rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    detailed_route {*}$route_arguments
-    incr rounds
+  variable defer_antennas
+  if {$defer_antennas} {
+    puts "$label: detailed route done, antenna rounds left to a run of their own"
+    return
   }
-  puts "$label: detailed route done, $rounds antenna rounds"
+  puts "$label: detailed route done, [antenna_rounds $label] antenna rounds"
 }

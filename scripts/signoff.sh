@@ -30,13 +30,9 @@ tail -n 1 $logs/signoff.log
 bash scripts/scan_shift.sh $results/6_final.odb > $logs/scan_shift.log 2>&1
 record scan_shift $?
 
-for corner in slow fast; do
-  CLOCK_ODB=$results/6_final.odb CLOCK_SPEF=$results/6_final.spef CLOCK_CORNER=$corner \
-  CLOCK_LIB_DIR=build/flow/lib openroad -no_init -no_splash -exit -threads 4 \
-    scripts/clock_tree_report.tcl > $logs/clock_tree_$corner.log 2>&1
-  record clock_tree_$corner $?
-  grep -E '^(clock|  sram)' $logs/clock_tree_$corner.log | head -n 3
-done
+bash scripts/clock_tree_check.sh $results/6_final.odb build/flow/lib $logs > $logs/clock_tree.log 2>&1
+record clock_tree $?
+grep -v '^clock_tree_check.sh' $logs/clock_tree.log
 
 openroad -no_init -no_splash -exit -threads 4 -python scripts/utilization.py $results/6_final.odb \
   > $logs/utilization.log 2>&1

@@ -306,6 +306,22 @@ the longest ribs up to 0.4 ns before their estimate; the delay cells alone
 took it to 0.604 ns, and with the other cells and the crowds it reached
 0.370 ns on the same database.
 
+The balance then sizes the data path of every endpoint under 0.10 ns of
+setup slack in its own timing (the kit's extraction, as above). A clock
+gate's clock leaves the tree 0.6 to 0.8 ns before the registers' clock, so
+each SRAM port gate enable has that much less of the period than a
+register path, and the repair ahead of the detailed route judges it on
+estimated wires. The twenty gate enables are named, since
+``find_timing_paths`` returns no gating check among the worst paths, and
+scan enable endpoints are left out, since the flow's constraints let
+``scan_en`` switch where sign-off holds it in each mode. Worst endpoint
+first, each logic cell on its worst path is tried one drive strength up in
+its own function; the step that gains most at the endpoint is kept if the
+worst setup and hold slacks stay at or above the lesser of their value
+before and their margin and no slew or capacitance limit is broken, until
+the endpoint reaches 0.10 ns or no step gains. The sized cells are
+legalized with the delay cells and routed again.
+
 Sign-off holds every register on a port path to 0.5 ns from the mean
 arrival of those registers, at every corner. We hold the skew of each
 clock, over all its registers and SRAM pins, to 0.40 ns at both corners.
@@ -320,6 +336,13 @@ uncertainty of 0.364 ns, which allows 3.64 ns below the root buffer, or
 0.45 of its delay at ss, so the insertion budget there is 1.8 ns.
 ``scripts/clock_tree_report.tcl`` measures each clock's skew and insertion
 delay at one corner and fails when either exceeds its budget.
+``scripts/clock_tree_check.sh`` runs it on a final database at both
+corners, each with parasitics extracted at its own RC corner as sign-off
+times it: ss with the kit's maximum-RC rules and ff with its minimum-RC
+rules. The flow's own final extraction uses the nominal rules, which no
+sign-off corner pairs with ss cells; since wire delay weighs more on the
+long ribs than on the delay cells, the skew read that way at ss is larger
+(0.441 ns against 0.373 ns with maximum RC on run 45's final database).
 
 =======  =========  ============================
 corner   skew (ns)  greatest insertion delay (ns)
