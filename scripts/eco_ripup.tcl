@@ -8,8 +8,9 @@
 # takes the wires of every net that a violation names and of every net on
 # the cells within 2 um of a violation (clock and supply nets aside), and
 # routes again on the guides the global route left; rerouted nets that
-# break the antenna rule get the flow's repair and one more route. Up to
-# two rounds; the stage fails if violations remain after them.
+# break the antenna rule get the flow's repair and one more route. In a
+# third round each violation's spot is also barred to the reroute (bar,
+# below). The stage fails if violations remain after it.
 
 namespace eval eco_ripup {}
 
@@ -89,6 +90,29 @@ proc eco_ripup::clear {violations reach} {
   return $cleared
 }
 
+# Obstructions over the violations' boxes, each on its own layer and grown
+# by margin (microns), for the length of one reroute. A short at a macro's
+# corner has no cell within reach, so clear takes only its two nets, and
+# the router put them back the same way: run 45's route at desc_mem1's
+# north-west corner (met2), the lending ECO on run 45's base and the clock
+# balance of run 47 there again. With the spot barred the nets take another
+# track; the obstructions go before anything else reads the database.
+proc eco_ripup::bar {violations margin} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set made {}
+  foreach violation $violations {
+    lassign $violation x1 y1 x2 y2 layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    lappend made [odb::dbObstruction_create $block $layer \
+      [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
+  }
+  return $made
+}
+
 proc eco_ripup::route {label round} {
   set path $::env(REPORTS_DIR)/${label}_drc.rpt
   set route_arguments [incremental_route::route_arguments $label]
@@ -106,16 +130,24 @@ proc eco_ripup::route {label round} {
 
 proc eco_ripup::clean {label} {
   set path $::env(REPORTS_DIR)/${label}_drc.rpt
-  foreach round {1 2} {
+  foreach round {1 2 3} {
     set violations [violations $path]
     if {$violations eq {}} {
       puts "$label: no routing violations left"
       return
     }
     set cleared [clear $violations 2.0]
-    puts "$label: rip-up round $round, [llength $violations] violations, wires of $cleared nets removed"
+    set barred {}
+    if {$round == 3} {
+      set barred [bar $violations 0.3]
+    }
+    puts "$label: rip-up round $round, [llength $violations] violations, wires of $cleared nets removed,\
+      [llength $barred] spots barred"
     if {$cleared == 0} { break }
     route $label $round
+    foreach obstruction $barred {
+      odb::dbObstruction_destroy $obstruction
+    }
   }
   set violations [violations $path]
   if {$violations ne {}} {
