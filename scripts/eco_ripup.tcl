@@ -8,9 +8,10 @@
 # takes the wires of every net that a violation names and of every net on
 # the cells within 2 um of a violation (clock and supply nets aside), and
 # routes again on the guides the global route left; rerouted nets that
-# break the antenna rule get the flow's repair and one more route. In a
-# third round each violation's spot is also barred to the reroute (bar,
-# below). The stage fails if violations remain after it.
+# break the antenna rule get the flow's repair and one more route. From the
+# second round on, each violation's spot is also barred to the reroute
+# (bar, below). Up to three rounds; the stage fails if violations remain
+# after them.
 
 namespace eval eco_ripup {}
 
@@ -138,7 +139,7 @@ proc eco_ripup::clean {label} {
     }
     set cleared [clear $violations 2.0]
     set barred {}
-    if {$round == 3} {
+    if {$round > 1} {
       set barred [bar $violations 0.3]
     }
     puts "$label: rip-up round $round, [llength $violations] violations, wires of $cleared nets removed,\
