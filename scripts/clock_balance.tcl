@@ -301,7 +301,11 @@ for {set round 1} {$round <= $max_rounds && [dict get $current skew] > $target_s
 # reaches setup_target or no change gains. The flow's constraints let
 # scan_en switch (constraints/flow.sdc), which sign-off holds in each mode,
 # so scan enable endpoints are left out.
-set setup_target 0.10
+# At 0.05 ns the step count on run 45's route was five, and sign-off read
+# +0.048 ns (run 48). At 0.10 ns a sixth step changed the reroute, which
+# then left a met2 short at desc_mem1's north-west corner that the rip-up
+# rounds did not remove (run 47).
+set setup_target 0.05
 set max_sizing_steps 40
 proc next_size {master} {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] - base drive]} { return "" }

@@ -306,7 +306,7 @@ the longest ribs up to 0.4 ns before their estimate; the delay cells alone
 took it to 0.604 ns, and with the other cells and the crowds it reached
 0.370 ns on the same database.
 
-The balance then sizes the data path of every endpoint under 0.10 ns of
+The balance then sizes the data path of every endpoint under 0.05 ns of
 setup slack in its own timing (the kit's extraction, as above). A clock
 gate's clock leaves the tree 0.6 to 0.8 ns before the registers' clock, so
 each SRAM port gate enable has that much less of the period than a
@@ -319,7 +319,7 @@ first, each logic cell on its worst path is tried one drive strength up in
 its own function; the step that gains most at the endpoint is kept if the
 worst setup and hold slacks stay at or above the lesser of their value
 before and their margin and no slew or capacitance limit is broken, until
-the endpoint reaches 0.10 ns or no step gains. The sized cells are
+the endpoint reaches 0.05 ns or no step gains. The sized cells are
 legalized with the delay cells and routed again.
 
 Sign-off holds every register on a port path to 0.5 ns from the mean
