@@ -10,8 +10,8 @@
 # routes again on the guides the global route left; rerouted nets that
 # break the antenna rule get the flow's repair and one more route. From the
 # second round on, each violation's spot is also barred to the reroute
-# (bar, below). Up to three rounds; the stage fails if violations remain
-# after them.
+# (bar, below), and in the third a macro's free edge near a violation too
+# (bar_macro_edges). The stage fails if violations remain after it.
 
 namespace eval eco_ripup {}
 
@@ -114,6 +114,64 @@ proc eco_ripup::bar {violations margin} {
   return $made
 }
 
+# For violations within 1 um of a macro, the macro's own area within reach
+# (microns) of the violation, on the violation's layer, where it holds no
+# signal pin of the macro. The kit's SRAMs leave about 1.4 um free between
+# their edge and their ring, and routes run in that strip up to the corner
+# (run 47's balance: two met2 nets inside desc_mem1's north-west corner,
+# which stayed there with the spot alone barred). The nets whose guides on
+# that layer cross such an area lose their wires with it. Returns
+# {obstructions cleared}.
+proc eco_ripup::bar_macro_edges {violations reach} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$tech getDbUnitsPerMicron]
+  set near [expr {round(1.0 * $dbu)}]
+  set made {}
+  set cleared 0
+  foreach violation $violations {
+    lassign $violation x1 y1 x2 y2 layer_name
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} continue
+    set vx1 [expr {round($x1 * $dbu)}]
+    set vy1 [expr {round($y1 * $dbu)}]
+    set vx2 [expr {round($x2 * $dbu)}]
+    set vy2 [expr {round($y2 * $dbu)}]
+    set r [expr {round($reach * $dbu)}]
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      if {[$box xMax] < $vx1 - $near || [$box xMin] > $vx2 + $near || [$box yMax] < $vy1 - $near || [$box yMin] > $vy2 + $near} continue
+      set ax1 [expr {max([$box xMin], $vx1 - $r)}]
+      set ay1 [expr {max([$box yMin], $vy1 - $r)}]
+      set ax2 [expr {min([$box xMax], $vx2 + $r)}]
+      set ay2 [expr {min([$box yMax], $vy2 + $r)}]
+      if {$ax1 >= $ax2 || $ay1 >= $ay2} continue
+      set pin_inside 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set pin [$iterm getBBox]
+        if {[$pin xMax] >= $ax1 && [$pin xMin] <= $ax2 && [$pin yMax] >= $ay1 && [$pin yMin] <= $ay2} { set pin_inside 1 }
+      }
+      if {$pin_inside} continue
+      lappend made [odb::dbObstruction_create $block $layer $ax1 $ay1 $ax2 $ay2]
+      foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach guide [$net getGuides] {
+          if {[$guide getLayer] ne $layer} continue
+          set g [$guide getBox]
+          if {[$g xMax] >= $ax1 && [$g xMin] <= $ax2 && [$g yMax] >= $ay1 && [$g yMin] <= $ay2} {
+            incr cleared [clear_net $net]
+            break
+          }
+        }
+      }
+    }
+  }
+  return [list $made $cleared]
+}
+
 proc eco_ripup::route {label round} {
   set path $::env(REPORTS_DIR)/${label}_drc.rpt
   set route_arguments [incremental_route::route_arguments $label]
@@ -141,6 +199,11 @@ proc eco_ripup::clean {label} {
     set barred {}
     if {$round > 1} {
       set barred [bar $violations 0.3]
+    }
+    if {$round == 3} {
+      lassign [bar_macro_edges $violations 5.0] edges edge_nets
+      lappend barred {*}$edges
+      incr cleared $edge_nets
     }
     puts "$label: rip-up round $round, [llength $violations] violations, wires of $cleared nets removed,\
       [llength $barred] spots barred"
