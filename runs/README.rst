@@ -89,6 +89,9 @@ r43    global route          -0.35     -2.48     --       --          --   --   
 r44    global route          -1.52     -8.37     --       --          --   --                    43,515  26ea36f; stopped at the route
 r45    global route          -0.05     -0.06     --       0           --   --                    43,515  91b6ba7
 r45    sign-off (GDS)        -0.244    -0.244    +0.062   0           0    449,879, 48.36%       55,459  91b6ba7, finished at 4076f0d; fails
+r48    sign-off (GDS)        +0.048    0.0       +0.062   --          0    449,893, 48.36%       55,459  r45's route, balance of f52667e at 0.05
+r49    ECO route             --        --        --       --          1    --                    --      r45's route, balance at 0.10; ECO fails
+r47    sign-off (GDS)        +0.048    0.0       +0.062   0           0    449,893, 48.36%       55,459  33922b3, finished at d0927d2/b30d629
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -196,6 +199,11 @@ Records:
 * ``r42_shared_gate_enable.rst``: one OR that drove three SRAM port clock
   gates up to 1.4 mm apart, and its copies beside each gate; the clock
   balance's legalization of resized and crowded tie cells.
+* ``r47_gate_enable_sizing.rst``: the clock balance's setup sizing of the
+  SRAM port gate enables (run 48, then run 47 from an empty build, both
+  SIGNOFF PASS on the base), the clock tree check at each corner's own RC,
+  the lending ECO's antenna run in an OpenROAD run of its own, and the
+  rip-up that failed at desc_mem1's north-west corner (run 49).
 * ``r45_mended_rtl_layout.rst``: the five RTL mends laid out from an empty
   build; the base fails sign-off on one endpoint (time_mem's port 1 gate
   enable, -0.244 ns), and run 46's attempts at a setup sizing step in the

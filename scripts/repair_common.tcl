@@ -204,12 +204,48 @@ proc net_on_cells {net names} {
 # the flow's repair before detailed routing does (flow/pre_drt.tcl). The
 # flow's layer adjustments (flow/pre_grt.tcl), meant for routing the block
 # from nothing, are zero.
+#
+# The repair names a new diode ANTENNA_n with n one more than the number of
+# diodes in the block, and when that name is taken its instance is not
+# made and OpenROAD stops with signal 11 (RepairAntennas::setDiodeLoc, in
+# the lending ECO on runs 45 and 47, whose sweep had removed 4 of the
+# base's 4,727 diodes). Each repair therefore runs with an unplaced,
+# unconnected placeholder under every free name below the highest, which
+# goes again right after it; on run 47's ECO the repair then inserted 9
+# diodes on the 7 nets over the rule.
+proc diode_name_placeholders {} {
+  set block [ord::get_db_block]
+  set highest 0
+  set master "NULL"
+  foreach inst [$block getInsts] {
+    if {[regexp {^ANTENNA_(\d+)$} [$inst getName] - index]} {
+      if {$index > $highest} { set highest $index }
+      set master [$inst getMaster]
+    }
+  }
+  set placeholders {}
+  for {set index 1} {$index <= $highest} {incr index} {
+    if {[$block findInst ANTENNA_$index] eq "NULL"} {
+      set inst [odb::dbInst_create $block $master ANTENNA_$index]
+      if {$inst eq "NULL"} { utl::error FLW 978 "eco: no placeholder for ANTENNA_$index" }
+      lappend placeholders $inst
+    }
+  }
+  return $placeholders
+}
+
 proc eco_routing_settings {} {
   if {[info commands ::orontes_stock_repair_antennas] eq ""} {
     rename ::repair_antennas ::orontes_stock_repair_antennas
     proc ::repair_antennas {args} {
       if {"-allow_congestion" ni $args} { lappend args -allow_congestion }
-      uplevel 1 [list orontes_stock_repair_antennas {*}$args]
+      set placeholders [diode_name_placeholders]
+      set failed [catch {uplevel 1 [list orontes_stock_repair_antennas {*}$args]} result options]
+      foreach inst $placeholders {
+        odb::dbInst_destroy $inst
+      }
+      if {$failed} { return -options $options $result }
+      return $result
     }
   }
   foreach layer {met1 met2 met3 met4} {

@@ -11,9 +11,9 @@ sky130hd at 82.5 MHz.
 
 ![routed layout](runs/figures/routed.png)
 
-The routed base of run 45 (the design on main, from an empty build of
-commit 91b6ba7, finished at commit 4076f0d; not signed off, one setup
-endpoint short): the four policer macros west of centre around the
+The routed base of run 47 (the design on main, from an empty build of
+commit 33922b3, finished at commits d0927d2 and b30d629; SIGNOFF PASS):
+the four policer macros west of centre around the
 policer channel, the six shaper macros east of it in three rows, the
 ingress band on the west edge and the release logic on the east edge,
 with the clock trunk up the middle channel. Macros, cell outlines and
@@ -86,12 +86,14 @@ release has been made of it:
   `policer_state` runs (the lending revision's design file adds two runs
   to the base's ten, and the bench allows twelve).
 
-The new layout is run 45 (`NUM_CORES=14
-SIGNOFF_JOBS=5 make signoff` from an empty build of commit 91b6ba7, its
-clone brought to commit 4076f0d before the clock balance stage, which that
-commit alone changes; `runs/r45_mended_rtl_layout.rst`). It needed three
-physical changes on the way, each found by reading the paths of a run
-that was stopped:
+The new layout is run 47 (`NUM_CORES=14 SIGNOFF_JOBS=5 make signoff` from
+an empty build of commit 33922b3; its clone was brought to commit b30d629
+before the clock balance's last start, so every stage from the clock
+balance on ran the files of d0927d2 and later, and the ECO those of
+b30d629; `runs/r47_gate_enable_sizing.rst`). Stages up to the detailed route
+repeated run 45 (`runs/r45_mended_rtl_layout.rst`). The layout needed these
+physical changes on the way, each found by reading the paths or the
+violations of a run that was stopped:
 
 * Synthesis merged the port 0 enable logic of three policer macros, and
   once their clock gates stood at the pins one OR fed gates 1.4 mm apart.
@@ -106,41 +108,52 @@ that was stopped:
   diode crowds, and rips up and reroutes the violations that the detailed
   route leaves (run 45 ended its passes with a met2 short at desc_mem1's
   north-west corner).
+* Every SRAM port clock gate's enable has 0.6 to 0.8 ns less of the period
+  than a register path, since the gate's clock leaves the tree early, and
+  the repair ahead of the detailed route judges it on estimated wires. Run
+  45 missed sign-off by 0.244 ns at time_mem's port 1 gate enable. The
+  clock balance now sizes the data path of every endpoint under 0.05 ns of
+  setup in its own timing, the gate enables named (five size steps on four cells in run 47).
+* The project's clock tree check (`scripts/clock_tree_check.sh`) reads the
+  clock tree report with parasitics extracted at each corner's own RC, as
+  sign-off times them (maximum RC at ss, minimum at ff). It had read the
+  flow's nominal extraction at both, which gave run 45's 0.441 ns at ss;
+  the same database reads 0.373 ns at ss with maximum RC.
+* The lending ECO's antenna repair and fill run in an OpenROAD run of their
+  own (`scripts/eco_antennas.tcl`): in the ECO's own run, where the global
+  router was started incrementally before cells were destroyed, the repair
+  stopped OpenROAD with signal 11 on run 45's base. The rip-up after an
+  incremental route now bars the violation's spot from its second round,
+  and a macro's free edge near it in a third (`scripts/eco_ripup.tcl`).
 
-Base, run 45, sign-off on its GDS:
+Base, run 47, sign-off on its GDS:
 
-    SIGNOFF FAIL orontes_tm-base (not signed off): 28 passed; failed: slack
-    fail setup/func/ss_100C_1v60: -0.24371 ns, u_timebase.now[0] to
-    u_shaper.time_mem.u_clocks.u_clk1_gate.gate/GATE; 1 of 11386 endpoints miss
+    SIGNOFF PASS orontes_tm-base: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
-Every other check of the base passed, and `power_mw` is 128.31 mW against
-the goal of 133.5 mW (estimate). Of the project's scripts, scan shift
-(9 chains, 5,423 flops) and utilization (48.36%, outline 1.4984) passed,
-and the clock tree report failed at ss with 0.441 ns of clk skew against
-the clocking section's 0.40 ns (0.173 ns at ff).
+Worst setup +0.048 ns at ss (a register path; time_mem's port 1 gate
+enable +0.072 ns), worst hold +0.062 ns at ff, and `power_mw` 128.31 mW
+against the goal of 133.5 mW (estimate). The project's scripts pass: scan
+shift (9 chains, 5,423 flops), the clock tree check (clk skew 0.373 ns at
+ss and 0.158 ns at ff against the clocking section's 0.40 ns) and
+utilization (48.36%, outline 1.4984).
 
-The lending revision has no sign-off on the new base. Its patch applies
-to the mended RTL (`make eco-rtl`) and its bench passes (16 of 16), and
-its ECO on run 45's base placed 204 cells, moved 12 and routed clean, but
-OpenROAD then stopped with signal 11 in the ECO's antenna repair
-(`grt::RepairAntennas::insertDiode`), so the revision was not finished.
+LENDING_RESULT
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
-mends) and run 45, in mW. Every SRAM figure rests on the macros'
-typical-only views and is an estimate, and neither later run passed
-sign-off:
+mends, which did not pass sign-off) and run 47, in mW. Every SRAM figure
+rests on the macros' typical-only views and is an estimate:
 
-| part | release 1.0 | run 39 | run 45 |
+| part | release 1.0 | run 39 | run 47 |
 |---|---|---|---|
 | SRAM fixed share (5 mW per macro) | 50.000 | 50.000 | 50.000 |
 | SRAM clock pins | 44.173 | 27.473 | 27.516 |
 | SRAM other | 0.293 | 0.295 | 0.285 |
 | clock tree buffers, gates, loads and delay cells | 19.037 | 15.282 | 16.154 |
 | scan flops | 15.755 | 15.820 | 15.876 |
-| data buffers | 14.113 | 14.421 | 13.585 |
+| data buffers | 14.113 | 14.421 | 13.587 |
 | logic | 4.956 | 4.962 | 4.895 |
-| total | 148.327 | 128.252 | 128.311 |
+| total | 148.327 | 128.252 | 128.314 |
 
 The changes, in the order of release 1.0's power report
 (`runs/p01_power_breakdown.rst`, made by `make power-report`):
@@ -181,8 +194,8 @@ an estimate. The base's figures from run 31 equal run 23's at 10 threads
 in every recorded figure (`signoff run --record` left the base's rows of
 `runs/signoff.csv` unchanged).
 The table is release 1.0's, and `runs/signoff.csv` holds its figures;
-the design on main has no passing sign-off, and run 45's figures are given
-under Since release 1.0.
+run 47's figures for the design on main are given under Since release
+1.0.
 
 | target | specification | base, release 1.0, runs 31 and 32 (commit 2d39413) | lending revision, release 1.0, run 32 (commit c0f8a1b) |
 |---|---|---|---|
@@ -235,20 +248,29 @@ round of run 32 removed both with three cells resized.
 
 Open items and known weaknesses:
 
-* The design on main is not signed off. Run 45's base misses setup by
-  0.244 ns on one endpoint, the enable of time_mem's port 1 clock gate,
-  which the calendar computes from `now` through an `or4_1` of 1.38 ns,
-  while the gate's clock arrives 0.6 ns before the registers'. Like the
-  policer gates of run 39, every SRAM port gate's enable has 0.6 to 0.8 ns
-  less than a register's path, and the repair ahead of the detailed route
-  passes such a path on estimated wires that the route then lengthens.
-* The routed clock tree is over its budget on run 45: 0.441 ns of clk
-  skew at ss in `scripts/clock_tree_report.tcl` against the clocking
-  section's 0.40 ns, where the clock balance had measured 0.365 ns before
-  it routed its resized cells again. Clock-pin slew is 135.9 ps in
-  sign-off against 150 ps. The tap balance at the tree stage misses the routed arrivals of the
+* The base's setup margin is thin: +0.048 ns at ss in sign-off (run 47),
+  and the SRAM port gate enables have 0.6 to 0.8 ns less of the period
+  than register paths. The clock balance's sizing holds them at 0.05 ns
+  in its own timing; at 0.10 ns it took one more step, after which its
+  reroute left a short that its rip-up did not remove (run 47).
+* desc_mem1's north-west corner is a routing hot spot: nets run on the
+  free tracks between the macro's edge and its ring, and the detailed
+  route there left shorts in runs 45 and 47, fixed by the balance's
+  rip-up; the lending ECO on another balance of the same route (run 49)
+  failed there after two rip-up rounds. The rip-up now bars the spot
+  from its second round and the macro's free edge in a third, which has
+  not yet run through a route.
+* The clock tree is within its budget only at the sign-off corners'
+  own RC (0.373 ns at ss with maximum RC, run 47's base); ss cells with
+  the nominal extraction, which no sign-off corner times, read 0.441 ns
+  against 0.40 ns. Clock-pin slew is 135.9 ps in sign-off against 150 ps.
+  The tap balance at the tree stage misses the routed arrivals of the
   taps with long ribs by up to 0.4 ns, and the routed clock balance takes
   that up by sizing cells in place.
+* The ECO's antenna run (`scripts/eco_antennas.tcl`) was tried on a test
+  database whose own changes broke nets; its repair inserted diodes
+  there without stopping, but its route after the repair has not been
+  seen on a real ECO.
 * The SRAM word line check runs only in the bench. Sign-off's mutants read
   the RTL without assertions and the kit's SRAM model does not model a
   word line, so a mutant that dropped the edge after an access would
@@ -285,12 +307,13 @@ Open items and known weaknesses:
 * The ECO's own simulation check can pass a wrong patch; sign-off's
   equiv, rtl and gatesim checks on the revision are what settle it.
 * ECO gates can move up to 200 um from their centres.
-* The rip-up and reroute pass (`scripts/eco_ripup.tcl`) was not needed in
-  runs 31 and 32 (every route ended clean), so it has been exercised only
-  on a small test database.
+* The rip-up and reroute pass (`scripts/eco_ripup.tcl`) cleared the
+  detailed route's leftovers in the clock balance of runs 45, 47 and 48,
+  failed in run 49's ECO, and failed in a stopped start of run 47's
+  balance (`runs/r47_gate_enable_sizing.rst`).
 * The timing repair round on the routed database (`make timing_repair`)
   stays out of the path to GDS (`runs/r18_timing_repair_round.rst`).
-* The synthesized cell count (43,515 on main, run 45) is 21% above the
+* The synthesized cell count (sign-off's synth_cells, 43,505 on main, run 47) is 21% above the
   planned 36,000 at the smallest legal ingress depth, inside sign-off's
   size bar of 54,000 (1.5 times the plan). The calendar's mends added
   about 1,000 cells. The difference comes from the 512 calendar
