@@ -211,10 +211,11 @@ given under `Sign-off figures`_. The lending revision's routes add their
 own diodes in each incremental route's antenna round (19, 8 and none in
 run 31's ECO, its routed repair and run 32's closure round). The ECO's own
 antenna round and its fill run in an OpenROAD run of their own
-(``scripts/eco_antennas.tcl``), which reads the routed ECO afresh as the
-flow's detailed routing stage reads its database: in the ECO's run, where
-the global router was started incrementally before the fill and the
-swept cells were destroyed, the repair stopped OpenROAD with signal 11.
+(``scripts/eco_antennas.tcl``). The repair names a new diode after the
+number of diodes in the block, and the ECO's sweep removes some of the
+base's, so each repair in the ECO's runs has placeholders under the freed
+names (``scripts/repair_common.tcl``); without them OpenROAD stopped with
+signal 11 when a new diode's name was taken.
 
 Sign-off's antenna check covers the block's own wiring only. A chip net into
 an input pin ends inside the block on the input of a port buffer, inserted

@@ -60,12 +60,22 @@ Run 49: the ECO's antenna run, and a rip-up that failed
 Run 45's ECO stopped with signal 11 in ``RepairAntennas::setDiodeLoc``
 (``dbInst::getBBox``), in the ECO's own OpenROAD run, where the global
 router had been started incrementally before the fill and the swept cells
-were destroyed. The antenna rounds and the fill now run in a run of their
-own (``scripts/eco_antennas.tcl``), which reads the routed ECO afresh. On a
+were destroyed. That was taken for the cause at first, and the antenna
+rounds and the fill were moved to a run of their own
+(``scripts/eco_antennas.tcl``), which reads the routed ECO afresh. On a
 test database (run 45's routed base with the diodes of 400 nets removed,
 61 nets then over the rule) the repair there inserted 76 diodes without
-stopping; the test's own surgery then left broken nets, so it says
-nothing about the route after the repair.
+stopping. Run 47's ECO then stopped the same way in the new run (7 nets
+over the rule). The cause is a name clash: the repair names a new diode
+``ANTENNA_n`` with n one more than the number of diodes in the block, the
+ECO's sweep had removed 4 of the base's ``ANTENNA_1`` to ``ANTENNA_4727``,
+so the name was taken, no instance was made, and the repair used it. On
+run 47's routed ECO, in runs of their own: without placeholders the repair
+stopped; with an unplaced placeholder under each of the 4 free names it
+inserted 9 diodes (``ANTENNA_4728`` to ``ANTENNA_4736``). The test database
+above had freed hundreds of names, so it could not show the clash. Each
+repair in the ECO's runs now has such placeholders, destroyed right after
+it (``scripts/repair_common.tcl``); the run of its own stays.
 
 Run 49 ran ``make build/eco/layout/5_route.odb`` on a copy of run 45's build
 at 8 threads, with the balance's setup target at 0.10 ns (so its base is

@@ -1,16 +1,13 @@
 # Antenna repair and fill of the lending revision's physical ECO, in an
 # OpenROAD run of its own (make eco, after scripts/eco_lending.tcl)
 #
-# On run 45's base the ECO's incremental detailed route left 11 nets over
-# the antenna rule, and the flow's repair_antennas, called in the ECO's own
-# run, stopped OpenROAD with signal 11 in RepairAntennas::setDiodeLoc
-# (dbInst::getBBox). That run had started the global router incrementally
-# before it destroyed the base's fill and the swept cells. Here the routed
-# ECO is read afresh, as the flow's detailed routing stage reads its
-# database, and the same rounds run (scripts/incremental_route.tcl): the
-# repair and a detailed route, up to MAX_REPAIR_ANTENNAS_ITER_DRT times,
-# then the rip-up and reroute of any violation left (scripts/eco_ripup.tcl),
-# which fails the stage if one remains. Tie cells that a diode crowds
+# The routed ECO is read afresh, as the flow's detailed routing stage reads
+# its database, and the flow's rounds run (scripts/incremental_route.tcl):
+# the repair and a detailed route, up to MAX_REPAIR_ANTENNAS_ITER_DRT times,
+# each repair with placeholders under the diode names that the ECO's sweep
+# freed (diode_name_placeholders, scripts/repair_common.tcl); then the
+# rip-up and reroute of any violation left (scripts/eco_ripup.tcl), which
+# fails the stage if one remains. Tie cells that a diode crowds
 # (flow/tie_padding.tcl) are legalized alone and their nets routed again.
 # The fill goes in last.
 #

@@ -732,11 +732,7 @@ puts "eco: wires of $changed changed nets removed"
 # with the database before the detailed route kept as 5_eco_grt.odb; then
 # rip-up and reroute of what violations remain (scripts/eco_ripup.tcl),
 # which fails the stage if any are left. The antenna repair and the fill
-# follow in an OpenROAD run of their own (scripts/eco_antennas.tcl): on run
-# 45's base the repair here stopped OpenROAD with signal 11
-# (RepairAntennas::setDiodeLoc) on the 11 nets that the route left over the
-# antenna rule, in this run, where the global router had been started
-# incrementally before the fill and the swept cells were destroyed.
+# follow in an OpenROAD run of their own (scripts/eco_antennas.tcl).
 set ::incremental_route::defer_antennas 1
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
 eco_ripup::clean 5_eco

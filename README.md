@@ -119,12 +119,15 @@ violations of a run that was stopped:
   sign-off times them (maximum RC at ss, minimum at ff). It had read the
   flow's nominal extraction at both, which gave run 45's 0.441 ns at ss;
   the same database reads 0.373 ns at ss with maximum RC.
-* The lending ECO's antenna repair and fill run in an OpenROAD run of their
-  own (`scripts/eco_antennas.tcl`): in the ECO's own run, where the global
-  router was started incrementally before cells were destroyed, the repair
-  stopped OpenROAD with signal 11 on run 45's base. The rip-up after an
-  incremental route now bars the violation's spot from its second round,
-  and a macro's free edge near it in a third (`scripts/eco_ripup.tcl`).
+* OpenROAD's antenna repair names a new diode after the number of diodes
+  in the block, and stops with signal 11 when that name is taken. The
+  lending ECO's sweep removes 4 of the base's diodes, and run 47's ECO
+  stopped there, as run 45's had. Each repair in the ECO's runs now has placeholders under the
+  freed names (`scripts/repair_common.tcl`), and the ECO's antenna repair
+  and fill run in an OpenROAD run of their own (`scripts/eco_antennas.tcl`).
+  The rip-up after an incremental route now bars the violation's spot from
+  its second round, and a macro's free edge near it in a third
+  (`scripts/eco_ripup.tcl`).
 
 Base, run 47, sign-off on its GDS:
 
@@ -267,10 +270,6 @@ Open items and known weaknesses:
   The tap balance at the tree stage misses the routed arrivals of the
   taps with long ribs by up to 0.4 ns, and the routed clock balance takes
   that up by sizing cells in place.
-* The ECO's antenna run (`scripts/eco_antennas.tcl`) was tried on a test
-  database whose own changes broke nets; its repair inserted diodes
-  there without stopping, but its route after the repair has not been
-  seen on a real ECO.
 * The SRAM word line check runs only in the bench. Sign-off's mutants read
   the RTL without assertions and the kit's SRAM model does not model a
   word line, so a mutant that dropped the edge after an access would
