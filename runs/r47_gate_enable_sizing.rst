@@ -126,3 +126,27 @@ The clone was pulled to b30d629 (a third rip-up round that also bars a
 macro's free edge near a violation) while that balance ran. The balance had
 read d0927d2's files, and its route ended clean, so the rip-up rounds that
 b30d629 changes did not run in it. The ECO stage began at b30d629.
+
+Run 47's lending revision
+-------------------------
+
+``make signoff-eco`` in run 47's clone at cbb7bbc (the base's balance ran
+again there, since ``scripts/eco_ripup.tcl`` had changed, and wrote the
+same ``5_route.odb`` byte for byte; the base's final database was not
+rebuilt). The ECO (``scripts/eco_lending.tcl``): 204 cells added, 12 moved,
+19 removed, 24 cells of the base resized, 389 nets of new cells on their
+own guides with no detour; its detailed route ended with no violation. The
+antenna run (``scripts/eco_antennas.tcl``) found 7 nets over the rule, and
+with the diode name placeholders the repair inserted 9 diodes; the route
+after it went from 173 violations to none, and no rip-up was needed. The
+routed repair (``scripts/eco_repair.tcl``) found 8 slew violations and
+added 4 cells and changed 16 of the base's, 236 cells added or changed in
+all (the revision may change 250); its route was at 184 violations after
+its third iteration when the work landed. The closure round, the
+finishing stages and the revision's sign-off had not run.
+
+The antenna run's report reads "0 of 1761716 fill cells of the base again
+in their places": ``scripts/eco_lending.tcl`` writes each saved fill cell
+as a bare list of four words, so the antenna run reads the four words as
+four entries and matches none. The count is wrong; the fill itself is the
+filler's and is not affected. Not yet mended.

@@ -140,7 +140,16 @@ shift (9 chains, 5,423 flops), the clock tree check (clk skew 0.373 ns at
 ss and 0.158 ns at ff against the clocking section's 0.40 ns) and
 utilization (48.36%, outline 1.4984).
 
-LENDING_RESULT
+The lending revision on run 47's base is not signed off in the work that
+landed. Its patch applies to the mended RTL (`make eco-rtl`) and its bench
+passes (16 of 16). In run 47 its ECO added 204 cells, moved 12 and removed
+19, resized 24 of the base's, and routed clean; the antenna run then
+repaired the 7 nets over the rule with 9 diodes and routed clean again.
+The repair on the routed revision's extraction found 8 slew violations and
+brought the count to 236 cells added or changed, of the 250 that the
+revision may change. Its route was still converging (184 violations after three iterations)
+when the work landed, and the closure round, the finishing stages and the
+revision's sign-off had not run (`runs/r47_gate_enable_sizing.rst`).
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
@@ -229,8 +238,8 @@ level.
 
 ## Status
 
-Release 1.0 is signed off and made (above). The design on main is not
-signed off (see Since release 1.0). Closed:
+Release 1.0 is signed off and made (above). On main the base is signed
+off (run 47) and the lending revision is not (see Since release 1.0). Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
@@ -306,6 +315,9 @@ Open items and known weaknesses:
 * The ECO's own simulation check can pass a wrong patch; sign-off's
   equiv, rtl and gatesim checks on the revision are what settle it.
 * ECO gates can move up to 200 um from their centres.
+* The ECO's antenna run reports a wrong count of the base's fill cells
+  back in their places (0 of 1,761,716 in run 47): the saved list is
+  written without braces round each entry. The fill is not affected.
 * The rip-up and reroute pass (`scripts/eco_ripup.tcl`) cleared the
   detailed route's leftovers in the clock balance of runs 45, 47 and 48,
   failed in run 49's ECO, and failed in a stopped start of run 47's
