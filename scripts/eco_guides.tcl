@@ -4,40 +4,50 @@
 # the cells whose nets are checked), ::eco_direct_limit and, if not one,
 # ::eco_guide_margin before its first detailed route.
 
-# Detours of the incremental global route. In run 24 the guides of twelve
-# nets of new cells ran 2.6 to 3.4 mm for 190 to 550 um of span, round a
-# macro, and the routed nets failed sign-off's slack and slew after two
-# hours of detailed routing. The length of a net's guides is the area of
-# the gcells they cover over the gcell's width. A net of new cells whose
-# guides exceed three times its span and 200 um, and reach more than 300 um
-# beyond the box of its pins, stops the stage before the first detailed
-# route: a route round one of the macros, which are 400 to 680 um across,
-# goes that far out. (With the length alone, the scan enable net of the
-# new flops, 40 pins, was counted a detour; its guides reach 145 to 176 um
-# beyond its pins' box.)
+# Detours of the incremental global route. The length of a net's guides is
+# the area of the gcells they cover over the gcell's width; a net of new
+# cells detours when that length exceeds twice the rectilinear minimum
+# spanning tree of its pins (cell centres) and 150 um. The tree, not the
+# box of the pins, is the measure, so that a net of many pins spread over
+# the block (the scan enable net of the new flops, 40 pins) is not counted.
+# Routes round a macro (run 24: 2.6 to 3.4 mm of guides for 190 to 550 um
+# of span) and local ones through the policer's mouth, where the global
+# router sent them (run 47: 28 nets with 0.6 to 1.2 mm of guides
+# for 100 to 360 um of tree, up to 248 fF on a flop's output, -3.9 ns at the
+# routed revision) are both caught.
 #
 # A detoured net gets direct guides (eco_direct_guides) and the check runs
 # again; more than eco_direct_limit detours, or one left after the rewrite,
-# stops the stage. With the gates pulled together and the layer adjustments
-# at zero (below), one net was left on run 24's database: bit 20 of
-# p2_threshold_value, whose register stands by desc_mem1's north-west
-# corner, where the edges between it and the new inverter 57 um north of it
-# had no track left; its guides ran 2,677 um round desc_mem1. A one-net
-# overflow that the global router settles only by a 2.6 mm detour is left
-# to the detailed router, which resolves it by rip-up and reroute of the
-# nets there (its violations then count like any other).
+# stops the stage. The detailed router then settles the overflow of those
+# boxes by rip-up and reroute of the nets there (its violations count like
+# any other).
+proc eco_tree_length {points} {
+  set rest [lrange $points 1 end]
+  lassign [lindex $points 0] x0 y0
+  set distances [lmap point $rest { lassign $point x y; expr {abs($x - $x0) + abs($y - $y0)} }]
+  set total 0
+  while {[llength $rest]} {
+    set best 0
+    for {set index 1} {$index < [llength $distances]} {incr index} {
+      if {[lindex $distances $index] < [lindex $distances $best]} { set best $index }
+    }
+    set total [expr {$total + [lindex $distances $best]}]
+    lassign [lindex $rest $best] bx by
+    set rest [lreplace $rest $best $best]
+    set distances [lreplace $distances $best $best]
+    set updated {}
+    foreach point $rest distance $distances {
+      lassign $point x y
+      lappend updated [expr {min($distance, abs($x - $bx) + abs($y - $by))}]
+    }
+    set distances $updated
+  }
+  return $total
+}
 proc eco_guide_length {net gcell} {
   set covered {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    upvar guide_box guide_box
-    if {![info exists guide_box]} {
-      set guide_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    } else {
-      lassign $guide_box x0 y0 x1 y1
-      set guide_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
-        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
-    }
     for {set x [expr {[$box xMin] / $gcell}]} {$x <= ([$box xMax] - 1) / $gcell} {incr x} {
       for {set y [expr {[$box yMin] / $gcell}]} {$y <= ([$box yMax] - 1) / $gcell} {incr y} {
         dict set covered "$x $y" 1
@@ -46,7 +56,9 @@ proc eco_guide_length {net gcell} {
   }
   return [expr {[dict size $covered] * $gcell}]
 }
-proc eco_check_detours {new_cells} {
+# A net in direct (a dict) has had its guides replaced: it detours if they
+# reach more than ::eco_guide_margin + 1 gcells beyond its pins' cells.
+proc eco_check_detours {new_cells {direct {}}} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
   set grid [$block getGCellGrid]
@@ -68,34 +80,38 @@ proc eco_check_detours {new_cells} {
   set detour_nets {}
   set checked 0
   foreach net [dict keys $nets] {
-    set xs {}
-    set ys {}
+    set points {}
     foreach iterm [$net getITerms] {
       set box [[$iterm getInst] getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
     foreach bterm [$net getBTerms] {
       set box [$bterm getBBox]
-      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    if {[llength $xs] < 2} continue
-    set pin_x0 [tcl::mathfunc::min {*}$xs]
-    set pin_x1 [tcl::mathfunc::max {*}$xs]
-    set pin_y0 [tcl::mathfunc::min {*}$ys]
-    set pin_y1 [tcl::mathfunc::max {*}$ys]
-    set span [expr {$pin_x1 - $pin_x0 + $pin_y1 - $pin_y0}]
-    unset -nocomplain guide_box
+    if {[llength $points] < 2} continue
     set length [eco_guide_length $net $gcell]
     if {$length == 0} { utl::error FLW 981 "eco: net [$net getName] of a new cell has no guides" }
     incr checked
-    lassign $guide_box x0 y0 x1 y1
-    set beyond [expr {max($pin_x0 - $x0, $x1 - $pin_x1, $pin_y0 - $y0, $y1 - $pin_y1)}]
-    if {$length > 3 * $span + 200 * $dbu && $beyond > 300 * $dbu} {
+    if {[dict exists $direct $net]} {
+      set cells [concat [lmap iterm [$net getITerms] {[$iterm getInst] getBBox}] [lmap bterm [$net getBTerms] {$bterm getBBox}]]
+      set guides [lmap guide [$net getGuides] {$guide getBox}]
+      set beyond [expr {max([tcl::mathfunc::min {*}[lmap b $cells {$b xMin}]] - [tcl::mathfunc::min {*}[lmap b $guides {$b xMin}]],
+        [tcl::mathfunc::min {*}[lmap b $cells {$b yMin}]] - [tcl::mathfunc::min {*}[lmap b $guides {$b yMin}]],
+        [tcl::mathfunc::max {*}[lmap b $guides {$b xMax}]] - [tcl::mathfunc::max {*}[lmap b $cells {$b xMax}]],
+        [tcl::mathfunc::max {*}[lmap b $guides {$b yMax}]] - [tcl::mathfunc::max {*}[lmap b $cells {$b yMax}]])}]
+      set margin [expr {[info exists ::eco_guide_margin] ? $::eco_guide_margin : 1}]
+      if {$beyond > ($margin + 1) * $gcell} {
+        lappend detour_nets $net
+        lappend detours [format "%s guides reach %.0f um beyond its pins' cells" [$net getName] [expr {double($beyond) / $dbu}]]
+      }
+      continue
+    }
+    set tree [eco_tree_length $points]
+    if {$length > 2 * $tree + 150 * $dbu} {
       lappend detour_nets $net
-      lappend detours [format "%s %.0f um of guides for %.0f um of span, %.0f um beyond its pins" [$net getName] \
-        [expr {double($length) / $dbu}] [expr {double($span) / $dbu}] [expr {double($beyond) / $dbu}]]
+      lappend detours [format "%s %.0f um of guides for %.0f um of tree" [$net getName] \
+        [expr {double($length) / $dbu}] [expr {double($tree) / $dbu}]]
     }
   }
   puts "eco: guides of $checked nets of new cells read, [llength $detours] detours"
@@ -160,8 +176,12 @@ proc eco_settle_detours {new_cells} {
   }
   set xs [[[ord::get_db_block] getGCellGrid] getGridX]
   set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
-  foreach net $detours { eco_direct_guides $net $gcell }
-  set left [eco_check_detours $new_cells]
+  set direct {}
+  foreach net $detours {
+    eco_direct_guides $net $gcell
+    dict set direct $net 1
+  }
+  set left [eco_check_detours $new_cells $direct]
   if {[llength $left]} {
     utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced"
   }

@@ -9,12 +9,12 @@ source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] eco_ripup.tcl]
 
 # Detour check and direct guides (scripts/eco_guides.tcl), run once before
-# the first detailed route on the nets of ::new_cells. Up to 10 detoured
+# the first detailed route on the nets of ::new_cells. Up to 40 detoured
 # nets get direct guides, each holding three gcells round its pins' box, as
 # in the routed repair (scripts/eco_repair.tcl): the repair below adds
 # buffers on the new cells' nets, and their route crosses the same mouth.
 source [file join [file dirname [info script]] eco_guides.tcl]
-set ::eco_direct_limit 10
+set ::eco_direct_limit 40
 set ::eco_guide_margin 3
 
 set ::clock_tree_built 1
@@ -744,7 +744,7 @@ puts $state "# Written by scripts/eco_lending.tcl: the base's fill cells, name, 
 puts $state "set ::eco_fill_saved {"
 foreach item $fill_saved {
   lassign $item name master x y
-  puts $state "  [list $name [$master getName] $x $y]"
+  puts $state "  [list [list $name [$master getName] $x $y]]"
 }
 puts $state "}"
 close $state

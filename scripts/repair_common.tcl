@@ -289,7 +289,7 @@ proc eco_round_setup {} {
 # to 520 um of span), and the flow's finish report then read -5.30 ns and
 # slews of up to 5 ns on them. Before the first detailed route, the nets of
 # new_cells are therefore checked as the ECO checks its own
-# (scripts/eco_guides.tcl), and up to 10 detoured nets get direct guides.
+# (scripts/eco_guides.tcl), and up to 40 detoured nets get direct guides.
 # In run 28 the direct guides held one gcell round the pins. One net's pins
 # stood on both sides of desc_mem1's top left corner, and its box left the
 # router only the corner itself: the first route ended with 5 shorts on
@@ -299,7 +299,7 @@ proc eco_round_setup {} {
 proc route_round {snapshot new_cells stem} {
   legalise_and_clear $snapshot
   set ::new_cells $new_cells
-  set ::eco_direct_limit 10
+  set ::eco_direct_limit 40
   set ::eco_guide_margin 3
   set ::env(DETAILED_ROUTE_END_ITERATION) 30
   incremental_route::finish $stem
