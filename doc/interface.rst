@@ -129,7 +129,10 @@ descriptor is served at least once in four slots. At 82.5 MHz that is
 41.25 M descriptors per second in each direction, less one slot in 256 that the
 background refresh may take under full load. While every stream has a
 descriptor waiting, the refresh takes exactly one slot in every 256, so the
-merge accepts 255 descriptors in every 256 slots.
+merge accepts 255 descriptors in every 256 slots. At ``CAL_SHIFT`` 6 and 7
+the release falls short of this while a full load builds a backlog, by up
+to about 2% in its first 13,000 slots, and then keeps pace (specification,
+shaper section, Release rate).
 
 One flow can be released at most once in seven slots (14 cycles, 5.89 M
 descriptors per second), because a released flow passes through the queue

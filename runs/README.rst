@@ -199,6 +199,9 @@ Records:
 * ``r42_shared_gate_enable.rst``: one OR that drove three SRAM port clock
   gates up to 1.4 mm apart, and its copies beside each gate; the clock
   balance's legalization of resized and crowded tie cells.
+* ``b01_release_backlog.rst``: bench measurement B1, the slots in which
+  the release waits for a join queue of five while a full load builds a
+  backlog at ``CAL_SHIFT`` 5 to 7, with the bench patch that makes it.
 * ``r47_gate_enable_sizing.rst``: the clock balance's setup sizing of the
   SRAM port gate enables (run 48, then run 47 from an empty build, both
   SIGNOFF PASS on the base), the clock tree check at each corner's own RC,

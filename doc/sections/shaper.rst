@@ -363,12 +363,28 @@ Release rate
 ~~~~~~~~~~~~
 
 While flows are due, the shaper releases one in every slot but the slot in
-256 whose fine walk step the refresh takes. The departure queue is fed by
-the fine walk (one flow a slot) and by joins that are already due, so while
-a backlog lasts it holds enough flows to cover the few slots in which the
-walk waits for a detach in flight. In the testbench's workload run (32 fast
-and 64 slow flows, all four streams at full rate, ``SHIFT`` = 2) the shaper
-releases 41.10 M descriptors a second against 41.09 M accepted.
+256 whose fine walk step the refresh takes, and, at ``SHIFT`` 6 and 7, slots
+in which the release waits for a join queue of five while a full load builds
+a backlog: a due join that found the departure queue full has waited at the
+issue until the join queue reached five, and then goes to the fine slot at
+``pos`` (see the calendar above). In the testbench's measurement of this
+(bench measurement B1 in the run records: 32 flows at 16 cycles a frame and
+64 at 40, all four streams offering 64-byte descriptors in every cycle from
+an empty calendar, 24 runs at each ``SHIFT``), the release waited so in 197
+to 236 of the first 13,200 slots at ``SHIFT`` 7 and in 104 to 151 at
+``SHIFT`` 6, against 0 to 51 at ``SHIFT`` 5, where the refresh takes about
+50 of those slots. Over 10,240 slots from 6,000 cycles on it released 0.979
+to 0.990 a slot at ``SHIFT`` 7 (40.4 to 40.8 M/s) and 0.987 to 0.993 at
+``SHIFT`` 6. Once the backlog has built up (about 200 descriptors queued at
+``SHIFT`` 7) the release keeps pace: in the next 17,000 slots such waits
+numbered 39 to 106 and 52 to 81, where the refresh takes 66, and from 40,000
+cycles on it released 0.994 to 0.998 a slot (41.0 to 41.2 M/s) at both. The
+departure queue is fed by the fine walk (one flow a slot) and by joins that
+are already due, so while a backlog lasts it holds enough flows to cover the
+few slots in which the walk waits for a detach in flight. In the testbench's
+workload run (32 fast and 64 slow flows, all four streams at full rate,
+``SHIFT`` = 2) the shaper releases 41.10 M descriptors a second against
+41.09 M accepted.
 
 One flow is released at most once in seven slots (14 cycles), or 5.89 M
 times a second. Its next departure leaves the queue manager at E(k+2) and

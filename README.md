@@ -342,6 +342,12 @@ Open items and known weaknesses:
 * The bench's check of release slots lost at `CAL_SHIFT` 7 (at most 16 of
   4,096) reads 13 when it runs after the shaper case; over 40 periods the
   rate is 7 to 18 of 10,240.
+* At `CAL_SHIFT` 6 and 7 the release waits for a join queue of five in
+  some slots while a full load builds a backlog on an empty calendar: 0.979
+  to 0.990 releases a slot at 7 over 10,240 slots from 6,000 cycles, and
+  0.994 to 0.998 once the backlog has built up (bench measurement B1,
+  `runs/b01_release_backlog.rst`; the specification's shaper section states
+  it). The bench's own tests do not cover it.
 * desc_mem0 and desc_mem1 have no guard against a read and a write of one
   row at one edge; they rely on a flow never being released in two
   adjacent slots (the shaper section). In scan shift every port clock
