@@ -168,6 +168,28 @@ proc eco_direct_guides {net gcell} {
     [$net getName] $layers [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $kept]]
 }
+# The box that eco_direct_guides would give a net, against the macros: a
+# box that meets one leaves the router only the macro's edge and corner
+# inside it. On run 47's ECO the detailed route with such boxes stalled in
+# one of its iterations for over 40 minutes; those nets keep the global
+# route's guides.
+proc eco_direct_box_meets_macro {net gcell} {
+  set block [ord::get_db_block]
+  set boxes {}
+  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
+  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
+  set margin [expr {[info exists ::eco_guide_margin] ? $::eco_guide_margin : 1}]
+  set x0 [expr {([tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]] / $gcell - $margin) * $gcell}]
+  set y0 [expr {([tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]] / $gcell - $margin) * $gcell}]
+  set x1 [expr {(([tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]] + $gcell - 1) / $gcell + $margin) * $gcell}]
+  set y1 [expr {(([tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]] + $gcell - 1) / $gcell + $margin) * $gcell}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} { return 1 }
+  }
+  return 0
+}
 proc eco_settle_detours {new_cells} {
   set detours [eco_check_detours $new_cells]
   if {[llength $detours] == 0} return
@@ -177,13 +199,19 @@ proc eco_settle_detours {new_cells} {
   set xs [[[ord::get_db_block] getGCellGrid] getGridX]
   set gcell [expr {[lindex $xs 2] - [lindex $xs 1]}]
   set direct {}
+  set kept 0
   foreach net $detours {
+    if {[eco_direct_box_meets_macro $net $gcell]} {
+      puts "eco: [$net getName] keeps its guides: its direct box would meet a macro"
+      incr kept
+      continue
+    }
     eco_direct_guides $net $gcell
     dict set direct $net 1
   }
   set left [eco_check_detours $new_cells $direct]
-  if {[llength $left]} {
-    utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced"
+  if {[llength $left] > $kept} {
+    utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced, $kept of them kept by a macro"
   }
 }
 # The check runs once, before the first detailed route
