@@ -122,23 +122,55 @@ proc eco_check_detours {new_cells {direct {}}} {
 # box over the box of its pins' cells and ::eco_guide_margin gcells round it
 # (one if unset), on gcell lines and inside the die; the pin access guides
 # (connected to a pin) stay. No guide is marked congested.
-proc eco_direct_guides {net gcell} {
+#
+# A box that meets a macro leaves the router only the macro's edge and
+# corner inside it: on run 47's ECO the detailed route with such boxes
+# stalled in one of its iterations for over 40 minutes. The box is
+# therefore cut back to the macro's edge on the side that keeps most of it
+# and still holds the pins' cells; if no side does, the net keeps the
+# global route's guides (eco_direct_box returns an empty list).
+proc eco_direct_box {net gcell} {
   set block [ord::get_db_block]
-  set tech [[ord::get_db] getTech]
   set boxes {}
   foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
   foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
   if {[llength $boxes] < 2} { utl::error FLW 983 "eco: net [$net getName] has fewer than two pins" }
-  set x0 [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]
-  set y0 [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]
-  set x1 [tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]]
-  set y1 [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]
+  set cx0 [tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]]
+  set cy0 [tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]]
+  set cx1 [tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]]
+  set cy1 [tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]]
   set die [$block getDieArea]
   set margin [expr {[info exists ::eco_guide_margin] ? $::eco_guide_margin : 1}]
-  set x0 [expr {max([$die xMin], ($x0 / $gcell - $margin) * $gcell)}]
-  set y0 [expr {max([$die yMin], ($y0 / $gcell - $margin) * $gcell)}]
-  set x1 [expr {min([$die xMax], (($x1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
-  set y1 [expr {min([$die yMax], (($y1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
+  set x0 [expr {max([$die xMin], ($cx0 / $gcell - $margin) * $gcell)}]
+  set y0 [expr {max([$die yMin], ($cy0 / $gcell - $margin) * $gcell)}]
+  set x1 [expr {min([$die xMax], (($cx1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
+  set y1 [expr {min([$die yMax], (($cy1 + $gcell - 1) / $gcell + $margin) * $gcell)}]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    if {!($x1 > [$macro xMin] && $x0 < [$macro xMax] && $y1 > [$macro yMin] && $y0 < [$macro yMax])} continue
+    set best {}
+    foreach cut [list \
+        [list $x0 $y0 [$macro xMin] $y1 [expr {$cx1 <= [$macro xMin]}]] \
+        [list [$macro xMax] $y0 $x1 $y1 [expr {$cx0 >= [$macro xMax]}]] \
+        [list $x0 $y0 $x1 [$macro yMin] [expr {$cy1 <= [$macro yMin]}]] \
+        [list $x0 [$macro yMax] $x1 $y1 [expr {$cy0 >= [$macro yMax]}]]] {
+      lassign $cut nx0 ny0 nx1 ny1 holds
+      if {!$holds} continue
+      set area [expr {double($nx1 - $nx0) * ($ny1 - $ny0)}]
+      if {$best eq {} || $area > [lindex $best 0]} { set best [list $area $nx0 $ny0 $nx1 $ny1] }
+    }
+    if {$best eq {}} { return {} }
+    lassign $best - x0 y0 x1 y1
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+proc eco_direct_guides {net gcell} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set box [eco_direct_box $net $gcell]
+  if {$box eq {}} { utl::error FLW 983 "eco: net [$net getName] has no direct box clear of the macros" }
+  lassign $box x0 y0 x1 y1
   set bottom [$tech findLayer $::env(MIN_ROUTING_LAYER)]
   set top [$tech findLayer $::env(MAX_ROUTING_LAYER)]
   if {$bottom eq "NULL" || $top eq "NULL"} {
@@ -168,28 +200,6 @@ proc eco_direct_guides {net gcell} {
     [$net getName] $layers [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
     [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [llength $kept]]
 }
-# The box that eco_direct_guides would give a net, against the macros: a
-# box that meets one leaves the router only the macro's edge and corner
-# inside it. On run 47's ECO the detailed route with such boxes stalled in
-# one of its iterations for over 40 minutes; those nets keep the global
-# route's guides.
-proc eco_direct_box_meets_macro {net gcell} {
-  set block [ord::get_db_block]
-  set boxes {}
-  foreach iterm [$net getITerms] { lappend boxes [[$iterm getInst] getBBox] }
-  foreach bterm [$net getBTerms] { lappend boxes [$bterm getBBox] }
-  set margin [expr {[info exists ::eco_guide_margin] ? $::eco_guide_margin : 1}]
-  set x0 [expr {([tcl::mathfunc::min {*}[lmap b $boxes { $b xMin }]] / $gcell - $margin) * $gcell}]
-  set y0 [expr {([tcl::mathfunc::min {*}[lmap b $boxes { $b yMin }]] / $gcell - $margin) * $gcell}]
-  set x1 [expr {(([tcl::mathfunc::max {*}[lmap b $boxes { $b xMax }]] + $gcell - 1) / $gcell + $margin) * $gcell}]
-  set y1 [expr {(([tcl::mathfunc::max {*}[lmap b $boxes { $b yMax }]] + $gcell - 1) / $gcell + $margin) * $gcell}]
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    if {$x1 > [$box xMin] && $x0 < [$box xMax] && $y1 > [$box yMin] && $y0 < [$box yMax]} { return 1 }
-  }
-  return 0
-}
 proc eco_settle_detours {new_cells} {
   set detours [eco_check_detours $new_cells]
   if {[llength $detours] == 0} return
@@ -201,8 +211,8 @@ proc eco_settle_detours {new_cells} {
   set direct {}
   set kept 0
   foreach net $detours {
-    if {[eco_direct_box_meets_macro $net $gcell]} {
-      puts "eco: [$net getName] keeps its guides: its direct box would meet a macro"
+    if {[eco_direct_box $net $gcell] eq {}} {
+      puts "eco: [$net getName] keeps its guides: no direct box clear of the macros holds its pins"
       incr kept
       continue
     }
@@ -211,7 +221,7 @@ proc eco_settle_detours {new_cells} {
   }
   set left [eco_check_detours $new_cells $direct]
   if {[llength $left] > $kept} {
-    utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced, $kept of them kept by a macro"
+    utl::error FLW 982 "eco: [llength $left] nets of new cells still detour after their guides were replaced, $kept of them kept for want of a box"
   }
 }
 # The check runs once, before the first detailed route
