@@ -34,7 +34,11 @@ clock balance's figures before resizing, and run 41's the same on its
 routed database, with the router's final count. Runs 42 to 45's global
 route rows are the flow's report after its repair at the global route, and
 run 42's second row its clock balance's figures before resizing. Run 45's
-second row is sign-off's on the base's GDS, as for runs 31 and 32. Runs 11 and
+second row is sign-off's on the base's GDS, as for runs 31 and 32. Run 47's
+lending row is its closure round's reading of the repaired routed revision
+(maximum RC at ss, hold at ff) and the router's count, and run 50's is the
+project's extraction and a scratch timing script at ss on its ECO route,
+which ended with one violation. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -92,6 +96,8 @@ r45    sign-off (GDS)        -0.244    -0.244    +0.062   0           0    449,8
 r48    sign-off (GDS)        +0.048    0.0       +0.062   --          0    449,893, 48.36%       55,459  r45's route, balance of f52667e at 0.05
 r49    ECO route             --        --        --       --          1    --                    --      r45's route, balance at 0.10; ECO fails
 r47    sign-off (GDS)        +0.048    0.0       +0.062   0           0    449,893, 48.36%       55,459  33922b3, finished at d0927d2/b30d629
+r47    lending closure       -1.081    -33.95    +0.064   --          0    --                    --      cbb7bbc; closure stops at 260 cells
+r50    ECO route             -1.276    --        --       --          1    --                    --      3b1b63a on r47's base; ECO stops
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -199,6 +205,10 @@ Records:
 * ``r42_shared_gate_enable.rst``: one OR that drove three SRAM port clock
   gates up to 1.4 mm apart, and its copies beside each gate; the clock
   balance's legalization of resized and crowded tie cells.
+* ``r50_lending_detours.rst``: the lending revision on run 47's base: its
+  ECO chain stopped at the closure's cell count, the local detours through
+  the policer's mouth behind it, the detour check on the pins' spanning
+  tree, and runs 50 and 51 with direct guides.
 * ``b01_release_backlog.rst``: bench measurement B1, the slots in which
   the release waits for a join queue of five while a full load builds a
   backlog at ``CAL_SHIFT`` 5 to 7, with the bench patch that makes it.

@@ -15,20 +15,20 @@ orontes_tm,synth_cells,42445
 orontes_tm,timed_endpoints,24362
 orontes_tm,wire_length_um,2.74442e+06
 orontes_tm-base,bench_accept_mdps,41.09
-orontes_tm-base,bench_release_mdps,41.07
-orontes_tm-base,cell_area_um2,448215
+orontes_tm-base,bench_release_mdps,41.1
+orontes_tm-base,cell_area_um2,449893
 orontes_tm-base,core_area_um2,6.75543e+06
 orontes_tm-base,die_area_um2,6.81391e+06
 orontes_tm-base,excepted_endpoints,332
 orontes_tm-base,exceptions,16
-orontes_tm-base,hold_slack_ns,0.081851
+orontes_tm-base,hold_slack_ns,0.061621
 orontes_tm-base,max_delays_ns,12
 orontes_tm-base,period_ns,12.121
-orontes_tm-base,power_mw,148.327
-orontes_tm-base,setup_slack_ns,0.106705
-orontes_tm-base,synth_cells,42445
-orontes_tm-base,timed_endpoints,24362
-orontes_tm-base,wire_length_um,2.77492e+06
+orontes_tm-base,power_mw,128.314
+orontes_tm-base,setup_slack_ns,0.048168
+orontes_tm-base,synth_cells,43505
+orontes_tm-base,timed_endpoints,24537
+orontes_tm-base,wire_length_um,2.92006e+06
 orontes_tm-eco,bench_accept_mdps,41.09
 orontes_tm-eco,bench_release_mdps,41.07
 orontes_tm-eco,cell_area_um2,450184

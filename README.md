@@ -128,6 +128,12 @@ violations of a run that was stopped:
   The rip-up after an incremental route now bars the violation's spot from
   its second round, and a macro's free edge near it in a third
   (`scripts/eco_ripup.tcl`).
+* The lending ECO's detour check (`scripts/eco_guides.tcl`) flags a net of
+  new cells whose global route guides exceed twice the rectilinear
+  spanning tree of its pins and 150 um, and up to 40 such nets get direct
+  guides: a box ten gcells round the pins' cells in the ECO (three in the
+  repair rounds), cut back to a macro's edge. The old rule passed local
+  detours through the policer's mouth (`runs/r50_lending_detours.rst`).
 
 Base, run 47, sign-off on its GDS:
 
@@ -140,16 +146,34 @@ shift (9 chains, 5,423 flops), the clock tree check (clk skew 0.373 ns at
 ss and 0.158 ns at ff against the clocking section's 0.40 ns) and
 utilization (48.36%, outline 1.4984).
 
-The lending revision on run 47's base is not signed off in the work that
-landed. Its patch applies to the mended RTL (`make eco-rtl`) and its bench
-passes (16 of 16). In run 47 its ECO added 204 cells, moved 12 and removed
-19, resized 24 of the base's, and routed clean; the antenna run then
-repaired the 7 nets over the rule with 9 diodes and routed clean again.
-The repair on the routed revision's extraction found 8 slew violations and
-brought the count to 236 cells added or changed, of the 250 that the
-revision may change. Its route was still converging (184 violations after three iterations)
-when the work landed, and the closure round, the finishing stages and the
-revision's sign-off had not run (`runs/r47_gate_enable_sizing.rst`).
+`signoff run signoff/orontes_tm.toml --release` on run 47's build (clone
+at commit d9de458, which changes only the lending ECO's scripts, the
+documents and `runs/` after the base's stages):
+
+    SIGNOFF PASS orontes_tm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The lending revision on run 47's base is not signed off. Its patch
+applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
+16). Its physical ECO is where the work stands
+(`runs/r50_lending_detours.rst`):
+
+* Run 47's ECO chain (commit cbb7bbc) routed clean, but the routed
+  revision read -3.862 ns at maximum RC with 141 slew violations; the
+  routed repair and the closure round brought it to +0.048 ns before the
+  closure's route, with 260 cells counted against the specification's
+  250, and the closure stopped there.
+* The cause: 27 nets of new cells routed 0.6 to 1.2 mm round through the
+  policer's mouth by desc_mem1's north-west corner, where the base's
+  wiring uses up to 61% of the tracks above met1, for 100 to 360 um of
+  spanning tree. The detour check, made for routes round a macro, passed
+  them.
+* The detour check now measures guides against the pins' spanning tree,
+  and detoured nets get direct guides, cut back at a macro's edge. Run 50
+  (commit 3b1b63a) routed with them to one met1 short at a new flop's D
+  and SCE pins, which three rip-up rounds left (FLW-976); its routed
+  database read -1.276 ns, all of it through one net kept on its detoured
+  guides. Run 51 (commit d9de458, boxes cut at macros and ten gcells
+  round the pins) was in its detailed route when the work landed.
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
@@ -205,9 +229,10 @@ typical view, so every timing, power and IR figure that involves them is
 an estimate. The base's figures from run 31 equal run 23's at 10 threads
 in every recorded figure (`signoff run --record` left the base's rows of
 `runs/signoff.csv` unchanged).
-The table is release 1.0's, and `runs/signoff.csv` holds its figures;
-run 47's figures for the design on main are given under Since release
-1.0.
+The table is release 1.0's; run 47's figures for the design on main are
+given under Since release 1.0. `runs/signoff.csv` holds run 47's recorded
+figures for the base and release 1.0's for the lending revision, which
+has no sign-off on main.
 
 | target | specification | base, release 1.0, runs 31 and 32 (commit 2d39413) | lending revision, release 1.0, run 32 (commit c0f8a1b) |
 |---|---|---|---|
@@ -239,7 +264,8 @@ level.
 ## Status
 
 Release 1.0 is signed off and made (above). On main the base is signed
-off (run 47) and the lending revision is not (see Since release 1.0). Closed:
+off, with the release bars too (run 47), and the lending revision is not
+(see Since release 1.0). Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
@@ -301,10 +327,16 @@ Open items and known weaknesses:
   the whole of a corner's parasitics. Its estimate read +0.102 ns in run
   31 and sign-off -0.079 ns; the closure round repairs setup by sizing
   alone for that reason.
-* A net that a repair routes again can detour within the 300 um that the
-  detour check allows (hold_desc[14] in run 31, 6 fF in the base and 76
-  fF after). The closure round repairs what such a detour leaves over a
-  limit; the detour check itself does not see it.
+* A net that a repair routes again can detour within the detour check's
+  allowance (twice its spanning tree and 150 um), and the check reads only
+  nets of new and resized cells: hold_desc[14] in run 31 (6 fF in the
+  base, 76 fF after) was a neighbour's net. The closure round repairs what
+  such a detour leaves over a limit.
+* The lending ECO's direct guides crowd the policer's mouth: in run 47's
+  second ECO route and in a trial route one worker of one iteration ran
+  alone for 40 to 55 minutes, and run 50's route left a short at a new
+  flop's pins that the rip-up did not remove. A net whose box cannot be
+  cut clear of a macro keeps its detoured guides (net17059 in run 50).
 * The ECO's placement estimate is far from its routes: +0.166 ns before
   its route and -1.581 ns on the extraction of the routed revision in run
   31.
@@ -315,9 +347,14 @@ Open items and known weaknesses:
 * The ECO's own simulation check can pass a wrong patch; sign-off's
   equiv, rtl and gatesim checks on the revision are what settle it.
 * ECO gates can move up to 200 um from their centres.
-* The ECO's antenna run reports a wrong count of the base's fill cells
-  back in their places (0 of 1,761,716 in run 47): the saved list is
-  written without braces round each entry. The fill is not affected.
+* The ECO's antenna run reported a wrong count of the base's fill cells
+  back in their places (0 of 1,761,716 in run 47), since the saved list
+  had no braces round each entry. It is written as list elements since
+  commit eab9ded; no antenna run has read the new list yet.
+* The message code FLW-974 stands for two errors: the clock balance's count
+  of SRAM gate enables and the rip-up's missing router report. Renumbering
+  the balance's would rerun the base's clock balance, so it waits for the
+  next layout of the base.
 * The rip-up and reroute pass (`scripts/eco_ripup.tcl`) cleared the
   detailed route's leftovers in the clock balance of runs 45, 47 and 48,
   failed in run 49's ECO, and failed in a stopped start of run 47's
