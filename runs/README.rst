@@ -98,6 +98,7 @@ r49    ECO route             --        --        --       --          1    --   
 r47    sign-off (GDS)        +0.048    0.0       +0.062   0           0    449,893, 48.36%       55,459  33922b3, finished at d0927d2/b30d629
 r47    lending closure       -1.081    -33.95    +0.064   --          0    --                    --      cbb7bbc; closure stops at 260 cells
 r50    ECO route             -1.276    --        --       --          1    --                    --      3b1b63a on r47's base; ECO stops
+r51    ECO route             --        --        --       --          6    --                    --      d9de458 on r47's base; in rip-up round 1
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

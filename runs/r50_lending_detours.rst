@@ -107,4 +107,12 @@ boxes ten gcells round the pins.
 Run 51 (commit d9de458)
 -----------------------
 
-The same set-up as run 50, started at 18:30.
+The same set-up as run 50, from commit d9de458. 28 nets detoured at the
+global route; 27 got direct boxes (``eco_lend_net_069`` and the clock leaf
+net cut back at desc_mem1's top edge) and ``net17059`` kept its guides.
+The detailed route went from 3,733 violations to 65 at its 12th iteration
+(one worker of that iteration ran alone for about 15 minutes) and ended
+its 20 iterations with 6. The first rip-up round (20 nets) started again
+at 396 and stood at 6 from its 4th iteration on. The run was still in
+that round when the work landed, and its stage had not finished, so no
+timing of it was read.

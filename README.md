@@ -173,7 +173,8 @@ applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
   and SCE pins, which three rip-up rounds left (FLW-976); its routed
   database read -1.276 ns, all of it through one net kept on its detoured
   guides. Run 51 (commit d9de458, boxes cut at macros and ten gcells
-  round the pins) was in its detailed route when the work landed.
+  round the pins) ended its detailed route with 6 violations and stood at
+  6 in its first rip-up round when the work landed.
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
