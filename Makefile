@@ -265,7 +265,7 @@ $(ECO_LEND_NETLIST): eco/lend_select.v eco/lend_select.tcl flow/config.mk
 	OUT=$@ yosys -q -l $(ECO_HOME)/lend_select.log -c eco/lend_select.tcl
 	! grep -q '^ *assign' $@
 
-$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_antennas.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_antennas.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl scripts/eco_moves.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)

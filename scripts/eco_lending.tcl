@@ -7,6 +7,7 @@ source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] eco_patch.tcl]
 source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] eco_ripup.tcl]
+source [file join [file dirname [info script]] eco_moves.tcl]
 
 # Detour check and direct guides (scripts/eco_guides.tcl), run once before
 # the first detailed route on the nets of ::new_cells. Up to 40 detoured
@@ -703,12 +704,14 @@ set new_cells [lmap inst $created {$inst getName}]
 
 # Cells added and moved, fill aside
 set added 0
+set added_names [dict create]
 set moved 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $fill_masters} continue
   set name [$inst getName]
   if {![dict exists $cells_before $name]} {
     incr added
+    dict set added_names $name 1
     lassign [$inst getLocation] x y
     set from [expr {[dict exists $start $name] ? [dict get $start $name] : "the repair"}]
     puts $report "added $name [[$inst getMaster] getName] [format {%.2f %.2f} [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] from $from"
@@ -732,11 +735,13 @@ puts "eco: wires of $changed changed nets removed"
 
 # Incremental global and detailed route (scripts/incremental_route.tcl),
 # with the database before the detailed route kept as 5_eco_grt.odb; then
-# rip-up and reroute of what violations remain (scripts/eco_ripup.tcl),
-# which fails the stage if any are left. The antenna repair and the fill
+# up to two rounds that move added cells off the violations left
+# (scripts/eco_moves.tcl), and rip-up and reroute of what violations remain
+# (scripts/eco_ripup.tcl), which fails the stage if any are left. The antenna repair and the fill
 # follow in an OpenROAD run of their own (scripts/eco_antennas.tcl).
 set ::incremental_route::defer_antennas 1
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
+eco_moves::settle 5_eco $added_names 2
 eco_ripup::clean 5_eco
 
 # The fill of the base, for the antenna run's count of the fill cells that
