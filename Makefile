@@ -289,7 +289,7 @@ $(ECO_LAYOUT)/reports/5_eco_cells.txt: $(ECO_LAYOUT)/5_route.odb ;
 # stages before, given as VARIABLE=path. The arguments are the stage (and
 # its script's name), its folder, the folder of the stage before, the stem
 # of the copied database, the log stem and the cell reports.
-ECO_ROUND_SCRIPTS := scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk
+ECO_ROUND_SCRIPTS := scripts/eco_guides.tcl scripts/repair_common.tcl scripts/extract_spef.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl scripts/eco_moves.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk
 report_paths = $(foreach report,$(1),$(word 2,$(subst =, ,$(report))))
 report_variables = $(foreach report,$(1),$(word 1,$(subst =, ,$(report)))=$(abspath $(word 2,$(subst =, ,$(report)))))
 define eco_round

@@ -27,6 +27,7 @@ load_design 5_5_eco.odb 5_5_eco.sdc
 source $::env(ORONTES_FLOW_DIR)/pre_grt.tcl
 source [file join [file dirname [info script]] incremental_route.tcl]
 source [file join [file dirname [info script]] eco_ripup.tcl]
+source [file join [file dirname [info script]] eco_moves.tcl]
 source [file join [file dirname [info script]] eco_guides.tcl]
 set repair_label eco_repair
 source [file join [file dirname [info script]] repair_common.tcl]
