@@ -1,27 +1,33 @@
-# New cells moved off the violations that the ECO's detailed route leaves
-# (scripts/eco_lending.tcl, after incremental_route::finish and before the
-# rip-up rounds of scripts/eco_ripup.tcl).
+# Added cells moved off the violations that an ECO route leaves
 #
-# Run 50's ECO ended its route with one met1 short between the D and SCE
-# pins of the new flop u_reg_core.lend_strict[1], whose rows above and
-# below held new gates of the lending select over those pins. Three rip-up
-# rounds routed the same nets again and left the short, since a reroute
-# does not change a cell's access to its own pins. A cell that the ECO
-# added and whose box meets a violation (grown by 0.5 um) is therefore moved
-# clear of it: it starts just past the violation on its own row, away from
-# its centre, and is legalized alone with two free sites on either side,
-# every other cell locked. Its nets get guides on every routing layer over
-# the gcells of its old and new place, so that the router finds the moved
-# pins; the wires of its nets, of the nets that the violations name and of
-# the nets on cells within 2 um of a violation or of the new place go, and
-# the route runs again. Only added cells move, so the revision's count of
-# cells added or moved does not change. Cells of the base at a violation
-# are left to the rip-up rounds.
+# Run 50's ECO ended its route with a met1 short between the D and SCE pins
+# of the new flop lend_strict[1], under new gates in the rows above and
+# below, and three rip-up rounds left it: a reroute does not change a
+# cell's access to its own pins. An added cell whose box meets a violation
+# is therefore moved just past it on its row and legalized alone with two
+# free sites on either side. Its nets get guides over its old and new
+# place, their wires go with those of the cells near the violation, and the
+# route runs again. Added cells are counted already, so a move leaves the
+# revision's count as it is.
 
 namespace eval eco_moves {}
 
+# A cell on a net of more than 24 pins (a clock leaf, the scan enable, a
+# reset) stays: a move would take the wires of that whole net, and the
+# reroute of such nets after a trial move of the flop above held one
+# detailed-route iteration on a single worker for over 30 minutes.
+proc eco_moves::on_large_net {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 24} { return 1 }
+  }
+  return 0
+}
+
 # Added cells (names in the dict movable) whose box, grown by 0.5 um, meets
-# a violation's box; returns a dict of instance to the violations it meets
+# a violation's box, cells on large nets aside; returns a dict of instance
+# to the violations it meets
 proc eco_moves::at_violations {violations movable} {
   set block [ord::get_db_block]
   set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
@@ -36,6 +42,7 @@ proc eco_moves::at_violations {violations movable} {
     foreach name [dict keys $movable] {
       set inst [$block findInst $name]
       if {$inst eq "NULL"} { utl::error FLW 987 "eco: no instance $name to move" }
+      if {[on_large_net $inst]} continue
       set box [$inst getBBox]
       if {[$box xMax] + $grow < $vx1 || [$box xMin] - $grow > $vx2
           || [$box yMax] + $grow < $vy1 || [$box yMin] - $grow > $vy2} continue
