@@ -128,7 +128,8 @@ proc eco_check_detours {new_cells {direct {}}} {
 # stalled in one of its iterations for over 40 minutes. The box is
 # therefore cut back to the macro's edge on the side that keeps most of it
 # and still holds the pins' cells; if no side does, the net keeps the
-# global route's guides (eco_direct_box returns an empty list).
+# global route's guides (eco_direct_box returns an empty list). With
+# ::eco_cut_at_macros set to 0 such a net always keeps them.
 proc eco_direct_box {net gcell} {
   set block [ord::get_db_block]
   set boxes {}
@@ -149,6 +150,7 @@ proc eco_direct_box {net gcell} {
     if {![[$inst getMaster] isBlock]} continue
     set macro [$inst getBBox]
     if {!($x1 > [$macro xMin] && $x0 < [$macro xMax] && $y1 > [$macro yMin] && $y0 < [$macro yMax])} continue
+    if {[info exists ::eco_cut_at_macros] && !$::eco_cut_at_macros} { return {} }
     set best {}
     foreach cut [list \
         [list $x0 $y0 [$macro xMin] $y1 [expr {$cx1 <= [$macro xMin]}]] \

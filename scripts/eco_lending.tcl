@@ -11,14 +11,16 @@ source [file join [file dirname [info script]] eco_moves.tcl]
 
 # Detour check and direct guides (scripts/eco_guides.tcl), run once before
 # the first detailed route on the nets of ::new_cells. Up to 40 detoured
-# nets get direct guides, each holding ten gcells (about 69 um) round its
-# pins' box. With three, as in the routed repair (scripts/eco_repair.tcl),
-# the 25 direct boxes of run 50's ECO crowded the policer's mouth, and a
-# met1 short at the D and SCE pins of a new flop there outlasted the
-# router's iterations and three rip-up rounds.
+# nets get direct guides, each holding three gcells (about 21 um) round its
+# pins' box, as in the routed repair (scripts/eco_repair.tcl), and a net
+# whose box would meet a macro keeps its global route guides. Boxes cut
+# back to a macro's edge took two nets down to desc_mem1's top edge, and
+# run 53's route ended with four shorts there, by the macro's north-west
+# corner. Ten gcells (run 51) left six violations.
 source [file join [file dirname [info script]] eco_guides.tcl]
 set ::eco_direct_limit 40
-set ::eco_guide_margin 10
+set ::eco_guide_margin 3
+set ::eco_cut_at_macros 0
 
 set ::clock_tree_built 1
 read_sdc $::env(ORONTES_SDC)
