@@ -148,7 +148,7 @@ route: $(RESULTS)/5_route.odb
 # target pipes the log through tee, so the stage checks that the database
 # was written.
 REPAIR_THREADS = $(ROUTE_THREADS)
-$(eval $(call stamp,timing_repair,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/timing_repair.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call stamp,timing_repair,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(SDC) scripts/timing_repair.tcl scripts/repair_common.tcl scripts/extract_spef.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(RESULTS)/5_4_timing_repair.odb: $(STAMPS)/timing_repair.sum
 	rm -f $@ $(RESULTS)/5_4_timing_repair.sdc $(RESULTS)/5_4_timing_repair_*.spef
 	EXTRACT_ODB=$(RESULTS)/5_route.odb EXTRACT_SPEF=$(RESULTS)/5_4_timing_repair_slow.spef RCX_RULES=$(RCX_KIT).max.calibre \
