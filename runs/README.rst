@@ -98,7 +98,10 @@ r49    ECO route             --        --        --       --          1    --   
 r47    sign-off (GDS)        +0.048    0.0       +0.062   0           0    449,893, 48.36%       55,459  33922b3, finished at d0927d2/b30d629
 r47    lending closure       -1.081    -33.95    +0.064   --          0    --                    --      cbb7bbc; closure stops at 260 cells
 r50    ECO route             -1.276    --        --       --          1    --                    --      3b1b63a on r47's base; ECO stops
-r51    ECO route             --        --        --       --          6    --                    --      d9de458 on r47's base; in rip-up round 1
+r51    ECO route             --        --        --       --          6    --                    --      d9de458 on r47's base; stopped in rip-up
+r52    ECO route             --        --        --       --          6    --                    --      a0bd3a6 on r47's base; FLW-976 at the corner
+r53    ECO route             --        --        --       --          4    --                    --      a0bd3a6, 3 gcells; stopped in rip-up
+r55    ECO route             --        --        --       --          1    --                    --      1841465 on r47's base; in rip-up at landing
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -210,6 +213,10 @@ Records:
   ECO chain stopped at the closure's cell count, the local detours through
   the policer's mouth behind it, the detour check on the pins' spanning
   tree, and runs 50 and 51 with direct guides.
+* ``r52_eco_moves.rst``: moves of added cells off the violations that an
+  ECO route leaves, the shorts that boxes cut at desc_mem1's edge left at
+  its north-west corner (runs 52 and 53), and run 55 with run 50's boxes
+  and the moves.
 * ``b01_release_backlog.rst``: bench measurement B1, the slots in which
   the release waits for a join queue of five while a full load builds a
   backlog at ``CAL_SHIFT`` 5 to 7, with the bench patch that makes it.

@@ -131,9 +131,16 @@ violations of a run that was stopped:
 * The lending ECO's detour check (`scripts/eco_guides.tcl`) flags a net of
   new cells whose global route guides exceed twice the rectilinear
   spanning tree of its pins and 150 um, and up to 40 such nets get direct
-  guides: a box ten gcells round the pins' cells in the ECO (three in the
-  repair rounds), cut back to a macro's edge. The old rule passed local
-  detours through the policer's mouth (`runs/r50_lending_detours.rst`).
+  guides: a box three gcells round the pins' cells. In the ECO a net whose
+  box would meet a macro keeps its global route's guides; in the repair
+  rounds the box is cut back to the macro's edge. The old rule passed
+  local detours through the policer's mouth
+  (`runs/r50_lending_detours.rst`), and cut boxes in the ECO brought
+  routes to desc_mem1's north-west corner, where runs 52 and 53 left
+  shorts (`runs/r52_eco_moves.rst`).
+* An added cell at a violation that an ECO route leaves moves just past
+  it on its row, and the route runs again (`scripts/eco_moves.tcl`), since
+  a reroute does not change a cell's pin access (run 50's last short).
 
 Base, run 47, sign-off on its GDS:
 
@@ -168,13 +175,29 @@ applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
   spanning tree. The detour check, made for routes round a macro, passed
   them.
 * The detour check now measures guides against the pins' spanning tree,
-  and detoured nets get direct guides, cut back at a macro's edge. Run 50
-  (commit 3b1b63a) routed with them to one met1 short at a new flop's D
-  and SCE pins, which three rip-up rounds left (FLW-976); its routed
-  database read -1.276 ns, all of it through one net kept on its detoured
-  guides. Run 51 (commit d9de458, boxes cut at macros and ten gcells
-  round the pins) ended its detailed route with 6 violations and stood at
-  6 in its first rip-up round when the work landed.
+  and detoured nets get direct guides. Run 50 (commit 3b1b63a) routed
+  with them to one met1 short at a new flop's D and SCE pins, which three
+  rip-up rounds left (FLW-976); its routed database read -1.276 ns, all
+  of it through one net kept on its detoured guides
+  (`eco_lend_net_069`, whose box would meet desc_mem1).
+* Boxes cut back to a macro's edge, so that such nets get direct guides
+  too, brought routes to desc_mem1's north-west corner. Runs 51 and 52
+  (ten gcells round the pins) ended their routes with 6 violations and
+  run 53 (three gcells) with 4, all within 20 um of that corner and on
+  nets of the base. Run 52's three rip-up rounds ended at the same six
+  (FLW-976), and run 53 was stopped in its first (`runs/r52_eco_moves.rst`).
+* Run 55 (commit 1841465) has run 50's boxes again, and an added cell at
+  a violation now moves off it (`scripts/eco_moves.tcl`): its route
+  repeated run 50's to the one short, and the gate beside the flop moved
+  1.84 um. The reroute's third iteration ran on one worker for 43
+  minutes and ended with the same short, at no added cell now, and run
+  55 was in its first rip-up round when the work landed. A trial of the
+  same move on run 50's database at 4 threads had routed clean.
+* The detailed router's guides tiles iterations run on one worker for
+  up to an hour in these ECO routes, which sets the pace of every try.
+
+The revision's miss stands in `signoff/pending` (row `lending_revision`),
+and its hand-off views have not been made on this base.
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
@@ -266,7 +289,7 @@ level.
 
 Release 1.0 is signed off and made (above). On main the base is signed
 off, with the release bars too (run 47), and the lending revision is not
-(see Since release 1.0). Closed:
+(see Since release 1.0, and `signoff/pending`). Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
@@ -296,9 +319,9 @@ Open items and known weaknesses:
   free tracks between the macro's edge and its ring, and the detailed
   route there left shorts in runs 45 and 47, fixed by the balance's
   rip-up; the lending ECO on another balance of the same route (run 49)
-  failed there after two rip-up rounds. The rip-up now bars the spot
-  from its second round and the macro's free edge in a third, which has
-  not yet run through a route.
+  failed there after two rip-up rounds. The rip-up bars the spot from
+  its second round and the macro's free edge in a third; in run 52 the
+  three rounds ended at the same six violations there.
 * The clock tree is within its budget only at the sign-off corners'
   own RC (0.373 ns at ss with maximum RC, run 47's base); ss cells with
   the nominal extraction, which no sign-off corner times, read 0.441 ns
@@ -333,11 +356,16 @@ Open items and known weaknesses:
   nets of new and resized cells: hold_desc[14] in run 31 (6 fF in the
   base, 76 fF after) was a neighbour's net. The closure round repairs what
   such a detour leaves over a limit.
-* The lending ECO's direct guides crowd the policer's mouth: in run 47's
-  second ECO route and in a trial route one worker of one iteration ran
-  alone for 40 to 55 minutes, and run 50's route left a short at a new
-  flop's pins that the rip-up did not remove. A net whose box cannot be
-  cut clear of a macro keeps its detoured guides (net17059 in run 50).
+* The lending ECO's direct guides crowd the policer's mouth: in its
+  routes since run 47 one worker of the router's guides tiles iterations
+  ran alone for 15 to 60 minutes. In the ECO a net whose box would meet a
+  macro keeps its detoured guides (`eco_lend_net_069`, a clock leaf net
+  and `net17059` in runs 50 and 55), so the repair rounds must take up
+  their delay, and their own cut boxes can reach desc_mem1's north-west
+  corner, where the ECO's cut boxes left shorts (runs 51 to 53).
+* A move of an added cell off a violation (`scripts/eco_moves.tcl`) keeps
+  a cell on a net of more than 24 pins in place, so a violation at a new
+  flop moves only the gates beside it.
 * The ECO's placement estimate is far from its routes: +0.166 ns before
   its route and -1.581 ns on the extraction of the routed revision in run
   31.
