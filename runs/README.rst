@@ -101,7 +101,7 @@ r50    ECO route             -1.276    --        --       --          1    --   
 r51    ECO route             --        --        --       --          6    --                    --      d9de458 on r47's base; stopped in rip-up
 r52    ECO route             --        --        --       --          6    --                    --      a0bd3a6 on r47's base; FLW-976 at the corner
 r53    ECO route             --        --        --       --          4    --                    --      a0bd3a6, 3 gcells; stopped in rip-up
-r55    ECO route             --        --        --       --          1    --                    --      1841465 on r47's base; in rip-up at landing
+r55    ECO route             --        --        --       --          1    --                    --      1841465 on r47's base; FLW-976 at the flop
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

@@ -99,8 +99,14 @@ its 20 iterations. The move round moved the ``o21ai_2`` below the D pin
 scan enable and reset nets. The reroute went 282, 46, 18, then its 3rd
 iteration (guides tiles) ran on one worker for 43 minutes, and it ended
 with the same short, which now meets no added cell that may move. The
-first rip-up round (9 nets) was running when the work landed; run 50's
-three rounds had left this short.
+three rip-up rounds (9 nets each, the spot barred from the second) left
+it, as run 50's had, and the stage stopped (FLW-976):
+
+::
+
+   violation type: Short
+   	srcs: net:eco__01577_ net:net19650
+   	bbox = (1707.5900, 1319.6400) - (1707.9100, 1319.7800) on Layer met1
 
 The trial at 4 threads on run 50's database, with the same move, had
 ended clean, so the router's result at this spot turns on small

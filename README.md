@@ -190,9 +190,9 @@ applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
   a violation now moves off it (`scripts/eco_moves.tcl`): its route
   repeated run 50's to the one short, and the gate beside the flop moved
   1.84 um. The reroute's third iteration ran on one worker for 43
-  minutes and ended with the same short, at no added cell now, and run
-  55 was in its first rip-up round when the work landed. A trial of the
-  same move on run 50's database at 4 threads had routed clean.
+  minutes and ended with the same short, at no added cell now, and its
+  three rip-up rounds left it (FLW-976). A trial of the same move on run
+  50's database at 4 threads had routed clean.
 * The detailed router's guides tiles iterations run on one worker for
   up to an hour in these ECO routes, which sets the pace of every try.
 
