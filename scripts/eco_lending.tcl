@@ -737,14 +737,14 @@ puts "eco: wires of $changed changed nets removed"
 
 # Incremental global and detailed route (scripts/incremental_route.tcl),
 # with the database before the detailed route kept as 5_eco_grt.odb; then
-# up to two rounds that move added cells off the violations left
-# (scripts/eco_moves.tcl), and rip-up and reroute of what violations remain
-# (scripts/eco_ripup.tcl), which fails the stage if any are left. The antenna repair and the fill
-# follow in an OpenROAD run of their own (scripts/eco_antennas.tcl).
+# rip-up and reroute of the violations left (scripts/eco_ripup.tcl) and,
+# if any remain, up to two rounds that move added cells off them and the
+# rip-up rounds again (eco_moves::clean), which fail the stage if any are
+# left. The antenna repair and the fill follow in an OpenROAD run of their
+# own (scripts/eco_antennas.tcl).
 set ::incremental_route::defer_antennas 1
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
-eco_moves::settle 5_eco $added_names 2
-eco_ripup::clean 5_eco
+eco_moves::clean 5_eco $added_names
 
 # The fill of the base, for the antenna run's count of the fill cells that
 # come back in their places

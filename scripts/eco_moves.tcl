@@ -130,3 +130,21 @@ proc eco_moves::settle {label movable rounds} {
     eco_ripup::route $label move$round
   }
 }
+
+# The rip-up rounds first (scripts/eco_ripup.tcl); if violations remain
+# (FLW-976), the moves, then the rip-up rounds again, whose failure stops
+# the stage. Run 55 moved the gate under lend_strict[1] straight after the
+# ECO route, and the short at the flop's D and SCE pins stayed through the
+# reroute and three rip-up rounds. The same move made after run 50's three
+# rip-up rounds, on its database as they left it (5_eco_unclean.odb), was
+# routed clean in the move's own reroute, at 4 and at 12 threads. The
+# first rounds' FLW-976 line in the log and their 5_eco_unclean.odb are
+# therefore not the stage's result; the second rounds write the database
+# again if they fail.
+proc eco_moves::clean {label movable} {
+  if {![catch {eco_ripup::clean $label} message]} return
+  if {$message ne "FLW-0976"} { error $message $::errorInfo $::errorCode }
+  puts "$label: violations remain after the rip-up rounds; the added cells at them move"
+  settle $label $movable 2
+  eco_ripup::clean $label
+}

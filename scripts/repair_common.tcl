@@ -296,7 +296,7 @@ proc eco_round_setup {} {
 # met1 and met2 there after 20 iterations. Three gcells (about 21 um) give
 # such a net room round the corner, and up to 30 iterations let the routes
 # of the channel's mouth settle. Cells of new_cells at violations that the
-# route leaves move off them (scripts/eco_moves.tcl), as in the ECO: each is
+# rip-up rounds leave move off them (eco_moves::clean), as in the ECO: each is
 # counted against the revision's limit already, as added or changed.
 proc route_round {snapshot new_cells stem} {
   legalise_and_clear $snapshot
@@ -307,6 +307,5 @@ proc route_round {snapshot new_cells stem} {
   incremental_route::finish $stem
   set movable [dict create]
   foreach name $new_cells { dict set movable $name 1 }
-  eco_moves::settle $stem $movable 2
-  eco_ripup::clean $stem
+  eco_moves::clean $stem $movable
 }
