@@ -246,8 +246,10 @@ $(ECO_NETLIST): $(ECO_STAMPS)/eco_synth.sum
 # routed database, which is copied in as 5_0_base.odb: the functional patch,
 # the new flops on clock leaves and scan chains, placement of the new cells
 # alone, repair of their nets on placement parasitics and incremental
-# routing, then in a run of its own (scripts/eco_antennas.tcl) the antenna
-# repair and fill, written as the revision's 5_route.odb. The flow's finishing
+# routing; then, if its rip-up rounds left violations, moves of added cells
+# in a run of their own (scripts/eco_settle.tcl); then in another
+# (scripts/eco_antennas.tcl) the antenna repair and fill, written as the
+# revision's 5_route.odb. The flow's finishing
 # stages then run in the same folder and write 6_final.odb, .gds, .v, .spef
 # and .sdc. The run target pipes the log through tee, so the stage checks
 # that the database was written.
@@ -265,7 +267,7 @@ $(ECO_LEND_NETLIST): eco/lend_select.v eco/lend_select.tcl flow/config.mk
 	OUT=$@ yosys -q -l $(ECO_HOME)/lend_select.log -c eco/lend_select.tcl
 	! grep -q '^ *assign' $@
 
-$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_antennas.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl scripts/eco_moves.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
+$(eval $(call eco_stamp,eco,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ECO_NETLIST) $(ECO_LEND_NETLIST) $(SDC) scripts/eco_lending.tcl scripts/eco_antennas.tcl scripts/eco_patch.tcl scripts/eco_guides.tcl scripts/repair_common.tcl scripts/incremental_route.tcl scripts/eco_ripup.tcl scripts/eco_moves.tcl scripts/eco_settle.tcl flow/pre_grt.tcl flow/tie_padding.tcl flow/config.mk))
 $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	rm -rf $(ECO_LAYOUT)
 	mkdir -p $(ECO_LAYOUT)
@@ -274,6 +276,8 @@ $(ECO_LAYOUT)/5_route.odb: $(ECO_STAMPS)/eco.sum
 	sh flow/sram_views.sh $(ECO_FLOW)/lib
 	ECO_NETLIST=$(abspath $(ECO_NETLIST)) ECO_LEND_NETLIST=$(abspath $(ECO_LEND_NETLIST)) \
 	  $(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_lending.tcl) RUN_LOG_NAME_STEM=5_eco
+	test -s $(ECO_LAYOUT)/5_eco_routed.odb || { test -s $(ECO_LAYOUT)/5_eco_unclean.odb && \
+	  $(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_settle.tcl) RUN_LOG_NAME_STEM=5_eco_settle; }
 	test -s $(ECO_LAYOUT)/5_eco_routed.odb
 	$(call eco_orfs,$(ECO_LAYOUT)) run RUN_SCRIPT=$(abspath scripts/eco_antennas.tcl) RUN_LOG_NAME_STEM=5_eco_antennas
 	test -s $@ && test -s $(ECO_LAYOUT)/5_route.sdc

@@ -737,14 +737,15 @@ puts "eco: wires of $changed changed nets removed"
 
 # Incremental global and detailed route (scripts/incremental_route.tcl),
 # with the database before the detailed route kept as 5_eco_grt.odb; then
-# rip-up and reroute of the violations left (scripts/eco_ripup.tcl) and,
-# if any remain, up to two rounds that move added cells off them and the
-# rip-up rounds again (eco_moves::clean), which fail the stage if any are
-# left. The antenna repair and the fill follow in an OpenROAD run of their
-# own (scripts/eco_antennas.tcl).
+# rip-up and reroute of the violations left (scripts/eco_ripup.tcl). If
+# violations remain, the rip-up rounds write 5_eco_unclean.odb, this run
+# writes no 5_eco_routed.odb, and the moves of added cells follow in an
+# OpenROAD run of their own (scripts/eco_settle.tcl; see eco_moves::clean
+# for why not in this one). The antenna repair and the fill follow in
+# another (scripts/eco_antennas.tcl).
 set ::incremental_route::defer_antennas 1
 incremental_route::finish 5_eco $::env(RESULTS_DIR)/5_eco_grt.odb
-eco_moves::clean 5_eco $added_names
+set routed [eco_moves::rip_up 5_eco]
 
 # The fill of the base, for the antenna run's count of the fill cells that
 # come back in their places
@@ -760,5 +761,9 @@ close $state
 
 puts $report "summary added $added moved $moved removed [llength $removed]"
 close $report
-orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_eco_routed.sdc
+if {$routed} {
+  orfs_write_db $::env(RESULTS_DIR)/5_eco_routed.odb
+} else {
+  puts "eco: violations remain after the rip-up rounds (5_eco_unclean.odb); the moves of added cells follow in scripts/eco_settle.tcl"
+}

@@ -131,19 +131,30 @@ proc eco_moves::settle {label movable rounds} {
   }
 }
 
-# The rip-up rounds first (scripts/eco_ripup.tcl); if violations remain
-# (FLW-976), the moves, then the rip-up rounds again, whose failure stops
-# the stage. Run 55 moved the gate under lend_strict[1] straight after the
-# ECO route, and the short at the flop's D and SCE pins stayed through the
-# reroute and three rip-up rounds. The same move made after run 50's three
-# rip-up rounds, on its database as they left it (5_eco_unclean.odb), was
-# routed clean in the move's own reroute, at 4 and at 12 threads. The
-# first rounds' FLW-976 line in the log and their 5_eco_unclean.odb are
-# therefore not the stage's result; the second rounds write the database
-# again if they fail.
-proc eco_moves::clean {label movable} {
-  if {![catch {eco_ripup::clean $label} message]} return
+# The rip-up rounds (scripts/eco_ripup.tcl); returns 1 if they leave no
+# violation, and 0 if they fail with FLW-976, which has written the
+# database as 5_eco_unclean.odb. Any other error stops the stage.
+proc eco_moves::rip_up {label} {
+  if {![catch {eco_ripup::clean $label} message]} { return 1 }
   if {$message ne "FLW-0976"} { error $message $::errorInfo $::errorCode }
+  return 0
+}
+
+# The rip-up rounds first; if violations remain, the moves, then the
+# rip-up rounds again, whose failure stops the stage. The routed repair
+# rounds (route_round, scripts/repair_common.tcl) take this order in their
+# own run. The ECO makes its moves in an OpenROAD run of their own
+# (scripts/eco_settle.tcl), on the database that its rip-up rounds wrote:
+# run 55 moved the gate under lend_strict[1] straight after the ECO route,
+# and run 56 after its three rip-up rounds, in the same run each time, and
+# the short at the flop's D and SCE pins stayed through the reroute both
+# times. The same move made on run 50's database after its three rip-up
+# rounds, read afresh (5_eco_unclean.odb), was routed clean in the move's
+# own reroute, at 4 and at 12 threads. The router's first iteration after
+# the move found 264 violations in run 56 and 263 in those trials, with
+# the same pin access and guide counts in their logs.
+proc eco_moves::clean {label movable} {
+  if {[rip_up $label]} return
   puts "$label: violations remain after the rip-up rounds; the added cells at them move"
   settle $label $movable 2
   eco_ripup::clean $label
