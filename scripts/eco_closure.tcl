@@ -91,26 +91,30 @@ puts "eco_closure: $counted_before cells added, moved or changed before this rou
 
 # Nets that break a slew or capacitance limit on the extraction, from
 # sign-off's own report form; macro pins are left out, since their limits
-# are the SDC's (the run-time SRAM views have none)
-set violators $::env(REPORTS_DIR)/5_7_eco_closure_violators.rpt
-report_check_types -max_slew -max_capacitance -violators > $violators
-set block [ord::get_db_block]
-set freed [dict create]
-set channel [open $violators]
-foreach line [split [read $channel] \n] {
-  set line [string trim $line]
-  if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} continue
-  if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> pin_name]} {
-    utl::error FLW 985 "eco_closure: unread line in $violators: $line"
+# are the SDC's (the run-time SRAM views have none). Returns a dict of net
+# names.
+proc over_limit_nets {violators} {
+  report_check_types -max_slew -max_capacitance -violators > $violators
+  set found [dict create]
+  set channel [open $violators]
+  foreach line [split [read $channel] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^(max slew|max capacitance|Pin\s+Limit\s+\S+\s+Slack|-+)$} $line]} continue
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+\s+\(VIOLATED\)$} $line -> pin_name]} {
+      utl::error FLW 985 "eco_closure: unread line in $violators: $line"
+    }
+    set pin [sta::find_pin $pin_name]
+    if {$pin eq "NULL"} { utl::error FLW 985 "eco_closure: no pin $pin_name" }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} { utl::error FLW 985 "eco_closure: $pin_name is not a cell pin" }
+    if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
+    dict set found [[$iterm getNet] getName] 1
   }
-  set pin [sta::find_pin $pin_name]
-  if {$pin eq "NULL"} { utl::error FLW 985 "eco_closure: no pin $pin_name" }
-  set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL"} { utl::error FLW 985 "eco_closure: $pin_name is not a cell pin" }
-  if {[[[$iterm getInst] getMaster] isBlock] || [$iterm getNet] eq "NULL"} continue
-  dict set freed [[$iterm getNet] getName] 1
+  close $channel
+  return $found
 }
-close $channel
+set block [ord::get_db_block]
+set freed [over_limit_nets $::env(REPORTS_DIR)/5_7_eco_closure_violators.rpt]
 puts "eco_closure: [dict size $freed] nets over a slew or capacitance limit: [lsort [dict keys $freed]]"
 
 set held_nets [hold_nets nets $freed]
@@ -120,6 +124,31 @@ remove_fillers
 set snapshot [take_snapshot]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+# A freed net that is still over a limit gets buffers every 60 um of its
+# placement's Steiner tree, the others held. The resizer puts a buffer on
+# a net where its own wire estimate says the slew breaks the limit, and
+# that estimate is not the extraction's: in run 57's closure the net
+# _18013_, from the base's o311ai_4 _41511_ (already the largest of its
+# kind) to the ECO's buffer wire21035 90 um west, read 0.81 ns of slew at
+# ss on 35 fF of extracted wire (0.75 ns allowed), and the repair left it
+# with no buffer.
+set unfixed [dict filter [over_limit_nets $::env(REPORTS_DIR)/5_7_eco_closure_unfixed.rpt] script {name -} {
+  dict exists $freed $name
+}]
+puts "eco_closure: [dict size $unfixed] of them still over after the repair: [lsort [dict keys $unfixed]]"
+if {[dict size $unfixed]} {
+  set kept {}
+  foreach name [dict keys $freed] {
+    if {[dict exists $unfixed $name]} continue
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend kept $net
+    }
+  }
+  repair_design -slew_margin 10 -cap_margin 10 -max_wire_length 60 -verbose
+  foreach net $kept { $net setDoNotTouch 0 }
+}
 # Setup by sizing alone: sizing keeps every net and its extracted wire
 foreach net $held_nets { $net setDoNotTouch 0 }
 repair_timing -setup -setup_margin 0.05 -sequence sizeup
