@@ -38,7 +38,10 @@ second row is sign-off's on the base's GDS, as for runs 31 and 32. Run 47's
 lending row is its closure round's reading of the repaired routed revision
 (maximum RC at ss, hold at ff) and the router's count, and run 50's is the
 project's extraction and a scratch timing script at ss on its ECO route,
-which ended with one violation. Runs 11 and
+which ended with one violation. Run 58's ECO row is its routed repair's
+reading of the ECO's routed revision (maximum RC at ss, hold at ff) and
+the router's count after ``scripts/eco_settle.tcl``; run 57's row is
+sign-off's on a rehearsal whose ECO stage was not made by the flow. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -102,6 +105,9 @@ r51    ECO route             --        --        --       --          6    --   
 r52    ECO route             --        --        --       --          6    --                    --      a0bd3a6 on r47's base; FLW-976 at the corner
 r53    ECO route             --        --        --       --          4    --                    --      a0bd3a6, 3 gcells; stopped in rip-up
 r55    ECO route             --        --        --       --          1    --                    --      1841465 on r47's base; FLW-976 at the flop
+r56    ECO route             --        --        --       --          1    --                    --      da22f05 on r47's base; stopped in rip-up
+r57    sign-off, lending     +0.047    0.0       +0.065   --          0    238 cells counted     --      rehearsal on r50's route read afresh; not of record
+r58    ECO route             -1.276    -40.10    +0.065   --          0    204 added, 12 moved   --      2f2bb24 on r47's base; moves in eco_settle.tcl
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:
@@ -217,6 +223,10 @@ Records:
   ECO route leaves, the shorts that boxes cut at desc_mem1's edge left at
   its north-west corner (runs 52 and 53), and run 55 with run 50's boxes
   and the moves.
+* ``r56_eco_settle.rst``: the ECO's moves of added cells in an OpenROAD
+  run of their own (runs 56 and 58), and the closure's second repair of a
+  net left over its slew limit, found in a rehearsal of the chain after
+  the ECO (run 57).
 * ``b01_release_backlog.rst``: bench measurement B1, the slots in which
   the release waits for a join queue of five while a full load builds a
   backlog at ``CAL_SHIFT`` 5 to 7, with the bench patch that makes it.

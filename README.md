@@ -138,9 +138,18 @@ violations of a run that was stopped:
   (`runs/r50_lending_detours.rst`), and cut boxes in the ECO brought
   routes to desc_mem1's north-west corner, where runs 52 and 53 left
   shorts (`runs/r52_eco_moves.rst`).
-* An added cell at a violation that an ECO route leaves moves just past
-  it on its row, and the route runs again (`scripts/eco_moves.tcl`), since
-  a reroute does not change a cell's pin access (run 50's last short).
+* An added cell at a violation that the ECO's rip-up rounds leave moves
+  just past it on its row, and the route runs again, since a reroute does
+  not change a cell's pin access (run 50's last short). In the ECO the
+  moves run in an OpenROAD run of their own on the database that the
+  rip-up rounds wrote (`scripts/eco_settle.tcl`): made in the same run,
+  the same move left the short (runs 55 and 56), and on the database read
+  afresh it routed clean. The routed repair rounds make their moves in
+  their own run (`scripts/eco_moves.tcl`).
+* The closure round gives a net that its repair leaves over a slew or
+  capacitance limit a second repair with buffers every 60 um of its
+  Steiner tree (`scripts/eco_closure.tcl`): the resizer buffers where its
+  own wire estimate breaks the limit, not the extraction.
 
 Base, run 47, sign-off on its GDS:
 
@@ -193,6 +202,19 @@ applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
   minutes and ended with the same short, at no added cell now, and its
   three rip-up rounds left it (FLW-976). A trial of the same move on run
   50's database at 4 threads had routed clean.
+* Run 56 (commit da22f05) made the move after the three rip-up rounds,
+  in the same run, and the short stayed. The trials had read that
+  database afresh, and routed clean at 4 and at 12 threads; what differs
+  in memory was not found (`runs/r56_eco_settle.rst`).
+* Run 58 (commit 2f2bb24, brought to 10c042d before its closure round)
+  makes the move in a run of its own (`scripts/eco_settle.tcl`): its ECO
+  route and rip-up rounds wrote a database byte for byte the same as run
+  50's, and the move's reroute ended with no violation. Its routed
+  repair counted 234 cells, and its closure round 238 with two buffers
+  on the one net that its repair left over the slew limit. A rehearsal
+  of the chain after the ECO on the same route (run 57) failed sign-off
+  only on that net's slew before commit 10c042d and passed `electrical`
+  after it. Run 58's sign-off had not ended when this was written.
 * The detailed router's guides tiles iterations run on one worker for
   up to an hour in these ECO routes, which sets the pace of every try.
 
@@ -366,6 +388,16 @@ Open items and known weaknesses:
 * A move of an added cell off a violation (`scripts/eco_moves.tcl`) keeps
   a cell on a net of more than 24 pins in place, so a violation at a new
   flop moves only the gates beside it.
+* The same move on the same database routed clean when the database was
+  read afresh and left the short when it was made in the run that wrote
+  it (run 56); the cause was not found, so the ECO makes its moves in a
+  run of their own. The ECO's log then shows the first rip-up rounds'
+  FLW-976 line and the stage's result is `scripts/eco_settle.tcl`'s. The
+  routed repair rounds still make their moves in their own run, and no
+  route of theirs has needed one yet.
+* The closure round's buffers on a net left over a limit (every 60 um of
+  its Steiner tree) are timed, in that round, on placement estimates; the
+  extraction of sign-off is what checks them.
 * The ECO's placement estimate is far from its routes: +0.166 ns before
   its route and -1.581 ns on the extraction of the routed revision in run
   31.
@@ -379,7 +411,8 @@ Open items and known weaknesses:
 * The ECO's antenna run reported a wrong count of the base's fill cells
   back in their places (0 of 1,761,716 in run 47), since the saved list
   had no braces round each entry. It is written as list elements since
-  commit eab9ded; no antenna run has read the new list yet.
+  commit eab9ded, and run 58's antenna run read 439,700 of 440,429 back
+  in their places.
 * The message code FLW-974 stands for two errors: the clock balance's count
   of SRAM gate enables and the rip-up's missing router report. Renumbering
   the balance's would rerun the base's clock balance, so it waits for the
