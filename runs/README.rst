@@ -41,7 +41,8 @@ project's extraction and a scratch timing script at ss on its ECO route,
 which ended with one violation. Run 58's ECO row is its routed repair's
 reading of the ECO's routed revision (maximum RC at ss, hold at ff) and
 the router's count after ``scripts/eco_settle.tcl``; run 57's row is
-sign-off's on a rehearsal whose ECO stage was not made by the flow. Runs 11 and
+sign-off's on a rehearsal whose ECO stage was not made by the flow, and
+run 58's second row sign-off's on the revision's GDS. Runs 11 and
 12 were stopped in global routing and left no figure of their own.
 
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
@@ -108,6 +109,7 @@ r55    ECO route             --        --        --       --          1    --   
 r56    ECO route             --        --        --       --          1    --                    --      da22f05 on r47's base; stopped in rip-up
 r57    sign-off, lending     +0.047    0.0       +0.065   --          0    238 cells counted     --      rehearsal on r50's route read afresh; not of record
 r58    ECO route             -1.276    -40.10    +0.065   --          0    204 added, 12 moved   --      2f2bb24 on r47's base; moves in eco_settle.tcl
+r58    sign-off, lending     +0.047    0.0       +0.065   --          0    451,736, 48.39%       --      2f2bb24, closure at 10c042d; SIGNOFF PASS
 =====  ====================  ========  ========  =======  ==========  ===  ====================  ======  =====================
 
 Records:

@@ -113,4 +113,19 @@ commit's.
 * Routed repair and closure: as in the rehearsal (the same figures,
   above); the closure's second repair put 2 buffers on ``_18013_``, 238
   cells counted.
-* Sign-off had not ended when this record was written.
+* Sign-off (``make signoff-eco``)::
+
+     SIGNOFF PASS orontes_tm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+     figures: ... setup_slack_ns=0.047286 hold_slack_ns=0.06497 ... power_mw=128.38 ... eco_cells_changed=229
+     scan shift: PASS (9 chains, 5429 flops, 44 s)
+     clock clk     registers   5364  insertion least 3.367 mean 3.580 greatest 3.762 ns  skew 0.395 ns
+     clock clk     registers   5364  insertion least 1.232 mean 1.326 greatest 1.390 ns  skew 0.158 ns
+     utilization: PASS 48.39% within 47.0 to 49.0%, outline 1.4984 within 1% of 3:2 with the long edges north and south
+
+  The clock lines are the clock tree check at ss and at ff; the skew at
+  ss is 0.005 ns inside the clocking section's 0.40 ns. Power and the
+  figures that rest on the SRAMs are estimates (typical-only views).
+* ``make views`` on the same build: ``views: PASS`` for the base and for
+  the lending revision.
+* ``signoff run signoff/orontes_tm.toml -D variant=eco --release`` on the
+  same build had not ended when this record was written.

@@ -30,18 +30,18 @@ orontes_tm-base,synth_cells,43505
 orontes_tm-base,timed_endpoints,24537
 orontes_tm-base,wire_length_um,2.92006e+06
 orontes_tm-eco,bench_accept_mdps,41.09
-orontes_tm-eco,bench_release_mdps,41.07
-orontes_tm-eco,cell_area_um2,450184
+orontes_tm-eco,bench_release_mdps,41.1
+orontes_tm-eco,cell_area_um2,451736
 orontes_tm-eco,core_area_um2,6.75543e+06
 orontes_tm-eco,die_area_um2,6.81391e+06
-orontes_tm-eco,eco_cells_changed,214
+orontes_tm-eco,eco_cells_changed,229
 orontes_tm-eco,excepted_endpoints,334
 orontes_tm-eco,exceptions,16
-orontes_tm-eco,hold_slack_ns,0.083084
+orontes_tm-eco,hold_slack_ns,0.06497
 orontes_tm-eco,max_delays_ns,12
 orontes_tm-eco,period_ns,12.121
-orontes_tm-eco,power_mw,148.411
-orontes_tm-eco,setup_slack_ns,0.072992
-orontes_tm-eco,synth_cells,42531
-orontes_tm-eco,timed_endpoints,24391
-orontes_tm-eco,wire_length_um,2.81043e+06
+orontes_tm-eco,power_mw,128.378
+orontes_tm-eco,setup_slack_ns,0.047286
+orontes_tm-eco,synth_cells,43322
+orontes_tm-eco,timed_endpoints,24566
+orontes_tm-eco,wire_length_um,2.95177e+06

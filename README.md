@@ -168,10 +168,23 @@ documents and `runs/` after the base's stages):
 
     SIGNOFF PASS orontes_tm-base: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-The lending revision on run 47's base is not signed off. Its patch
-applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
-16). Its physical ECO is where the work stands
-(`runs/r50_lending_detours.rst`):
+The lending revision on run 47's base is signed off by run 58
+(`NUM_CORES=12 SIGNOFF_JOBS=12 make signoff-eco` in a clone of commit
+2f2bb24 with run 47's base taken over by hard links, brought to 10c042d
+before its closure round; `runs/r56_eco_settle.rst`):
+
+    SIGNOFF PASS orontes_tm-eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Worst setup +0.047 ns at ss, worst hold +0.065 ns at ff, 229 cells in
+sign-off's ECO count (238 in the stages' own count, which adds the cells
+resized in place) against the specification's 250, and `power_mw` 128.38
+mW (estimate). The project's scripts pass on it: scan shift (9 chains,
+5,429 flops), the clock tree check (clk skew 0.395 ns at ss and 0.158 ns
+at ff against the clocking section's 0.40 ns) and utilization (48.39%,
+outline 1.4984). `make views` wrote both revisions' hand-off views on that
+build (views: PASS for each). Its patch applies to the mended RTL (`make
+eco-rtl`) and its bench passes (16 of 16). How its physical ECO got there
+(`runs/r50_lending_detours.rst`, `runs/r52_eco_moves.rst`):
 
 * Run 47's ECO chain (commit cbb7bbc) routed clean, but the routed
   revision read -3.862 ns at maximum RC with 141 slew violations; the
@@ -214,12 +227,12 @@ applies to the mended RTL (`make eco-rtl`) and its bench passes (16 of
   on the one net that its repair left over the slew limit. A rehearsal
   of the chain after the ECO on the same route (run 57) failed sign-off
   only on that net's slew before commit 10c042d and passed `electrical`
-  after it. Run 58's sign-off had not ended when this was written.
+  after it. Run 58's sign-off passed (above).
 * The detailed router's guides tiles iterations run on one worker for
   up to an hour in these ECO routes, which sets the pace of every try.
 
-The revision's miss stands in `signoff/pending` (row `lending_revision`),
-and its hand-off views have not been made on this base.
+The `signoff run signoff/orontes_tm.toml -D variant=eco --release` run on
+run 58's build had not ended when this was written.
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
@@ -275,10 +288,9 @@ typical view, so every timing, power and IR figure that involves them is
 an estimate. The base's figures from run 31 equal run 23's at 10 threads
 in every recorded figure (`signoff run --record` left the base's rows of
 `runs/signoff.csv` unchanged).
-The table is release 1.0's; run 47's figures for the design on main are
-given under Since release 1.0. `runs/signoff.csv` holds run 47's recorded
-figures for the base and release 1.0's for the lending revision, which
-has no sign-off on main.
+The table is release 1.0's; run 47's and run 58's figures for the design
+on main are given under Since release 1.0. `runs/signoff.csv` holds run
+47's recorded figures for the base and run 58's for the lending revision.
 
 | target | specification | base, release 1.0, runs 31 and 32 (commit 2d39413) | lending revision, release 1.0, run 32 (commit c0f8a1b) |
 |---|---|---|---|
@@ -310,8 +322,8 @@ level.
 ## Status
 
 Release 1.0 is signed off and made (above). On main the base is signed
-off, with the release bars too (run 47), and the lending revision is not
-(see Since release 1.0, and `signoff/pending`). Closed:
+off, with the release bars too (run 47), and the lending revision on it
+too (run 58; see Since release 1.0). Closed:
 the specification (doc/), the reference model, the full RTL of every unit
 with all ten macros, the bench's runs, the mutant and coverage checks
 (both in CI), both modes' constraints, the base's flow to GDS and
@@ -328,10 +340,16 @@ detoured nets (run 25) and a repair on the routed revision's extraction
 (runs 26 to 28) followed; run 30 moved a repair before the ECO's one
 route; in run 31 the revision then failed by 0.079 ns on one endpoint and
 on the slew of one net, both left by the routed repair, and the closure
-round of run 32 removed both with three cells resized.
+round of run 32 removed both with three cells resized. On run 47's base,
+detoured nets through the policer's mouth (run 47), one short at a new
+flop's pins (runs 50 to 56) and one net left over the slew limit (run
+57) were worked off in turn, and run 58 signed the revision off.
 
 Open items and known weaknesses:
 
+* The lending revision's clk skew at ss is 0.395 ns in the clock tree
+  check (run 58), 0.005 ns inside the clocking section's budget; its ECO
+  put new flops on existing leaves and left the tree otherwise as it was.
 * The base's setup margin is thin: +0.048 ns at ss in sign-off (run 47),
   and the SRAM port gate enables have 0.6 to 0.8 ns less of the period
   than register paths. The clock balance's sizing holds them at 0.05 ns
