@@ -128,4 +128,7 @@ commit's.
 * ``make views`` on the same build: ``views: PASS`` for the base and for
   the lending revision.
 * ``signoff run signoff/orontes_tm.toml -D variant=eco --release`` on the
-  same build had not ended when this record was written.
+  same build, its figures the same as above (``record``: 18 of 18 items
+  passed)::
+
+     SIGNOFF PASS orontes_tm-eco: 31 passed; not applicable: rebuilt, levels, faults

@@ -231,8 +231,10 @@ eco-rtl`) and its bench passes (16 of 16). How its physical ECO got there
 * The detailed router's guides tiles iterations run on one worker for
   up to an hour in these ECO routes, which sets the pace of every try.
 
-The `signoff run signoff/orontes_tm.toml -D variant=eco --release` run on
-run 58's build had not ended when this was written.
+`signoff run signoff/orontes_tm.toml -D variant=eco --release` on run
+58's build (clone at commit 10c042d):
+
+    SIGNOFF PASS orontes_tm-eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Power by part of the base in sign-off (`scripts/power_breakdown.py`),
 release 1.0 (run 31) against run 39 (commit e43964b, before the RTL
